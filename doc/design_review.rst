@@ -1,0 +1,277 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults
+they could show. The plan was fixed as given below, and no requirement was
+eased. The changes made after that review were reviewed again in the same
+way, and the second table keeps those cases.
+
+Bench runs are named by their ``+test`` argument, and the protocol models are
+``protocol/ptw_messages.m`` (messages between slices, top and L2) and
+``protocol/ptw_step.m`` (the slice's step pipeline, cycle by cycle). The
+floorplan picture, the floorplan check ``scripts/check_floorplan``, the top's
+global-route congestion map and the IR runs come with the full layout pass,
+so the rows they cover are closed only when that pass has run.
+
+Findings on the plan
+--------------------
+
+.. list-table:: Serious findings
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Sixteen ports stream through one 4 MB buffer. A slice hash on VPN
+       bits 35:12 sends all 1,024 pages to one slice, so the block gives
+       about 0.1 translations a cycle, and that slice's full queue stops the
+       shared arbiter and every leaf hit behind it.
+     - serious
+     - The slice is a fold of VPN bits 35:3, computed at the port register.
+       The arbiter skips a port whose slice queue has no free entry.
+     - ``+test=stream``, which checks slice balance and that other ports'
+       leaf hits keep flowing
+   * - D2
+     - 256 tags each held for a 640-cycle L2 latency plus about 25 walker
+       cycles give 256 / 665 = 0.385 translations a cycle, short of 0.4.
+     - serious
+     - The 640-cycle round trip runs from miss acceptance to fill. The
+       testbench's L2 latency is 640 less the walker's own cycles from the
+       latency table. Below 64 walks the throughput falls in proportion, and
+       the goal of 400 a kilocycle stands.
+     - ``+test=full_load``, its ``translations_per_kcycle`` figure and its
+       mean round trip
+   * - D3
+     - Head H's line is accepted in cycle c while walk J, in its check,
+       matches H's pending line and records the join at c+1. J is never
+       woken, its tag is lost, and its leaked line-buffer slot finally holds
+       ``l2_rsp_ready`` low. Waking the whole batch at acceptance instead
+       lets a walk read its word before it is written.
+     - serious
+     - The batch closes at acceptance. A later match adds its word while the
+       line is still staged, or becomes a new head. A walk wakes when its own
+       word is written.
+     - ``protocol/ptw_step.m`` and ``+test=joins``, which places a join in
+       the return cycle
+   * - D4
+     - The 64x256 data array and the leaf tag word have no write mask. Two
+       walks of one batch insert into one set on consecutive cycles, and the
+       second writes back a stale copy of the first's way. A tag is then
+       paired with another entry and a wrong PPN is returned.
+     - serious
+     - Every insert is a read-modify-write that holds the arrays for both
+       cycles, forwards its merged word to later accesses of the set until
+       it is written, and is dropped if its tag already hits.
+     - ``+test=coherence``, with sixteen walks on one 2 MB page and on one
+       PD line
+   * - D5
+     - A PDPT entry is read-only and the PD and PT entries below it are
+       writable. The first walk returns read-only, and the next hits the
+       cached PD entry and returns writable.
+     - serious
+     - Each cached entry keeps the permissions combined down to its level,
+       and a walk that hits starts from them.
+     - ``+test=coherence``, walking such a region twice
+   * - D6
+     - Walk W reads its PML4 entry before a flush or root change and its
+       PDPT entry after it. The PDPT entry of the freed table is cached as
+       current, and later walks translate through it. A walk allocated after
+       the flush can also join an older read.
+     - serious
+     - The flush state is kept per walk, not per read, and a root write
+       flushes. Joins stay within one flush state, stale walks fill no cache,
+       and flush done waits for every stale walk. The per-walk epoch was
+       later replaced by one old bit (case 5 below).
+     - ``+test=coherence``, which changes the tables, flushes and changes
+       the root with walks in flight
+   * - D7
+     - A slice's root gate enable comes from flops behind that gate, which
+       power up random, so the gate can stay shut through reset. Under
+       partial load a flush misses the three stopped slices, which keep
+       stale entries. A miss captured as a queue empties is never clocked.
+     - serious
+     - The synchronized reset is ORed into every gate enable, the root enable
+       includes every input valid, and flush and resume raise the slices'
+       ``wake``.
+     - the four-state simulation from unknown state, and
+       ``+test=partial_flush``
+   * - D8
+     - Walk 5 reads line X before a core reset, and the new walk 5 reads
+       line Y after it with the same ID. X returns and is taken as Y.
+     - serious
+     - ``core_rst_n`` also resets the neighbouring L2, as an integration
+       requirement, so no return arrives for an older read. The testbench's
+       L2 model drops its reads on core reset.
+     - ``+test=resets``, a core reset in mid-traffic with an access in the
+       first cycle after it
+   * - D9
+     - The eight slice arrays have 160 um of pin edge against a 105 um outer
+       edge, and the slice has no horizontal layer above M4 to cross a second
+       column.
+     - serious
+     - The arrays stand in columns with their pins facing the logic, and the
+       slice's shape is derived from their pin edges. The placement was
+       revised for case 6 below.
+     - the first floorplan picture and ``scripts/check_floorplan``
+   * - D10
+     - 54% of the core less the macros reads 65.6% as sign-off counts it, and
+       69 to 75% after routing.
+     - serious
+     - Utilization has one definition, the area of standard cells with taps,
+       hold and clock buffers, and macros over the core area of the routed
+       slice. The project's script measures it at every stage.
+     - ``scripts/check_floorplan`` at each stage
+   * - D11
+     - The pass-through (544 wires) and the line return (512) need 1,056 long
+       vertical wires in a 40 um spine that has about 1,300 tracks after
+       straps, and the leaf arrays block M1 to M4 at mid height.
+     - serious
+     - The return register stands at mid height with the slices' line-data
+       pins near the centreline, the pass-through uses M7 and M5, and the
+       spine width comes from a track count (60 um planned).
+     - the top's global-route congestion map
+   * - D12
+     - Fed over whole M5 strap pins, the slice's IR run sees no drop along
+       them, while the top's run stops at the vias. About 1.2% along M5
+       under the tag arrays was counted by neither.
+     - serious
+     - The slice's IR run is fed where the top's M6 straps cross its M5
+       pins, and the M6 pitch over the slices is fixed in the plan.
+     - the IR runs of both levels
+
+.. list-table:: Minor findings
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Leaf hits had fixed priority at the fill router, and a steady stream
+       of them starved a slice's completions.
+     - minor
+     - Each fill port takes round robin between the leaf-hit path and the
+       four slices.
+     - ``+test=full_load``
+   * - The step and line-buffer rates were misstated.
+     - minor
+     - A slice needs about 0.2 steps a cycle and writes about 0.1 words a
+       cycle.
+     - ``+test=full_load``
+   * - A slice's staging register can hold the shared return register for up
+       to 8 cycles.
+     - minor
+     - None. The full-load run measures the effect.
+     - ``+test=full_load``
+   * - A new head's pending line was not visible to the next step's compare,
+       which then issued a second read of the same line.
+     - minor
+     - The pending-line register is written at the edge where the head is
+       decided.
+     - ``protocol/ptw_step.m`` and ``+test=joins``
+   * - A transfer could be taken at the first edges of a reset.
+     - minor
+     - ``miss_ready`` and ``l2_rsp_ready`` are ANDed with the reset
+       synchronizer's output, which asserts asynchronously.
+     - ``+test=resets`` and the four-state simulation
+   * - The fault log had no stated depth, so a burst of faults had nowhere
+       to go.
+     - minor
+     - Records stay in the parked walks, the top holds one record register,
+       and a resume to a walk that is not parked is ignored.
+     - ``+test=faults``
+   * - A scan chain that mixed ``core_clk`` and ``ring_clk`` flops needed a
+       lock-up latch.
+     - minor
+     - Each chain holds flops of one clock.
+     - the scan shift simulation through every chain
+   * - A read queue that filled could make ``l2_rsp_ready`` depend on
+       ``l2_req_ready``.
+     - minor
+     - Pending reads are one bit a walk, so no read queue can fill.
+     - ``protocol/ptw_messages.m`` (deadlock) and ``+test=full_load``
+   * - About 640 SRAM inputs a slice may need hold buffers, about 3,200
+       cells.
+     - minor
+     - They count in the size estimate and in utilization.
+     - the slice's synthesis cell count and ``scripts/check_floorplan``
+   * - The 544 pass-through pins on the spine's north and south edges do not
+       fit on one layer at a usable pin pitch.
+     - minor
+     - They use M5 and M7 together.
+     - ``scripts/check_floorplan`` (pin sides and layers)
+   * - The top has no root clock gate, so its free-running flops count
+       against the 90% gating target.
+     - minor
+     - Every register group of the top has its own gate.
+     - the gated-flop count of the top's netlist
+
+Cases on the revised plan
+-------------------------
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Head H's line is accepted and still drains from the staging register
+       when H finishes and its index is reused for a new head of another
+       line. The new batch's members match the old line's word writes by head
+       and word and wake on the wrong data.
+     - serious
+     - Each walk has a staged bit, set for every member when its batch
+       closes, and the wake compare requires it with the slot.
+     - ``+test=joins`` and ``protocol/ptw_step.m``
+   * - 2
+     - A walk with its old bit set faults and parks. Flush done waits for
+       every old walk, so it never comes while the host waits for flush done
+       before it answers the fault.
+     - serious
+     - Parked walks are excluded from flush done. A retry clears the old
+       bit, and an abort sends no translation.
+     - ``+test=faults`` and ``protocol/ptw_messages.m``
+   * - 3
+     - After a core reset the root PPN is 0. Misses taken before the host
+       writes ROOT walk from table 0 and return whatever translations or
+       faults that memory gives.
+     - serious
+     - ``root_valid`` holds every ``miss_ready`` low until ROOT has been
+       written after the core reset.
+     - ``+test=resets``
+   * - 4
+     - The top's IR run had no load for the slices, so the current they draw
+       through the top's grid was missing from the top's 1.8%.
+     - serious
+     - The top's IR run loads each slice with its measured full-load cell
+       power plus 13.5 mW of SRAM, drawn at the M6 crossings of its M5 pins.
+     - the top's IR run
+   * - 5
+     - With an epoch of a few bits, flushes that follow each other faster
+       than walks finish bring the counter back to the stamp of a walk from
+       before them. That walk then looks current, fills the caches and joins
+       current reads.
+     - serious
+     - One old bit a walk, set by every flush or root write and cleared at
+       allocation and retry. It cannot wrap.
+     - ``+test=coherence`` and ``protocol/ptw_messages.m``
+   * - 6
+     - The plan turned the slice arrays by 90 degrees so that their pins
+       faced the logic from the north and south edges. R90 is not a legal
+       orientation for these arrays in ASAP7.
+     - serious
+     - Only R0, MX, MY and R180 are used. The arrays stand in two columns
+       with their pins facing the logic horizontally, and the slice's shape
+       (102 x 130 um planned) is derived from the columns.
+     - ``scripts/check_floorplan`` (macro orientation) and the first
+       floorplan picture

@@ -1,0 +1,257 @@
+Floorplan and budgets
+=====================
+
+The walker is built as four copies of one hardened slice (``ptw_slice``) around a spine that holds the top's own
+logic (``ptw_top``). This page gives the floorplan of both levels, the power grid, the budgets at the slice's ports
+and the way you run the physical flow. Figures that rest on the typical-only SRAM views or on the slice's abstract
+are estimates.
+
+Slice floorplan
+---------------
+
+Every array of the kit has all its pins on one vertical edge on M4, and M1 to M4 are blocked over it. The macros
+may only be placed R0, MX, MY or R180, so no pin edge can be turned to face north or south. The eight arrays of a
+slice have 160.4 um of pin edge, which no edge of a square slice holds. They are therefore split between the two
+outer edges of the slice master (west and north), and every array is placed MY, so its pins face east toward the
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - master
+     - place
+   * - page walk cache data
+     - ``fakeram7_64x256``
+     - west column, north end
+   * - page walk cache tags (4)
+     - ``fakeram7_64x28``
+     - west column, below the data array
+   * - line buffer
+     - ``fakeregfile_128x64``
+     - west column, south end
+   * - walk-state tables (2)
+     - ``fakeregfile_64x64``
+     - north edge, each with a 14 um pin channel on its east side
+
+The west column sets the slice's height. Each array's height is rounded up to the 2.16 um grid, on which array
+origins sit on both the row pitch (0.27 um) and the M4 track pitch (0.048 um), and 2.16 um is kept between arrays.
+The west column is then 120.96 um tall. A 16.2 um channel is left between the data array and the first walk-state
+table for the page walk cache's merge logic. The step pipeline, scheduler and batch compare fill the area between
+the arrays and the east edge.
+
+The core area is set from the planned 54% utilization. Utilization counts standard cells (taps included, fill and
+decap not), buffers and macros over the core area. Taps, scan flops, the clock tree and repair buffers are expected
+to add 20% to the synthesized cell area, so the core area is (1.20 x cell area + macro area) / 0.54. The width
+follows from that area and the column's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells
+     - 30,039 cells, 4,392 um2
+   * - macros
+     - 2,656 um2
+   * - core
+     - 121.392 x 120.960 um (14,679 um2)
+   * - die (outline)
+     - 125.712 x 125.280 um, 2.16 um margin on every side
+   * - keep-out around arrays
+     - 1.08 um (rows are cut)
+
+Every signal pin is on the east edge on M4. The line return (``line_valid``, ``line_walk``, ``line_data``,
+``line_credit``) and ``rd_credit`` take the southern 45% of that edge, because the master's south edge lies at the
+die's centreline in every placement of the slice. The other pins take the northern part.
+
+Top floorplan
+-------------
+
+The die is built from the slice's outline. Two slices stand west of a 49.68 um spine and two east of it, with a
+6.048 um port strip on the west and east edges and a 10.8 um channel between the slices on each side. The channels
+hold no cells (placement blockage). Every slice has its pins on the edge toward the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - place
+   * - ``u_slice_nw``
+     - R0
+     - west, north
+   * - ``u_slice_sw``
+     - MX
+     - west, south
+   * - ``u_slice_ne``
+     - MY
+     - east, north
+   * - ``u_slice_se``
+     - R180
+     - east, south
+
+The three ``fakeram7_128x64`` leaf-cache arrays stand on the east side of the spine just above its mid height,
+placed R0 so that their pins face west into the spine. The return register and the slices' line-data pins meet near
+the mid height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 313.200 x 265.680 um (with the slice outline above)
+   * - spine
+     - 49.68 um wide, full height
+   * - port strips
+     - 6.048 um, west and east
+   * - channel between slices
+     - 10.8 um
+
+The ports are placed as follows. Miss and fill ports are on the west edge and the L2 port is on the east edge, all on
+M6, so that they cross the slices on M6, which is free there. ``pass_in`` is on the south edge and ``pass_out`` on the
+north edge, both inside the spine's width on M5 and M7. The ring, clock, reset, test and scan ports are on the north
+edge inside the spine's width.
+
+Power grid
+----------
+
+The slice's grid has M1 and M2 rails on the rows and M5 straps (0.12 um wide, a VDD and VSS pair every 2.16 um)
+across the whole slice, which are the slice's supply pins. The arrays' M4 rails join the straps through V4. The
+pitch is set by the tag arrays, which draw the most current for their area.
+
+The top repeats the rails and M5 straps in the spine and strips. Above them, the top has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch of a VDD and VSS pair
+     - purpose
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - crosses the slices' M5 pins and the spine's M5 straps
+   * - M7
+     - 0.544 um
+     - 12.5 um
+     - joins M6 to M8
+   * - M8
+     - 1.6 um
+     - 50 um, VSS 25 um from VDD
+     - runs under the bump rows
+   * - M9
+     - 1.6 um
+     - 50 um, VSS 25 um from VDD
+     - runs under the bump columns
+
+VDD bumps stand on a 50 um grid starting at (25, 25) um, and VSS bumps on the same grid offset by 25 um in x and y,
+so each bump sits over the crossing of an M8 and an M9 strap of its own net. The vias from M6 to M7 are placed at a
+cut pitch of 0.078 um and those from M8 to M9 at 0.114 um, because the default arrays break the cut spacing rules.
+
+Slice port budgets
+------------------
+
+Every slice port faces a register in the spine, and every slice input goes to a register (or the root clock gate's
+enable) before any logic, while every slice output comes from a register. The budgets below split the 1,111 ps
+cycle between the top's side (the port delay in the slice's constraints) and the slice's side. They count from the
+mean clock arrival at the registers, and the 35 ps setup uncertainty comes on top. The figures for delays are
+estimates at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path part
+     - slice input (spine to slice)
+     - slice output (slice to spine)
+   * - spine register clock to output
+     - 70 ps
+     - (slice register) 70 ps
+   * - spine logic (queue read mux, read merge, fill router)
+     - 150 ps
+     - 350 ps
+   * - wire in the spine, up to 175 um with repeaters
+     - 150 ps
+     - 150 ps
+   * - skew between spine and slice registers
+     - 50 ps
+     - 50 ps
+   * - margin for the top
+     - 80 ps
+     - 150 ps
+   * - port delay in the slice constraints
+     - 500 ps
+     - 700 ps
+   * - left to the slice (1,111 - 35 - port delay)
+     - 576 ps
+     - 376 ps
+
+Inside the slice, an input needs about 150 ps (the wire from the pin to its register and the setup time), and an
+output about 200 ps (clock to output and the wire to the pin), so the slice keeps more than half of its share as
+margin. The top's constraints must give the slices' pins the same split.
+
+Running the flow
+----------------
+
+The flow is a Tcl library on OpenROAD and Yosys. It runs one tool session for each stage, and each stage writes its
+result to ``build/<level>/``. You run it with make from the repository's root. The file ``flow/flow.mk`` is included
+by the top Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - stage
+     - result
+   * - ``synth-slice``, ``synth-top``
+     - Yosys synthesis at the slow corner
+     - ``1_synth.v``, ``reports/synth_stat.txt``
+   * - ``floorplan-slice``, ``floorplan-top``
+     - outline, arrays, taps and pins
+     - ``2_floorplan.odb``
+   * - ``pdn-slice``, ``pdn-top``
+     - power grid, checked with ``check_power_grid``
+     - ``3_pdn.odb``
+   * - ``global-place-slice``, ``global-place-top``
+     - timing-driven global placement
+     - ``4_global_place.odb``
+   * - ``place-slice``, ``place-top``
+     - repair, detailed placement
+     - ``5_place.odb``
+   * - ``timing-slice``, ``timing-top``
+     - placed timing, congestion and pictures
+     - ``reports/placed_*``
+   * - ``abstract-slice``
+     - abstract LEF and one timing view a corner
+     - ``ptw_slice.lef``, ``ptw_slice_{SS,TT,FF}.lib``
+   * - ``ci-flow``
+     - the slice through global placement, then its checks
+     - ``ci.txt``
+   * - ``check-floorplan-slice``, ``check-floorplan-top``
+     - floorplan and scan check
+     - printed verdict
+   * - ``early-slice``, ``early-top``
+     - ``signoff run --early``
+     - ``build/flow-signoff/``
+
+A stage reruns only when the content of one of its inputs changes (RTL, its scripts, the constraints or the
+previous stage's result). Each stage keeps a stamp with the hashes of its inputs, which is rewritten only when they
+differ. Every tool runs on at most four threads. The top's floorplan needs the slice's abstract and timing views,
+which are written from the placed slice in one session for each corner, from constraints without the boundary
+driver.
+
+Synthesis maps every flop to ``DFFHQNx1``, whose scan twin is ``SDFHx1``. ``DFFHQx4`` is never used. Logic is
+mapped to LVT and RVT cells, and placement repair may move critical cells to SLVT. The clock gates come from the RTL's
+``ptw_clock_gate`` wrapper, and the arrays and the clock gate cell are read as black boxes from their Liberty files.
+
+The CI target ``ci-flow`` fails on a constraint that matches nothing, an unconstrained endpoint, a macro that is
+unplaced, turned, off the grid, outside the core or overlapping another, and a supply pin without its net or a grid
+in pieces.
+
+The script ``scripts/check_floorplan.tcl`` (``make check-floorplan-slice``) holds the newest database of a level,
+or the one that ``DB`` names, to the floorplan: utilization by the definition above (between 40% and 56% for the
+slice), no row or cell inside a 1.08 um keep-out, pins on their edges, macro orientations and the direction their
+pins face, routing layers (M5 for the slice, M7 for the top) and the slice's M5 supply pins. It traces the scan
+chains once they are stitched and reports them as not yet stitched until then.

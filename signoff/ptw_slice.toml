@@ -1,0 +1,34 @@
+include = "signoff/ptw_slice.limits.toml"
+design = "designs/ptw_slice.json"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[files]
+synth = "build/ptw_slice/1_synth.v"
+odb = "build/ptw_slice/5_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptw_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptw_slice.shift.sdc"]

@@ -1,0 +1,1457 @@
+// Walker top-level testbench
+module ptw_tb;
+
+  import ptw_pkg::*;
+  import ptw_ref_model::*;
+  import ptw_tb_env::*;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam longint WATCHDOG_CYCLES = 80000;
+
+  // Traffic patterns
+  localparam int PATTERN_BURSTS = 1;
+  localparam int PATTERN_SLICE = 2;
+  localparam int PATTERN_STREAM = 3;
+  localparam int PATTERN_RANDOM = 4;
+  localparam int PATTERN_LEAF = 5;
+
+  // Clocks and resets
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  real period_ns;
+  int seed;
+
+  // Walker ports
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+  logic [15:0] miss_valid;
+  logic [15:0] miss_ready;
+  logic [575:0] miss_vpn;
+  logic [63:0] miss_tag;
+  logic [15:0] fill_valid;
+  logic [63:0] fill_tag;
+  logic [639:0] fill_ppn;
+  logic [15:0] fill_size;
+  logic [47:0] fill_perm;
+  logic [15:0] fill_fault;
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic [45:0] l2_req_line;
+  logic [7:0] l2_req_id;
+  logic l2_rsp_valid;
+  logic l2_rsp_ready;
+  logic [7:0] l2_rsp_id;
+  logic [511:0] l2_rsp_data;
+  logic [543:0] pass_in;
+  logic [543:0] pass_out;
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  // Traffic state
+  int port_pattern [16] = '{default: 0};
+  bit feeding [16] = '{default: 0};
+  int burst_left [16] = '{default: 0};
+  logic [35:0] burst_next [16] = '{default: 0};
+  int target_slice = 0;
+  int avoided_slice = -1;
+  logic [35:0] small_regions [$];
+  logic [39:0] small_tables [$];
+  logic [35:0] large_pages [$];
+  logic [35:0] stream_base;
+  int stream_offset [16] = '{default: 0};
+  logic [39:0] root = '0;
+  int core_release_edges = 0;
+  longint in_flight_sum = 0;
+  longint beyond_walks_sum = 0;
+  longint held_sum = 0;
+
+  assign scan_in = '0;
+
+  ptw_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_vpn(miss_vpn),
+    .miss_tag(miss_tag),
+    .fill_valid(fill_valid),
+    .fill_tag(fill_tag),
+    .fill_ppn(fill_ppn),
+    .fill_size(fill_size),
+    .fill_perm(fill_perm),
+    .fill_fault(fill_fault),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_line(l2_req_line),
+    .l2_req_id(l2_req_id),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_id(l2_rsp_id),
+    .l2_rsp_data(l2_rsp_data),
+    .pass_in(pass_in),
+    .pass_out(pass_out),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  ptw_tb_ports u_ports (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_vpn(miss_vpn),
+    .miss_tag(miss_tag),
+    .fill_valid(fill_valid),
+    .fill_tag(fill_tag),
+    .fill_ppn(fill_ppn),
+    .fill_size(fill_size),
+    .fill_perm(fill_perm),
+    .fill_fault(fill_fault)
+  );
+
+  ptw_tb_l2 u_l2 (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_line(l2_req_line),
+    .l2_req_id(l2_req_id),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_id(l2_rsp_id),
+    .l2_rsp_data(l2_rsp_data)
+  );
+
+  ptw_tb_ring u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  ptw_tb_pass u_pass (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pass_in(pass_in),
+    .pass_out(pass_out)
+  );
+
+  // Generate core_clk from +period_ns
+  initial begin
+    real high_ns;
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Generate ring_clk with its own phase
+  initial begin
+    ring_clk = 1'b0;
+    #3.7;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+    end
+  end
+
+  // Count cycles and stop a run that hangs
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    if (core_cycle > WATCHDOG_CYCLES) begin
+      $display("ERROR [%0d] watchdog: %s did not finish", core_cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Take no miss or return while the core logic is in reset
+  always @(posedge core_clk) begin
+    bit resetting;
+    resetting = 1'b0;
+    if (!core_rst_n) begin
+      core_release_edges = 0;
+      resetting = 1'b1;
+    end else if (core_release_edges < 2) begin
+      core_release_edges = core_release_edges + 1;
+      resetting = 1'b1;
+    end
+    if (resetting && core_cycle > 2 && (miss_ready != 16'd0 || l2_rsp_ready)) begin
+      report_error($sformatf("miss_ready %h l2_rsp_ready %0d while the core is in reset", miss_ready, l2_rsp_ready));
+    end
+  end
+
+  // Sample the misses in flight, those beyond the 64 walks of their slice, and the offers held back
+  always @(posedge core_clk) begin
+    if (board != null && board.window_open) begin
+      held_sum = held_sum + $countones(miss_valid & ~miss_ready);
+      for (int s = 0; s < 4; s++) begin
+        in_flight_sum = in_flight_sum + board.slice_outstanding[s];
+        if (board.slice_outstanding[s] > WALKS) begin
+          beyond_walks_sum = beyond_walks_sum + board.slice_outstanding[s] - WALKS;
+        end
+      end
+    end
+  end
+
+  // Keep the miss queues fed
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 16; p++) begin
+      if (feeding[p]) begin
+        while (board.queue[p].size() < 4) begin
+          board.push(p, next_miss(p));
+        end
+      end
+    end
+  end
+
+  // Build a VPN from its four table indices
+  function automatic logic [35:0] vpn_of(int pml4, int pdpt, int pd, int pt);
+    return {pml4[8:0], pdpt[8:0], pd[8:0], pt[8:0]};
+  endfunction
+
+  // Next miss of a port under the current pattern
+  function automatic logic [35:0] next_miss(int p);
+    logic [35:0] vpn;
+    case (port_pattern[p])
+      PATTERN_BURSTS: begin
+        vpn = burst_miss(p);
+      end
+      PATTERN_SLICE: begin
+        vpn = burst_miss(p);
+        while (slice_of(vpn) != target_slice[1:0]) begin
+          vpn = burst_miss(p);
+        end
+      end
+      PATTERN_STREAM: begin
+        vpn = stream_base + 36'(stream_offset[p] % 1024);
+        stream_offset[p] = stream_offset[p] + 1;
+        while (avoided_slice >= 0 && slice_of(vpn) == avoided_slice[1:0]) begin
+          vpn = stream_base + 36'(stream_offset[p] % 1024);
+          stream_offset[p] = stream_offset[p] + 1;
+        end
+      end
+      PATTERN_LEAF: begin
+        vpn = steer(large_pages[random_below(large_pages.size())] + 36'(random_below(512)), target_slice);
+      end
+      default: begin
+        if (large_pages.size() != 0 && random_chance(25)) begin
+          vpn = large_pages[random_below(large_pages.size())] + 36'(random_below(512));
+        end else begin
+          vpn = small_regions[random_below(small_regions.size())] + 36'(random_below(512));
+        end
+      end
+    endcase
+    return vpn;
+  endfunction
+
+  // Bursts of consecutive pages from a random place in a random region
+  function automatic logic [35:0] burst_miss(int p);
+    logic [35:0] vpn;
+    if (burst_left[p] == 0) begin
+      burst_left[p] = 32 + random_below(65);
+      burst_next[p] = small_regions[random_below(small_regions.size())] + 36'(random_below(512));
+    end
+    vpn = burst_next[p];
+    burst_next[p] = {vpn[35:9], vpn[8:0] + 9'd1};
+    burst_left[p] = burst_left[p] - 1;
+    return vpn;
+  endfunction
+
+  function automatic void feed(int first, int last, int pattern);
+    for (int p = first; p <= last; p++) begin
+      feeding[p] = 1'b1;
+      port_pattern[p] = pattern;
+      burst_left[p] = 0;
+    end
+  endfunction
+
+  function automatic void stop_feeding();
+    for (int p = 0; p < 16; p++) begin
+      feeding[p] = 1'b0;
+    end
+    board.clear_queues();
+  endfunction
+
+  // Build the standard tables, 4 KB regions under PML4 1 and PDPT 2, 2 MB pages under PML4 1 and PDPT 3
+  function automatic void build_tables(int small_count, int large_count);
+    page_memory memory;
+    memory = reference.live();
+    root = tables.allocate_table();
+    small_regions.delete();
+    small_tables.delete();
+    large_pages.delete();
+    for (int k = 0; k < small_count; k++) begin
+      small_regions.push_back(vpn_of(1, 2, k, 0));
+      small_tables.push_back(tables.map_region(memory, root, vpn_of(1, 2, k, 0), 1, PERM_ALL));
+    end
+    for (int k = 0; k < large_count; k++) begin
+      large_pages.push_back(vpn_of(1, 3, k, 0));
+      tables.map_large(memory, root, vpn_of(1, 3, k, 0), 1, 3'(random_word()) | 3'b001);
+    end
+    reference.restart(root);
+  endfunction
+
+  // Line that holds the page-table entry of a 4 KB page in a standard region
+  function automatic logic [45:0] leaf_line(int region, logic [35:0] vpn);
+    return {small_tables[region], vpn[8:3]};
+  endfunction
+
+  // Walk every region once in every slice, so the page walk caches hold the upper levels
+  task automatic warm_caches(input string what);
+    int p;
+    p = 0;
+    foreach (small_regions[k]) begin
+      for (int s = 0; s < 4; s++) begin
+        board.push(p, steer(small_regions[k] + 36'(random_below(512)), s));
+        p = (p + 1) % 16;
+      end
+    end
+    foreach (large_pages[k]) begin
+      board.push(p, large_pages[k] + 36'(random_below(512)));
+      p = (p + 1) % 16;
+    end
+    u_ports.drain(10000, what);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Hold both resets from time zero, then release ring and core
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    progress("resets released");
+  endtask
+
+  // Core reset alone, asserted and released between edges
+  task automatic core_reset(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Register write, checking the value the response returns
+  task automatic write_register(input logic [7:0] address, input logic [63:0] data, input logic [63:0] expected,
+                                input logic [63:0] mask);
+    logic [63:0] response;
+    bit ok;
+    u_ring.access(COMMAND_WRITE, address, data, response, ok);
+    if (!ok) begin
+      report_error($sformatf("no response to the write of register %h", address));
+    end else if ((response & mask) != (expected & mask)) begin
+      report_error($sformatf("write of register %h returned %h, expected %h", address, response, expected & mask));
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [63:0] data);
+    bit ok;
+    u_ring.access(COMMAND_READ, address, 64'(random_word()), data, ok);
+    if (!ok) begin
+      report_error($sformatf("no response to the read of register %h", address));
+    end
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [63:0] expected, input string what);
+    logic [63:0] data;
+    read_register(address, data);
+    if (data != expected) begin
+      report_error($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  // Write ROOT once the reference holds the new root as its current version
+  task automatic write_root(input logic [39:0] ppn, input bit wait_done);
+    int version;
+    version = reference.current_version();
+    write_register(REG_ROOT, {24'd0, ppn}, {1'b1, 23'd0, ppn}, '1);
+    reference.settle(version);
+    if (wait_done) begin
+      wait_flush(version);
+    end
+  endtask
+
+  // Write FLUSH and optionally wait for it to finish
+  task automatic flush(input bit wait_done);
+    int version;
+    version = reference.current_version();
+    write_register(REG_FLUSH, 64'(random_word()), 64'd0, 64'hFFFF_FFFF_FFFF_FFFE);
+    reference.settle(version);
+    if (wait_done) begin
+      wait_flush(version);
+    end
+  endtask
+
+  // Poll FLUSH until done, after which no walk of an older version is left
+  task automatic wait_flush(input int version);
+    logic [63:0] data;
+    int polls;
+    polls = 0;
+    data = 64'd1;
+    while (data[0] && polls < 40) begin
+      read_register(REG_FLUSH, data);
+      polls = polls + 1;
+      if (data[63:1] != 63'd0) begin
+        report_error($sformatf("FLUSH reads %h", data));
+      end
+    end
+    if (data[0]) begin
+      report_error($sformatf("flush not done after %0d polls", polls));
+    end else begin
+      board.settle_all(version);
+      reference.prune(board.oldest_version());
+      progress($sformatf("flush done after %0d polls", polls));
+    end
+  endtask
+
+  // Bring the walker up with the tables built and the root written
+  task automatic bring_up();
+    start_up();
+    check_register(REG_STATUS, 64'd0, "status after reset");
+    write_root(root, 1'b1);
+    check_register(REG_STATUS, 64'd1, "status after the root write");
+  endtask
+
+  // Read fault records until none is left
+  task automatic collect_faults(input int expected, input int max_reads, output int found,
+                                ref logic [1:0] slices[$], ref logic [5:0] walks[$], ref int ports[$],
+                                ref int tags[$]);
+    logic [63:0] record;
+    int reads;
+    found = 0;
+    reads = 0;
+    while (found < expected && reads < max_reads) begin
+      read_register(REG_FAULT, record);
+      reads = reads + 1;
+      if (record[63]) begin
+        if (board.fault_record(record[49:46], record[45:42], record[35:0], record[62:61], record[60:59],
+                                 record[57:56], record[55:50])) begin
+          slices.push_back(record[57:56]);
+          walks.push_back(record[55:50]);
+          ports.push_back(record[49:46]);
+          tags.push_back(record[45:42]);
+          progress($sformatf("fault record: vpn %h reason %0d level %0d slice %0d walk %0d port %0d tag %0d",
+                             record[35:0], record[62:61], record[60:59], record[57:56], record[55:50],
+                             record[49:46], record[45:42]));
+        end
+        found = found + 1;
+        if (record[41:36] != 6'd0 || record[58] != 1'b0) begin
+          report_error($sformatf("fault record has bits set outside its fields: %h", record));
+        end
+      end else if (record != 64'd0) begin
+        report_error($sformatf("empty fault record reads %h", record));
+      end else begin
+        wait_cycles(50);
+      end
+    end
+  endtask
+
+  // End the run
+  task automatic finish_run();
+    u_pass.mode = 0;
+    if (u_pass.checked == 0) begin
+      report_error("pass_out was never checked");
+    end
+    progress($sformatf("%0d misses, %0d fills, %0d L2 reads, %0d ring requests", board.accepted_total,
+                       board.fills_total, u_l2.reads_total, u_ring.requests));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Select and run the test
+  initial begin
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "full_load";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_random(seed);
+    reference = new();
+    tables = new();
+    board = new();
+    #1;
+    progress($sformatf("seed %0d, core_clk period %0.3f ns, L2 latency %0d cycles", seed, period_ns, L2_LATENCY));
+    case (test_name)
+      "full_load": test_full_load();
+      "partial_load": test_partial_load();
+      "idle": test_idle();
+      "stream": test_stream();
+      "batching": test_batching();
+      "caches": test_caches();
+      "flush": test_flush();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "faults": test_faults();
+      "registers": test_registers();
+      default: report_error($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Print the activity window for power
+  task automatic print_window(input real start_ns, input real end_ns);
+    $display("FIGURE power_start_ns %0.1f", start_ns);
+    $display("FIGURE power_end_ns %0.1f", end_ns);
+  endtask
+
+  // All sixteen ports missing in bursts, upper levels hitting, pass bus toggling
+  task automatic test_full_load();
+    localparam int MEASURE_CYCLES = 8000;
+    real start_ns;
+    real end_ns;
+    real rate;
+    real mean;
+    build_tables(24, 0);
+    bring_up();
+    u_pass.mode = 1;
+    progress("warming the page walk caches");
+    warm_caches("warm-up");
+    progress("bursts on all sixteen ports");
+    feed(0, 15, PATTERN_BURSTS);
+    wait_cycles(1500);
+    progress("measuring");
+    board.clear_port_statistics();
+    board.open_window();
+    start_ns = $realtime;
+    wait_cycles(MEASURE_CYCLES);
+    board.window_open = 1'b0;
+    end_ns = $realtime;
+    stop_feeding();
+    rate = real'(board.window_fills) * 1000.0 / real'(MEASURE_CYCLES);
+    mean = real'(board.window_round_trip_sum) / real'(board.window_round_trip_count);
+    progress($sformatf("%0d fills in %0d cycles, mean round trip %0.1f cycles", board.window_fills,
+                       MEASURE_CYCLES, mean));
+    progress($sformatf("%0.1f misses in flight on average, %0.1f of them beyond the walks of their slice",
+                       real'(in_flight_sum) / real'(MEASURE_CYCLES), real'(beyond_walks_sum) / real'(MEASURE_CYCLES)));
+    progress($sformatf("%0.1f ports on average offer a miss that miss_ready holds back",
+                       real'(held_sum) / real'(MEASURE_CYCLES)));
+    for (int p = 0; p < 16; p++) begin
+      if (board.port_fills[p] == 0) begin
+        report_error($sformatf("port %0d got no fill under full load", p));
+      end
+    end
+    $display("FIGURE translations_per_kcycle %0.1f", rate);
+    $display("FIGURE mean_round_trip_cycles %0.1f", mean);
+    print_window(start_ns, end_ns);
+    u_ports.drain(4000, "full load");
+  endtask
+
+  // One slice's traffic and a quiet bus, then a flush that the stopped slices must take
+  task automatic test_partial_load();
+    localparam int MEASURE_CYCLES = 5000;
+    real start_ns;
+    real end_ns;
+    longint reads_before [4];
+    page_memory memory;
+    build_tables(16, 4);
+    bring_up();
+    u_pass.mode = 0;
+    progress("warming every slice");
+    warm_caches("warm-up");
+
+    // Measure one slice's traffic
+    progress("traffic for slice 0 only");
+    board.set_limits(4);
+    target_slice = 0;
+    feed(0, 15, PATTERN_SLICE);
+    wait_cycles(1000);
+    for (int s = 0; s < 4; s++) begin
+      reads_before[s] = u_l2.slice_reads[s];
+    end
+    board.open_window();
+    start_ns = $realtime;
+    wait_cycles(MEASURE_CYCLES);
+    board.window_open = 1'b0;
+    end_ns = $realtime;
+    for (int s = 1; s < 4; s++) begin
+      if (u_l2.slice_reads[s] != reads_before[s]) begin
+        report_error($sformatf("slice %0d read the L2 under slice 0 traffic", s));
+      end
+    end
+    progress($sformatf("%0.1f translations per kilocycle from slice 0",
+                       real'(board.window_fills) * 1000.0 / real'(MEASURE_CYCLES)));
+    print_window(start_ns, end_ns);
+
+    // Change every table and flush while slices 1 to 3 are stopped
+    progress("changing the tables and flushing under partial load");
+    void'(reference.open_version(root));
+    memory = reference.live();
+    foreach (small_regions[k]) begin
+      small_tables[k] = tables.map_region(memory, root, small_regions[k], 2, PERM_ALL);
+    end
+    foreach (large_pages[k]) begin
+      tables.map_large(memory, root, large_pages[k], 2, 3'(random_word()) | 3'b001);
+    end
+    flush(1'b1);
+    stop_feeding();
+    u_ports.drain(4000, "partial load");
+    board.set_limits(16);
+    progress("walking every slice after the flush");
+    warm_caches("after the flush");
+    warm_caches("second pass after the flush");
+  endtask
+
+  // No misses and a quiet bus, then the uncontended latencies
+  task automatic test_idle();
+    localparam int IDLE_CYCLES = 4000;
+    real start_ns;
+    real end_ns;
+    longint reads_before;
+    longint fills_before;
+    logic [35:0] first;
+    logic [35:0] second;
+    int round_trip;
+    build_tables(4, 2);
+    bring_up();
+    u_pass.mode = 0;
+    wait_cycles(100);
+    progress("idle");
+    reads_before = u_l2.reads_total;
+    fills_before = board.fills_total;
+    start_ns = $realtime;
+    wait_cycles(IDLE_CYCLES);
+    end_ns = $realtime;
+    if (u_l2.reads_total != reads_before || board.fills_total != fills_before) begin
+      report_error("L2 reads or fills while idle");
+    end
+    print_window(start_ns, end_ns);
+
+    // Walk a cold page, then a page whose upper levels hit
+    progress("uncontended round trips");
+    first = small_regions[0] + 36'd5;
+    board.push(3, first);
+    u_ports.drain(4000, "cold walk");
+    progress($sformatf("cold walk of four levels: %0d cycles", board.last_round_trip[3]));
+    second = steer(small_regions[0] + 36'd161, slice_of(first));
+    board.push(3, second);
+    u_ports.drain(2000, "warm walk");
+    round_trip = board.last_round_trip[3];
+    progress($sformatf("walk with upper levels hitting: %0d cycles", round_trip));
+    $display("FIGURE round_trip_cycles %0d", round_trip);
+    if (round_trip != ROUND_TRIP) begin
+      report_error($sformatf("uncontended round trip %0d cycles, expected %0d", round_trip, ROUND_TRIP));
+    end
+
+    // Walk a 2 MB page, then hit it in the leaf cache
+    first = large_pages[0] + 36'd7;
+    board.push(5, first);
+    u_ports.drain(4000, "large-page walk");
+    wait_cycles(40);
+    board.push(9, large_pages[0] + 36'd300);
+    u_ports.drain(200, "large-page hit");
+    round_trip = board.last_round_trip[9];
+    progress($sformatf("large-page hit: %0d cycles", round_trip));
+    $display("FIGURE leaf_hit_cycles %0d", round_trip);
+    if (round_trip > 7) begin
+      report_error($sformatf("large-page hit took %0d cycles, so fill_valid rose more than six cycles after the miss",
+                             round_trip));
+    end
+  endtask
+
+  // Sixteen ports streaming one 4 MB buffer
+  task automatic test_stream();
+    localparam int MEASURE_CYCLES = 4000;
+    longint reads_before [4];
+    longint reads_total;
+    real share;
+    real rate;
+    build_tables(2, 4);
+    stream_base = small_regions[0];
+    bring_up();
+    u_pass.mode = 2;
+    warm_caches("warm-up");
+
+    // Check that the stream spreads over the slices
+    progress("sixteen ports streaming one 4 MB buffer");
+    for (int p = 0; p < 16; p++) begin
+      stream_offset[p] = p * 64;
+    end
+    feed(0, 15, PATTERN_STREAM);
+    wait_cycles(1000);
+    for (int s = 0; s < 4; s++) begin
+      reads_before[s] = u_l2.slice_reads[s];
+    end
+    board.clear_port_statistics();
+    board.open_window();
+    wait_cycles(MEASURE_CYCLES);
+    board.window_open = 1'b0;
+    reads_total = 0;
+    for (int s = 0; s < 4; s++) begin
+      reads_total = reads_total + u_l2.slice_reads[s] - reads_before[s];
+    end
+    for (int s = 0; s < 4; s++) begin
+      share = real'(u_l2.slice_reads[s] - reads_before[s]) / real'(reads_total);
+      progress($sformatf("slice %0d: %0d misses, %0.1f%% of the L2 reads", s, board.slice_misses[s],
+                         share * 100.0));
+      if (share < 0.15 || share > 0.35) begin
+        report_error($sformatf("slice %0d takes %0.1f%% of the stream's L2 reads", s, share * 100.0));
+      end
+    end
+    rate = real'(board.window_fills) / real'(MEASURE_CYCLES);
+    progress($sformatf("stream: %0.3f translations a cycle", rate));
+    if (rate < 0.25) begin
+      report_error($sformatf("stream gives %0.3f translations a cycle", rate));
+    end
+
+    // Fill three slices with the stream and keep large-page hits to the fourth flowing
+    progress("twelve ports streaming through slices 0 to 2, four hitting large pages in slice 3");
+    stop_feeding();
+    u_ports.drain(4000, "stream");
+    foreach (large_pages[k]) begin
+      board.push(12, large_pages[k]);
+    end
+    u_ports.drain(4000, "large pages");
+    avoided_slice = 3;
+    target_slice = 3;
+    feed(0, 11, PATTERN_STREAM);
+    feed(12, 15, PATTERN_LEAF);
+    wait_cycles(500);
+    board.clear_port_statistics();
+    wait_cycles(MEASURE_CYCLES);
+    for (int p = 12; p < 16; p++) begin
+      progress($sformatf("port %0d: %0d large-page fills, longest %0d cycles", p, board.port_fills[p],
+                         board.port_round_trip_max[p]));
+      if (board.port_fills[p] < 150 || board.port_round_trip_max[p] > 64) begin
+        report_error($sformatf("large-page hits on port %0d stalled behind the stream", p));
+      end
+    end
+    stop_feeding();
+    u_ports.drain(4000, "stream");
+  endtask
+
+  // Joins around the cycle a line returns, and heads that start a new read while their line is written
+  task automatic test_batching();
+    logic [45:0] lines [8];
+    logic [35:0] heads [8];
+    logic [35:0] joiners [8];
+    int delays [8];
+    int reads_before [8];
+    int waited;
+    bit all_read;
+    page_memory memory;
+    logic [35:0] trial [$];
+    logic [35:0] base;
+    int word_first;
+    int joined;
+    int read_again;
+    build_tables(4, 0);
+    bring_up();
+    u_pass.mode = 2;
+    warm_caches("warm-up");
+
+    // Sweep the return of a head's line across the joiner's arrival
+    progress("joins placed around the cycle their line returns");
+    joined = 0;
+    read_again = 0;
+    for (int batch = 0; batch < 6; batch++) begin
+      for (int j = 0; j < 8; j++) begin
+        int region;
+        int index;
+        int head_word;
+        int joiner_word;
+        region = j % 4;
+        index = batch * 8 + j;
+        head_word = random_below(8);
+        joiner_word = (j % 3 == 0) ? head_word : random_below(8);
+        heads[j] = small_regions[region] + 36'(index * 8 + head_word);
+        joiners[j] = small_regions[region] + 36'(index * 8 + joiner_word);
+        lines[j] = leaf_line(region, heads[j]);
+        delays[j] = batch * 8 + j;
+        u_l2.hold(lines[j]);
+        reads_before[j] = u_l2.reads_of(lines[j]);
+        board.push(2 * j, heads[j]);
+      end
+      waited = 0;
+      all_read = 1'b0;
+      while (!all_read && waited < 2000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+        all_read = 1'b1;
+        for (int j = 0; j < 8; j++) begin
+          all_read = all_read & u_l2.was_read(lines[j]);
+        end
+      end
+      if (!all_read) begin
+        for (int j = 0; j < 8; j++) begin
+          if (!u_l2.was_read(lines[j])) begin
+            report_error($sformatf("read of line %h for vpn %h did not reach the L2", lines[j], heads[j]));
+          end
+        end
+      end
+      wait_cycles(20);
+      for (int c = 0; c < 80; c++) begin
+        @(negedge core_clk);
+        for (int j = 0; j < 8; j++) begin
+          if (c == 4 * j) begin
+            board.push(2 * j + 1, joiners[j]);
+          end
+          if (c == 4 * j + delays[j]) begin
+            u_l2.release_line(lines[j]);
+          end
+        end
+      end
+      u_ports.drain(3000, "join sweep");
+      for (int j = 0; j < 8; j++) begin
+        if (u_l2.reads_of(lines[j]) - reads_before[j] > 1) begin
+          read_again = read_again + 1;
+        end else begin
+          joined = joined + 1;
+        end
+      end
+    end
+    progress($sformatf("%0d joiners were served by the held read, %0d read the line again", joined, read_again));
+    if (joined == 0 || read_again == 0) begin
+      report_error("the sweep did not reach both sides of the batch closing");
+    end
+
+    // Sixteen walks a slice on one PD line, two on each PD entry, so a head wakes while its line is written
+    progress("heads that start a new read while their old line is still written");
+    memory = reference.live();
+    for (int round = 0; round < 3; round++) begin
+      trial.delete();
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 8; i++) begin
+          base = vpn_of(1, 2, 64 + round * 32 + s * 8 + i, 0);
+          void'(tables.map_region(memory, root, base, 1, PERM_ALL));
+          base = steer(base + 36'(random_below(64) * 8), s);
+          word_first = (round == 1) ? 0 : 6;
+          if (round == 2) begin
+            word_first = random_below(7);
+          end
+          trial.push_back(base + 36'(word_first));
+          trial.push_back(base + 36'(word_first + 1));
+        end
+      end
+      for (int i = trial.size() - 1; i > 0; i--) begin
+        int other;
+        logic [35:0] swap;
+        other = random_below(i + 1);
+        swap = trial[i];
+        trial[i] = trial[other];
+        trial[other] = swap;
+      end
+      foreach (trial[i]) begin
+        board.push(i % 16, trial[i]);
+      end
+      u_ports.drain(5000, "new heads");
+    end
+  endtask
+
+  // Concurrent cache inserts, and permissions cached with upper-level entries
+  task automatic test_caches();
+    page_memory memory;
+    logic [35:0] set_pages [3];
+    logic [35:0] line_regions [8];
+    logic [35:0] set_regions [8];
+    logic [35:0] vpn;
+    logic [48:0] address;
+    logic [63:0] entry;
+    logic [35:0] guarded [$];
+    build_tables(2, 0);
+    memory = reference.live();
+
+    // Three 2 MB pages in one leaf-cache set
+    set_pages[0] = vpn_of(1, 3, 5, 0);
+    set_pages[1] = vpn_of(1, 3, 133, 0);
+    set_pages[2] = vpn_of(1, 4, 5, 0);
+    foreach (set_pages[i]) begin
+      tables.map_large(memory, root, set_pages[i], 1, 3'(random_word()) | 3'b001);
+    end
+
+    // Eight regions on one PD line, and eight regions that share the low PD index bits
+    for (int i = 0; i < 8; i++) begin
+      line_regions[i] = vpn_of(1, 2, 16 + i, 0);
+      void'(tables.map_region(memory, root, line_regions[i], 1, PERM_ALL));
+      set_regions[i] = vpn_of(1, 2, 3 + 64 * i, 0);
+      if (i % 2 == 0) begin
+        void'(tables.map_region(memory, root, set_regions[i], 1, PERM_ALL));
+      end else begin
+        tables.map_large(memory, root, set_regions[i], 1, 3'b011);
+      end
+    end
+
+    // A read-only PDPT above a writable PD and PT, a PML4 entry without user, a PDPT with no-execute
+    guarded.push_back(vpn_of(1, 6, 0, 0));
+    guarded.push_back(vpn_of(1, 6, 1, 0));
+    guarded.push_back(vpn_of(7, 0, 0, 0));
+    guarded.push_back(vpn_of(1, 8, 0, 0));
+    void'(tables.map_region(memory, root, guarded[0], 1, PERM_ALL));
+    tables.map_large(memory, root, guarded[1], 1, 3'b011);
+    void'(tables.map_region(memory, root, guarded[2], 1, PERM_ALL));
+    void'(tables.map_region(memory, root, guarded[3], 1, PERM_ALL));
+    address = tables.entry_address(memory, root, 2, guarded[0], PERM_ALL);
+    entry = memory.read_word(address);
+    memory.write_word(address, tables.pointer_entry(entry[51:12], 3'b010));
+    address = tables.entry_address(memory, root, 3, guarded[2], PERM_ALL);
+    entry = memory.read_word(address);
+    memory.write_word(address, tables.pointer_entry(entry[51:12], 3'b001));
+    address = tables.entry_address(memory, root, 2, guarded[3], PERM_ALL);
+    entry = memory.read_word(address);
+    memory.write_word(address, tables.pointer_entry(entry[51:12], 3'b111));
+    foreach (guarded[g]) begin
+      if (g != 1) begin
+        for (int i = 0; i < 512; i++) begin
+          vpn = guarded[g] + 36'(i);
+          address = tables.entry_address(memory, root, 0, vpn, PERM_ALL);
+          memory.write_word(address, tables.page_entry(page_frame(vpn, 1), 3'b011));
+        end
+      end
+    end
+    reference.restart(root);
+    bring_up();
+    u_pass.mode = 2;
+
+    // Sixteen walks on one 2 MB page whose leaf-cache set already holds another page
+    progress("sixteen walks on one 2 MB page");
+    board.push(0, set_pages[1] + 36'd1);
+    u_ports.drain(3000, "first large page");
+    wait_cycles(40);
+    for (int p = 0; p < 16; p++) begin
+      board.push(p, set_pages[0] + 36'(p * 31));
+    end
+    u_ports.drain(3000, "sixteen walks on one 2 MB page");
+    wait_cycles(40);
+    board.clear_port_statistics();
+    for (int p = 0; p < 16; p++) begin
+      board.push(p, set_pages[1] + 36'(random_below(512)));
+    end
+    u_ports.drain(1000, "hits on the other page of the set");
+    for (int p = 0; p < 16; p++) begin
+      if (board.port_round_trip_max[p] > 100) begin
+        report_error($sformatf("port %0d: the cached large page was lost from its set (%0d cycles)", p,
+                               board.port_round_trip_max[p]));
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 16; p++) begin
+        board.push(p, set_pages[(p + round) % 3] + 36'(random_below(512)));
+      end
+      u_ports.drain(3000, "three pages in one set");
+    end
+
+    // Sixteen walks on one PD line, four a slice, then again through the page walk cache
+    progress("sixteen walks on one PD line");
+    for (int round = 0; round < 3; round++) begin
+      board.clear_port_statistics();
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          board.push(4 * s + i, steer(line_regions[2 * i + s % 2] + 36'(random_below(512)), s));
+        end
+      end
+      u_ports.drain(4000, "walks on one PD line");
+      if (round > 0) begin
+        for (int p = 0; p < 16; p++) begin
+          if (board.port_round_trip_max[p] > ROUND_TRIP + 200) begin
+            report_error($sformatf("walk %0d on the PD line took %0d cycles, so its PD entry was not cached", p,
+                                   board.port_round_trip_max[p]));
+          end
+        end
+      end
+    end
+
+    // Sixteen walks on regions that share the low PD index bits
+    progress("sixteen walks on regions that share low index bits");
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int k = 0; k < 2; k++) begin
+          board.push(2 * i + k, steer(set_regions[i] + 36'(random_below(512)), (round + k) % 4));
+        end
+      end
+      u_ports.drain(4000, "walks on regions of one set");
+    end
+
+    // Walk the guarded regions twice, the second time through cached entries
+    progress("read-only PDPT above writable PD and PT, walked twice");
+    for (int round = 0; round < 3; round++) begin
+      foreach (guarded[g]) begin
+        for (int s = 0; s < 4; s++) begin
+          board.push(4 * g + s, steer(guarded[g] + 36'(random_below(512)), s));
+        end
+      end
+      u_ports.drain(4000, "guarded regions");
+    end
+  endtask
+
+  // Change the tables in place with new page tables, rewritten entries, a moved 2 MB page and a new PD table
+  function automatic void change_tables(int salt);
+    page_memory memory;
+    logic [48:0] address;
+    logic [63:0] entry;
+    logic [39:0] old_table;
+    logic [39:0] new_table;
+    int k;
+    memory = reference.live();
+    k = random_below(small_regions.size());
+    small_tables[k] = tables.map_region(memory, root, small_regions[k], salt, PERM_ALL);
+    k = random_below(small_regions.size());
+    for (int i = 0; i < 512; i++) begin
+      memory.write_word({small_tables[k], i[8:0]},
+                        tables.page_entry(page_frame(small_regions[k] + 36'(i), salt), 3'(random_word())));
+    end
+    k = random_below(large_pages.size());
+    tables.map_large(memory, root, large_pages[k], salt, 3'(random_word()) | 3'b001);
+    address = tables.entry_address(memory, root, 2, small_regions[0], PERM_ALL);
+    entry = memory.read_word(address);
+    old_table = entry[51:12];
+    new_table = tables.allocate_table();
+    for (int i = 0; i < 512; i++) begin
+      memory.write_word({new_table, i[8:0]}, memory.read_word({old_table, i[8:0]}));
+    end
+    memory.write_word(address, tables.pointer_entry(new_table, PERM_ALL));
+    k = random_below(small_regions.size());
+    small_tables[k] = tables.map_region(memory, root, small_regions[k], salt + 1, PERM_ALL);
+  endfunction
+
+  // Build a second tree that maps every region to other frames
+  function automatic void new_tree(int salt);
+    page_memory memory;
+    root = tables.allocate_table();
+    void'(reference.open_version(root));
+    memory = reference.live();
+    foreach (small_regions[k]) begin
+      small_tables[k] = tables.map_region(memory, root, small_regions[k], salt, PERM_ALL);
+    end
+    foreach (large_pages[k]) begin
+      tables.map_large(memory, root, large_pages[k], salt, 3'(random_word()) | 3'b001);
+    end
+  endfunction
+
+  // Change tables, flush and change the root while walks are in flight
+  task automatic test_flush();
+    build_tables(8, 4);
+    bring_up();
+    u_pass.mode = 2;
+    u_l2.ready_percent = 70;
+    board.set_limits(6);
+    feed(0, 15, PATTERN_RANDOM);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(1200 + random_below(400));
+      progress("changing tables in place, then flushing");
+      void'(reference.open_version(root));
+      change_tables(2 + 2 * round);
+      flush(1'b1);
+      wait_cycles(1200 + random_below(400));
+      progress("new root while walks are in flight");
+      new_tree(10 + round);
+      if (round == 1) begin
+        write_root(root, 1'b0);
+        flush(1'b1);
+      end else begin
+        write_root(root, 1'b1);
+      end
+    end
+    wait_cycles(1000);
+    stop_feeding();
+    u_ports.drain(6000, "flush");
+  endtask
+
+  // Core reset alone in mid-traffic, three times
+  task automatic test_core_reset();
+    longint accepted_before;
+    build_tables(8, 4);
+    bring_up();
+    u_pass.mode = 2;
+    u_l2.ready_percent = 80;
+    feed(0, 15, PATTERN_RANDOM);
+    wait_cycles(2000);
+
+    // Reset, then hold ROOT back while misses wait for it
+    progress("core reset in mid-traffic");
+    if (board.unfilled() == 0) begin
+      report_error("no walk in flight when the reset came");
+    end
+    core_reset(40);
+    reference.restart(root);
+    progress("reset released, so misses wait for ROOT");
+    accepted_before = board.accepted_total;
+    wait_cycles(300);
+    check_register(REG_STATUS, 64'd0, "status after a core reset");
+    check_register(REG_CONTROL, 64'd3, "control after a core reset");
+    if (board.accepted_total != accepted_before) begin
+      report_error("a miss was taken before ROOT was written");
+    end
+    write_root(root, 1'b0);
+    wait_cycles(30);
+    if (board.accepted_total < accepted_before + 16) begin
+      report_error($sformatf("only %0d misses taken after ROOT", board.accepted_total - accepted_before));
+    end
+    wait_flush(reference.current_version());
+    wait_cycles(2000);
+
+    // Reset, then ROOT on the first ring cycle after it
+    progress("core reset, then ROOT on the first ring cycle");
+    core_reset(25);
+    reference.restart(root);
+    write_root(root, 1'b1);
+    wait_cycles(2000);
+
+    // Reset with a CONTROL write crossing into the core domain during it
+    progress("core reset with a CONTROL write in flight");
+    fork
+      core_reset(200);
+      begin
+        wait_cycles(5);
+        write_register(REG_CONTROL, 64'd1, 64'd1, '1);
+      end
+    join
+    reference.restart(root);
+    accepted_before = board.accepted_total;
+    check_register(REG_CONTROL, 64'd1, "control written during the core reset");
+    if (board.accepted_total != accepted_before) begin
+      report_error("a miss was taken before ROOT was written");
+    end
+    write_register(REG_CONTROL, 64'd3, 64'd3, '1);
+    write_root(root, 1'b1);
+    wait_cycles(2000);
+    stop_feeding();
+    u_ports.drain(6000, "core reset");
+  endtask
+
+  // Ring reset alone in mid-traffic
+  task automatic test_ring_reset();
+    longint fills_before;
+    logic [63:0] data;
+    logic [63:0] response;
+    bit ok;
+    logic [39:0] other_root;
+    page_memory memory;
+    int offsets [6] = '{0, 1, 2, 4, 7, 11};
+    build_tables(8, 4);
+    bring_up();
+    u_pass.mode = 2;
+    warm_caches("warm-up");
+    feed(0, 15, PATTERN_RANDOM);
+    wait_cycles(1500);
+
+    // A write sent during the reset must be dropped
+    progress("ring reset in mid-traffic");
+    fills_before = board.fills_total;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    u_ring.send_only({COMMAND_WRITE, 6'd0, REG_CONTROL, 64'd0});
+    repeat (3) @(negedge ring_clk);
+    if (board.fills_total == fills_before) begin
+      report_error("no fill while the ring was in reset");
+    end
+    ring_rst_n = 1'b1;
+
+    // Read on the first ring cycle the node can take
+    @(negedge ring_clk);
+    check_register(REG_CONTROL, 64'd3, "control after a write sent during the ring reset");
+
+    // A ROOT write cut by a ring reset is applied whole or not at all
+    memory = reference.live();
+    foreach (offsets[k]) begin
+      progress($sformatf("ring reset %0d cycles after a ROOT write", offsets[k]));
+      other_root = tables.allocate_table();
+      for (int i = 0; i < 512; i++) begin
+        memory.write_word({other_root, i[8:0]}, memory.read_word({root, i[8:0]}));
+      end
+      fills_before = board.fills_total;
+      fork
+        u_ring.access(COMMAND_WRITE, REG_ROOT, {24'd0, other_root}, response, ok);
+        begin
+          repeat (5 + offsets[k]) @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          repeat (4) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+      join
+      @(negedge ring_clk);
+      read_register(REG_ROOT, data);
+      if (data == {1'b1, 23'd0, other_root}) begin
+        root = other_root;
+        reference.replace_root(root);
+        wait_flush(reference.current_version());
+      end else if (data != {1'b1, 23'd0, root}) begin
+        report_error($sformatf("ROOT reads %h after a cut write of %h over %h", data, other_root, root));
+      end
+      if (ok && data[39:0] != other_root) begin
+        report_error("a ROOT write was answered but not applied");
+      end
+      if (board.fills_total == fills_before) begin
+        report_error("no fill around the ring reset");
+      end
+      wait_cycles(300);
+    end
+    stop_feeding();
+    u_ports.drain(6000, "ring reset");
+  endtask
+
+  // Resume a parked walk
+  task automatic resume(input logic [1:0] slice, input logic [5:0] walk, input bit abort);
+    write_register(REG_RESUME, {55'd0, abort, slice, walk}, 64'd0, '1);
+  endtask
+
+  // Faults, their records and resumes, flushes while walks are parked
+  task automatic test_faults();
+    page_memory memory;
+    logic [35:0] faulting [8];
+    logic [63:0] entry;
+    logic [48:0] address;
+    logic [1:0] slices [$];
+    logic [5:0] walks [$];
+    int ports [$];
+    int tags [$];
+    int found;
+    bit parked;
+    bit abort;
+    build_tables(4, 2);
+    memory = reference.live();
+
+    // Entries that fault at every level
+    faulting[0] = small_regions[0] + 36'd77;
+    faulting[1] = vpn_of(1, 2, 40, 9);
+    faulting[2] = vpn_of(1, 9, 0, 0) + 36'd5;
+    faulting[3] = vpn_of(5, 0, 0, 0) + 36'd6;
+    faulting[4] = vpn_of(6, 1, 1, 1);
+    faulting[5] = vpn_of(1, 10, 2, 3);
+    faulting[6] = vpn_of(1, 3, 20, 4);
+    faulting[7] = faulting[0];
+    address = tables.entry_address(memory, root, 0, faulting[0], PERM_ALL);
+    entry = random_word();
+    entry[0] = 1'b0;
+    memory.write_word(address, entry);
+    entry = tables.pointer_entry(tables.allocate_table(), PERM_ALL);
+    entry[7] = 1'b1;
+    memory.write_word({root, faulting[4][35:27]}, entry);
+    entry = tables.pointer_entry(tables.allocate_table(), PERM_ALL);
+    entry[7] = 1'b1;
+    tables.set_entry(memory, root, 2, faulting[5], entry);
+    entry = tables.large_entry(large_frame(faulting[6], 1), PERM_ALL);
+    entry[16] = 1'b1;
+    tables.set_entry(memory, root, 1, faulting[6], entry);
+    reference.restart(root);
+    bring_up();
+    u_pass.mode = 2;
+
+    // Park eight walks beside ordinary traffic
+    progress("eight faulting misses beside ordinary traffic");
+    board.set_limits(6);
+    feed(0, 7, PATTERN_RANDOM);
+    foreach (faulting[i]) begin
+      board.push(8 + i, faulting[i]);
+    end
+    wait_cycles(3200);
+    collect_faults(8, 60, found, slices, walks, ports, tags);
+    if (found != 8) begin
+      report_error($sformatf("%0d fault records, expected 8", found));
+    end
+    check_register(REG_STATUS, 64'd1, "status with every record read");
+    check_register(REG_FAULT, 64'd0, "fault record after every record was read");
+
+    // A flush must finish while walks are parked
+    progress("flush while walks are parked");
+    flush(1'b1);
+
+    // Resumes naming walks that are not parked
+    progress("resumes naming walks that are not parked");
+    foreach (walks[i]) begin
+      for (int other = 0; other < 2; other++) begin
+        logic [1:0] slice;
+        logic [5:0] walk;
+        slice = (other == 0) ? slices[i] : slices[i] + 2'd1;
+        walk = (other == 0) ? walks[i] + 6'd1 : walks[i];
+        parked = 1'b0;
+        foreach (walks[j]) begin
+          if (slices[j] == slice && walks[j] == walk) begin
+            parked = 1'b1;
+          end
+        end
+        if (!parked) begin
+          resume(slice, walk, 1'b1);
+        end
+      end
+    end
+    wait_cycles(400);
+    if (board.parked_count() != found) begin
+      report_error($sformatf("%0d walks parked after resumes to other walks, expected %0d",
+                             board.parked_count(), found));
+    end
+
+    // Fix four tables and retry those walks, and abort the rest
+    progress("retry after fixing the tables, abort the others");
+    address = tables.entry_address(memory, root, 0, faulting[0], PERM_ALL);
+    memory.write_word(address, tables.page_entry(page_frame(faulting[0], 1), 3'b011));
+    void'(tables.map_region(memory, root, {faulting[1][35:9], 9'd0}, 1, PERM_ALL));
+    void'(tables.map_region(memory, root, {faulting[5][35:9], 9'd0}, 1, PERM_ALL));
+    tables.map_large(memory, root, faulting[6], 1, 3'b110);
+    foreach (walks[i]) begin
+      abort = !(ports[i] == 8 || ports[i] == 9 || ports[i] == 13 || ports[i] == 14);
+      board.resumed(ports[i], tags[i], abort, core_cycle);
+      resume(slices[i], walks[i], abort);
+    end
+    stop_feeding();
+    u_ports.drain(4000, "resumed walks");
+
+    // Resumes repeated after the walks have left
+    progress("resumes repeated after the walks left");
+    feed(0, 15, PATTERN_RANDOM);
+    wait_cycles(200);
+    foreach (walks[i]) begin
+      resume(slices[i], walks[i], 1'b1);
+    end
+    wait_cycles(400);
+
+    // A root write and a flush back to back must leave old walks old
+    progress("ROOT then FLUSH with old walks in flight");
+    new_tree(20);
+    write_root(root, 1'b0);
+    flush(1'b1);
+    wait_cycles(1500);
+    stop_feeding();
+    u_ports.drain(6000, "faults");
+    check_register(REG_FAULT, 64'd0, "fault record at the end");
+  endtask
+
+  // Register values, ring forwarding, and the CONTROL switches
+  task automatic test_registers();
+    logic [63:0] junk;
+    logic [35:0] vpn;
+    int round_trip;
+    build_tables(4, 4);
+    start_up();
+
+    // Values after reset
+    progress("register values after reset");
+    check_register(REG_CONTROL, 64'd3, "reset value");
+    check_register(REG_ROOT, 64'd0, "reset value");
+    check_register(REG_FLUSH, 64'd0, "reset value");
+    check_register(REG_FAULT, 64'd0, "reset value");
+    check_register(REG_RESUME, 64'd0, "reset value");
+    check_register(REG_STATUS, 64'd0, "reset value");
+    check_register(8'h06, 64'd0, "unused address");
+    check_register(8'hFF, 64'd0, "unused address");
+    junk = random_word();
+    write_register(8'h06, junk, 64'd0, '1);
+    check_register(8'h06, 64'd0, "unused address after a write");
+
+    // Misses wait for ROOT, whatever CONTROL holds
+    progress("misses wait for ROOT");
+    for (int p = 0; p < 16; p++) begin
+      board.push(p, small_regions[p % 4] + 36'(random_below(512)));
+    end
+    write_register(REG_CONTROL, 64'd0, 64'd0, '1);
+    check_register(REG_CONTROL, 64'd0, "control");
+    write_register(REG_CONTROL, 64'hFFFF_FFFF_FFFF_FFFE, 64'd2, '1);
+    write_register(REG_CONTROL, 64'd3, 64'd3, '1);
+    wait_cycles(100);
+    if (board.accepted_total != 0) begin
+      report_error("a miss was taken before ROOT was written");
+    end
+    write_root(root, 1'b1);
+    check_register(REG_ROOT, {1'b1, 23'd0, root}, "root");
+    check_register(REG_STATUS, 64'd1, "status");
+    u_ports.drain(4000, "first misses");
+
+    // Packets for other nodes pass with the hop count decremented
+    progress("ring packets for other nodes");
+    u_ring.forward({COMMAND_READ, 6'd1, REG_CONTROL, 64'(random_word())});
+    u_ring.forward({COMMAND_WRITE, 6'd5, REG_CONTROL, 64'd0});
+    u_ring.forward({COMMAND_WRITE, 6'd63, REG_ROOT, 64'd7});
+    u_ring.forward({COMMAND_RESPONSE, 6'd0, REG_CONTROL, 64'(random_word())});
+    u_ring.forward({COMMAND_RESPONSE, 6'd9, REG_FAULT, 64'(random_word())});
+    check_register(REG_CONTROL, 64'd3, "control after writes for other nodes");
+    check_register(REG_ROOT, {1'b1, 23'd0, root}, "root after writes for other nodes");
+
+    // Walk large pages with the leaf cache off and check they are not inserted
+    progress("leaf cache switched off and on");
+    vpn = large_pages[0];
+    board.push(0, vpn + 36'd1);
+    u_ports.drain(3000, "large page");
+    wait_cycles(40);
+    board.push(0, vpn + 36'd2);
+    u_ports.drain(200, "large-page hit");
+    if (board.last_round_trip[0] > 20) begin
+      report_error($sformatf("large-page hit took %0d cycles", board.last_round_trip[0]));
+    end
+    write_register(REG_CONTROL, 64'd2, 64'd2, '1);
+    board.push(0, vpn + 36'd3);
+    u_ports.drain(3000, "large page with the leaf cache off");
+    if (board.last_round_trip[0] < 100) begin
+      report_error($sformatf("large page took %0d cycles with the leaf cache off", board.last_round_trip[0]));
+    end
+    board.push(0, large_pages[1] + 36'd1);
+    u_ports.drain(3000, "large page walked with the leaf cache off");
+    write_register(REG_CONTROL, 64'd3, 64'd3, '1);
+    wait_cycles(40);
+    board.push(0, large_pages[1] + 36'd2);
+    u_ports.drain(3000, "large page walked while the leaf cache was off");
+    if (board.last_round_trip[0] < 100) begin
+      report_error("a large page walked with the leaf cache off was inserted");
+    end
+    board.push(0, vpn + 36'd4);
+    u_ports.drain(200, "large-page hit after the leaf cache is back");
+    if (board.last_round_trip[0] > 20) begin
+      report_error($sformatf("large-page hit took %0d cycles after the leaf cache came back",
+                             board.last_round_trip[0]));
+    end
+
+    // Read four levels a walk with the page walk cache off
+    progress("page walk cache switched off and on");
+    vpn = small_regions[1] + 36'd9;
+    board.push(1, vpn);
+    u_ports.drain(4000, "walk");
+    board.push(1, steer(small_regions[1] + 36'd200, slice_of(vpn)));
+    u_ports.drain(2000, "walk through the page walk cache");
+    round_trip = board.last_round_trip[1];
+    if (round_trip > ROUND_TRIP + 40) begin
+      report_error($sformatf("walk with upper levels cached took %0d cycles", round_trip));
+    end
+    write_register(REG_CONTROL, 64'd1, 64'd1, '1);
+    board.push(1, steer(small_regions[1] + 36'd300, slice_of(vpn)));
+    u_ports.drain(4000, "walk with the page walk cache off");
+    round_trip = board.last_round_trip[1];
+    if (round_trip < 4 * L2_LATENCY) begin
+      report_error($sformatf("walk took %0d cycles with the page walk cache off", round_trip));
+    end
+    write_register(REG_CONTROL, 64'd3, 64'd3, '1);
+
+    // Random traffic with a slow L2
+    progress("random traffic with a slow L2");
+    u_pass.mode = 2;
+    u_l2.ready_percent = 40;
+    feed(0, 15, PATTERN_RANDOM);
+    wait_cycles(3000);
+    stop_feeding();
+    u_ports.drain(6000, "slow L2");
+  endtask
+endmodule
