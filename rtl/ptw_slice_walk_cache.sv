@@ -59,12 +59,22 @@ module ptw_slice_walk_cache
   logic [5:0]       touch_set;
   logic [1:0]       touch_way;
 
+  localparam int QUEUE = 4;
+
+  logic [5:0]       queue_set [QUEUE];
+  logic [27:0]      queue_tag [QUEUE];
+  logic [63:0]      queue_data [QUEUE];
+  logic [1:0]       queue_head;
+  logic [1:0]       queue_tail;
+  logic [2:0]       queue_count;
+  logic [2:0]       queue_count_next;
+  logic             queue_full;
+
   logic             insert_pending;
   logic             insert_writing;
   logic [5:0]       insert_set;
   logic [27:0]      insert_tag;
   logic [63:0]      insert_data;
-  logic             insert_pending_next;
   logic             insert_read;
   logic             insert_take;
   logic [WAYS-1:0]  insert_valid_ways;
@@ -154,31 +164,45 @@ module ptw_slice_walk_cache
     touch_way <= hit_way;
   end
 
-  // Hold one insert and drop any other that comes while it waits or writes. Lookups are not picked meanwhile, so the
-  // read-modify-write owns the port for both cycles and no later access reads the set before the write lands.
-  assign insert_take = insert_valid && !insert_pending && !insert_writing && !flush;
-  assign insert_read = insert_pending && !lookup_valid && !flush;
+  // Queue inserts, since a batch can wake one walk a cycle and each may insert. Lookups are not picked while the
+  // queue holds an entry, so every read-modify-write owns the port for both cycles and no later access reads the set
+  // before the write lands. An insert that finds the queue full is dropped.
+  assign queue_full = (queue_count == 3'(QUEUE));
+  assign insert_pending = (queue_count != '0);
+  assign insert_take = insert_valid && !queue_full && !flush;
+  assign insert_read = insert_pending && !insert_writing && !lookup_valid && !flush;
+  assign queue_count_next = queue_count + 3'(insert_take) - 3'(insert_writing);
 
-  assign insert_pending_next = insert_take || (insert_pending && !insert_read && !flush);
+  assign insert_set = queue_set[queue_head];
+  assign insert_tag = queue_tag[queue_head];
+  assign insert_data = queue_data[queue_head];
 
   // Register the lookup hold as one flop, since it gates every walk's request in the pick loop
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      insert_pending <= 1'b0;
+    if (!rst_n || flush) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
       insert_writing <= 1'b0;
       lookup_block <= 1'b0;
     end else begin
-      insert_pending <= insert_pending_next;
+      queue_count <= queue_count_next;
       insert_writing <= insert_read;
-      lookup_block <= insert_pending_next || insert_read;
+      lookup_block <= (queue_count_next != '0) || insert_read;
+      if (insert_take) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (insert_writing) begin
+        queue_head <= queue_head + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (insert_take) begin
-      insert_set <= set_of(insert_level, insert_vpn);
-      insert_tag <= tag_of(insert_level, insert_vpn);
-      insert_data <= insert_entry;
+      queue_set[queue_tail] <= set_of(insert_level, insert_vpn);
+      queue_tag[queue_tail] <= tag_of(insert_level, insert_vpn);
+      queue_data[queue_tail] <= insert_entry;
     end
   end
 

@@ -794,7 +794,7 @@ module ptw_tb;
         heads[j] = small_regions[region] + 36'(index * 8 + head_word);
         joiners[j] = small_regions[region] + 36'(index * 8 + joiner_word);
         lines[j] = leaf_line(region, heads[j]);
-        delays[j] = batch * 8 + j;
+        delays[j] = batch * 8 + j - 16;
         u_l2.hold(lines[j]);
         reads_before[j] = u_l2.reads_of(lines[j]);
         board.push(2 * j, heads[j]);
@@ -816,14 +816,16 @@ module ptw_tb;
           end
         end
       end
-      wait_cycles(20);
-      for (int c = 0; c < 80; c++) begin
+      // Let the held reads fall due, so that a release returns its line at once
+      wait_cycles(L2_LATENCY + 20);
+      // Start the joiners 16 cycles in, so that a negative delay returns the line before its joiner arrives
+      for (int c = 0; c < 96; c++) begin
         @(negedge core_clk);
         for (int j = 0; j < 8; j++) begin
-          if (c == 4 * j) begin
+          if (c == 4 * j + 16) begin
             board.push(2 * j + 1, joiners[j]);
           end
-          if (c == 4 * j + delays[j]) begin
+          if (c == 4 * j + 16 + delays[j]) begin
             u_l2.release_line(lines[j]);
           end
         end
