@@ -232,8 +232,13 @@ module ptw_slice_walk_cache
 
   // Merge the new way into the whole data word
   always_comb begin
-    data_wdata = data_rdata;
-    data_wdata[64 * victim +: 64] = insert_data;
+    for (int way = 0; way < WAYS; way++) begin
+      if (victim == 2'(way)) begin
+        data_wdata[64 * way +: 64] = insert_data;
+      end else begin
+        data_wdata[64 * way +: 64] = data_rdata[64 * way +: 64];
+      end
+    end
   end
 
   // Update valid and pseudo-LRU bits
