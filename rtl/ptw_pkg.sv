@@ -2,7 +2,7 @@
 package ptw_pkg;
 
   // Sizing
-  localparam int WALKS = 64;
+  localparam int WALKS = 48;
   localparam int PORTS = 16;
   localparam int SLICES = 4;
   localparam int SLICE_CHAINS = 8;
