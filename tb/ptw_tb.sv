@@ -759,6 +759,9 @@ module ptw_tb;
 
   // Joins around the cycle a line returns, and heads that start a new read while their line is written
   task automatic test_batching();
+    localparam int SWEEP_FIRST = -4;
+    localparam int STREAM_ROUNDS = 8;
+    localparam int STREAM_JOINERS = 15;
     logic [45:0] lines [8];
     logic [35:0] heads [8];
     logic [35:0] joiners [8];
@@ -772,12 +775,16 @@ module ptw_tb;
     int word_first;
     int joined;
     int read_again;
+    longint offsets [$];
+    bit again [$];
+    longint served_last;
+    longint again_first;
     build_tables(4, 0);
     bring_up();
     u_pass.mode = 2;
     warm_caches("warm-up");
 
-    // Sweep the return of a head's line across the joiner's arrival
+    // Sweep the return of a head's line across the joiner's arrival, once with the head's word and once without
     progress("joins placed around the cycle their line returns");
     joined = 0;
     read_again = 0;
@@ -790,11 +797,11 @@ module ptw_tb;
         region = j % 4;
         index = batch * 8 + j;
         head_word = random_below(8);
-        joiner_word = (j % 3 == 0) ? head_word : random_below(8);
+        joiner_word = (batch >= 3) ? head_word : (head_word + 1 + random_below(7)) % 8;
         heads[j] = small_regions[region] + 36'(index * 8 + head_word);
         joiners[j] = small_regions[region] + 36'(index * 8 + joiner_word);
         lines[j] = leaf_line(region, heads[j]);
-        delays[j] = batch * 8 + j - 16;
+        delays[j] = (batch % 3) * 8 + j + SWEEP_FIRST;
         u_l2.hold(lines[j]);
         reads_before[j] = u_l2.reads_of(lines[j]);
         board.push(2 * j, heads[j]);
@@ -822,16 +829,20 @@ module ptw_tb;
       for (int c = 0; c < 96; c++) begin
         @(negedge core_clk);
         for (int j = 0; j < 8; j++) begin
-          if (c == 4 * j + 16) begin
+          if (c == 6 * j + 16) begin
             board.push(2 * j + 1, joiners[j]);
           end
-          if (c == 4 * j + 16 + delays[j]) begin
+          if (c == 6 * j + 16 + delays[j]) begin
             u_l2.release_line(lines[j]);
           end
         end
       end
       u_ports.drain(3000, "join sweep");
+
+      // Record each joiner's miss transfer relative to the return of its head's line
       for (int j = 0; j < 8; j++) begin
+        offsets.push_back(board.last_accepted[2 * j + 1] - u_l2.returned_at(lines[j]));
+        again.push_back(u_l2.reads_of(lines[j]) - reads_before[j] > 1);
         if (u_l2.reads_of(lines[j]) - reads_before[j] > 1) begin
           read_again = read_again + 1;
         end else begin
@@ -844,13 +855,91 @@ module ptw_tb;
       report_error("the sweep did not reach both sides of the batch closing");
     end
 
-    // Sixteen walks a slice on one PD line, two on each PD entry, so a head wakes while its line is written
+    // Report where the outcome changes
+    served_last = -1000;
+    again_first = 1000;
+    foreach (offsets[i]) begin
+      if (again[i] && offsets[i] < again_first) begin
+        again_first = offsets[i];
+      end
+      if (!again[i] && offsets[i] > served_last) begin
+        served_last = offsets[i];
+      end
+    end
+    progress($sformatf("joiner offsets from the return: served up to %0d, read again from %0d", served_last,
+                       again_first));
+
+    // Send fifteen joiners of one line at once, so that the arbiter takes them one a cycle across the acceptance
+    progress("streams of joiners across the acceptance of their line");
+    for (int round = 0; round < STREAM_ROUNDS; round++) begin
+      int region;
+      int head_word;
+      int joiner_word;
+      int reads_start;
+      longint head_taken;
+      longint request_latency;
+      longint joiner_taken;
+      longint returned;
+      bit taken_together;
+      logic [45:0] line;
+      logic [35:0] head;
+      region = round % 4;
+      head_word = random_below(8);
+      joiner_word = (round % 2 == 0) ? head_word : (head_word + 1 + random_below(7)) % 8;
+      head = small_regions[region] + 36'((48 + round) * 8 + head_word);
+      line = leaf_line(region, head);
+      u_l2.hold(line);
+      reads_start = u_l2.reads_of(line);
+      board.push(0, head);
+      waited = 0;
+      while (!u_l2.was_read(line) && waited < 2000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      head_taken = board.last_accepted[0];
+      request_latency = u_l2.seen_line[line] - head_taken;
+      wait_cycles(L2_LATENCY + 20);
+
+      // Release the line so that it returns a few cycles after the first joiner would have sent its own read
+      for (int c = 0; c < 64; c++) begin
+        @(negedge core_clk);
+        if (c == 0) begin
+          for (int p = 1; p <= STREAM_JOINERS; p++) begin
+            board.push(p, {head[35:3], 3'(joiner_word)});
+          end
+        end
+        if (c == request_latency + 1 + round % 3) begin
+          u_l2.release_line(line);
+        end
+      end
+      u_ports.drain(3000, "joiner stream");
+
+      // Require the first joiner to decide before the return and a later one to read again. Decisions come one a
+      // cycle, so one of them fell in the acceptance cycle.
+      joiner_taken = board.last_accepted[1];
+      taken_together = 1'b1;
+      for (int p = 2; p <= STREAM_JOINERS; p++) begin
+        taken_together = taken_together && (board.last_accepted[p] == joiner_taken);
+      end
+      returned = u_l2.returned_at(line);
+      progress($sformatf("stream %0d: %0s word, joiners taken %0d cycles before the return, read latency %0d",
+                         round, (joiner_word == head_word) ? "shared" : "other", returned - joiner_taken,
+                         request_latency));
+      progress($sformatf("stream %0d: %0d reads of the line", round, u_l2.reads_of(line) - reads_start));
+      if (!taken_together || joiner_taken + request_latency >= returned ||
+          u_l2.reads_of(line) - reads_start < 2) begin
+        report_error($sformatf("stream %0d did not cross the acceptance of its line", round));
+      end
+    end
+
+    // Send sixteen walks a slice to one PD line, two on each PD entry, so a head wakes while its line is written.
+    // The last two rounds use seven walks on seven PD entries, the fewest that keep the line writing long enough.
     progress("heads that start a new read while their old line is still written");
     memory = reference.live();
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       trial.delete();
       for (int s = 0; s < 4; s++) begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < ((round < 3) ? 8 : 7); i++) begin
           base = vpn_of(1, 2, 64 + round * 32 + s * 8 + i, 0);
           void'(tables.map_region(memory, root, base, 1, PERM_ALL));
           base = steer(base + 36'(random_below(64) * 8), s);
@@ -858,10 +947,16 @@ module ptw_tb;
           if (round == 2) begin
             word_first = random_below(7);
           end
+          if (round == 4) begin
+            word_first = 6 + random_below(2);
+          end
           trial.push_back(base + 36'(word_first));
-          trial.push_back(base + 36'(word_first + 1));
+          if (round < 3) begin
+            trial.push_back(base + 36'(word_first + 1));
+          end
         end
       end
+      progress($sformatf("round %0d: %0d walks on four PD lines", round, trial.size()));
       for (int i = trial.size() - 1; i > 0; i--) begin
         int other;
         logic [35:0] swap;
@@ -1010,6 +1105,68 @@ module ptw_tb;
       end
       u_ports.drain(4000, "guarded regions");
     end
+
+    // Return two PD lines whose entries share one walk-cache set back to back, so that their inserts queue together
+    progress("inserts of two tags into one walk-cache set, back to back");
+    for (int round = 0; round < 4; round++) begin
+      insert_pair(round);
+    end
+  endtask
+
+  // Insert tag T0 from six walks on PD entry 40 + w, then tag T1 from three walks on PD entry 104 + w, which share
+  // one walk-cache set, and walk both entries again through the cache
+  task automatic insert_pair(input int round);
+    localparam int FIRST_WALKS = 6;
+    localparam int SECOND_WALKS = 3;
+    page_memory memory;
+    logic [35:0] regions [2];
+    logic [45:0] lines [2];
+    logic [48:0] address;
+    int word;
+    int slice;
+    int waited;
+    memory = reference.live();
+    word = (round * 3 + random_below(2)) % 8;
+    slice = round % 4;
+    for (int i = 0; i < 2; i++) begin
+      regions[i] = vpn_of(1, 2, 40 + 64 * i + 16 * round + word, 0);
+      void'(tables.map_region(memory, root, regions[i], 1, 3'(random_word()) | 3'b001));
+      address = tables.entry_address(memory, root, 1, regions[i], PERM_ALL);
+      lines[i] = address[48:3];
+      u_l2.hold(lines[i]);
+    end
+
+    // Send the first entry's walks before the second's, so the scheduler takes them first
+    for (int k = 0; k < FIRST_WALKS; k++) begin
+      board.push(k, steer(regions[0] + 36'(random_below(64) * 8 + k), slice));
+    end
+    wait_cycles(20);
+    for (int k = 0; k < SECOND_WALKS; k++) begin
+      board.push(FIRST_WALKS + k, steer(regions[1] + 36'(random_below(64) * 8 + k), slice));
+    end
+    waited = 0;
+    while (!(u_l2.was_read(lines[0]) && u_l2.was_read(lines[1])) && waited < 2000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    wait_cycles(L2_LATENCY + 20);
+    u_l2.release_line(lines[0]);
+    wait_cycles(1);
+    u_l2.release_line(lines[1]);
+    u_ports.drain(3000, "walks that insert into one set");
+
+    // Walk both entries again, which must hit in the walk cache
+    board.clear_port_statistics();
+    for (int k = 0; k < 8; k++) begin
+      board.push(k, steer(regions[k % 2] + 36'(random_below(512)), slice));
+    end
+    u_ports.drain(3000, "walks through the inserted entries");
+    for (int p = 0; p < 8; p++) begin
+      if (board.port_round_trip_max[p] > ROUND_TRIP + 100) begin
+        report_error($sformatf("set %0d: walk on port %0d took %0d cycles, so its PD entry was not cached",
+                               (40 + 16 * round + word) % 64, p, board.port_round_trip_max[p]));
+      end
+    end
   endtask
 
   // Change the tables in place with new page tables, rewritten entries, a moved 2 MB page and a new PD table
@@ -1083,6 +1240,101 @@ module ptw_tb;
     wait_cycles(1000);
     stop_feeding();
     u_ports.drain(6000, "flush");
+    u_l2.ready_percent = 100;
+    for (int round = 0; round < 5; round++) begin
+      flush_line(round);
+    end
+  endtask
+
+  // Hold a line read by old walks across a flush, and send a walk on a remapped page of it after the flush. Rounds 2
+  // and 3 return that walk's PD line just before the held line, so it meets the line while it is staged. Round 4
+  // flushes again before the first flush is done, so the late walk may use the line read before both.
+  task automatic flush_line(input int round);
+    localparam int OLD_WALKS = 7;
+    page_memory memory;
+    int region;
+    int slice;
+    int reads_start;
+    int version_before;
+    int version;
+    int waited;
+    logic [35:0] base;
+    logic [35:0] late;
+    logic [45:0] line;
+    logic [45:0] pd_line;
+    logic [48:0] address;
+    bit hold_pd;
+    region = round % small_regions.size();
+    slice = round % 4;
+    hold_pd = (round == 2 || round == 3);
+    base = steer(small_regions[region] + 36'(random_below(64) * 8), slice);
+    late = base + 36'(OLD_WALKS);
+    line = leaf_line(region, base);
+    memory = reference.live();
+    address = tables.entry_address(memory, root, 1, late, PERM_ALL);
+    pd_line = address[48:3];
+    progress($sformatf("round %0d: line %h held across a flush, %0s", round, line,
+                       (round < 2) ? "new walk meets the open read" :
+                       (round < 4) ? "new walk meets the staged line" : "second flush before the first is done"));
+
+    // Cache the upper levels in the slice, then send the old walks on distinct words
+    board.push(0, steer(small_regions[region] + 36'(random_below(512)), slice));
+    u_ports.drain(3000, "upper levels");
+    u_l2.hold(line);
+    reads_start = u_l2.reads_of(line);
+    for (int k = 0; k < OLD_WALKS; k++) begin
+      board.push(1 + k, base + 36'(k));
+    end
+    waited = 0;
+    while (!u_l2.was_read(line) && waited < 2000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+
+    // Remap the late page after the line was read, then flush
+    version_before = reference.current_version();
+    void'(reference.open_version(root));
+    memory = reference.live();
+    memory.write_word(tables.entry_address(memory, root, 0, late, PERM_ALL),
+                      tables.page_entry(page_frame(late, 40 + round), 3'(random_word()) | 3'b001));
+    if (hold_pd) begin
+      u_l2.hold(pd_line);
+    end
+    flush(1'b0);
+    version = reference.current_version();
+    board.push(8, late);
+    if (round == 4) begin
+      wait_cycles(20);
+      flush(1'b0);
+      board.allow_older(8, version_before);
+    end
+
+    // Wait for the late walk to reach the line, or its PD line when that is held
+    waited = 0;
+    if (hold_pd) begin
+      while (!u_l2.was_read(pd_line) && waited < 3000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      wait_cycles(L2_LATENCY + 20);
+      u_l2.release_line(pd_line);
+      wait_cycles((round == 2) ? 1 : 4);
+    end else begin
+      while (u_l2.reads_of(line) - reads_start < 2 && waited < 3000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+    end
+    u_l2.release_line(line);
+    wait_flush(version);
+    if (round == 4 && board.outstanding[8] != 0) begin
+      report_error("flush done before the fill of the walk taken between the two flushes");
+    end
+    u_ports.drain(3000, "line held across a flush");
+    progress($sformatf("round %0d: %0d reads of the line", round, u_l2.reads_of(line) - reads_start));
+    if (round < 4 && u_l2.reads_of(line) - reads_start != 2) begin
+      report_error($sformatf("walk taken after the flush shared the read of line %h from before it", line));
+    end
   endtask
 
   // Core reset alone in mid-traffic, three times

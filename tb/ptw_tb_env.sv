@@ -237,6 +237,7 @@ package ptw_tb_env;
     bit busy [16][16];
     miss_t misses [16][16];
     int outstanding [16];
+    longint last_accepted [16];
 
     longint fills_total;
     longint accepted_total;
@@ -292,6 +293,7 @@ package ptw_tb_env;
         end
       end
       misses[p][tag] = miss;
+      last_accepted[p] = cycle;
       busy[p][tag] = 1'b1;
       outstanding[p] = outstanding[p] + 1;
       slice_outstanding[slice_of(vpn)] = slice_outstanding[slice_of(vpn)] + 1;
@@ -493,6 +495,15 @@ package ptw_tb_env;
       misses[p][tag].slice = slice;
       misses[p][tag].walk = walk;
       return 1'b1;
+    endfunction
+
+    // Let the misses of a port see tables from an older version, as a walk allocated between two flushes may
+    function void allow_older(int p, int version);
+      for (int t = 0; t < 16; t++) begin
+        if (busy[p][t] && misses[p][t].since > version) begin
+          misses[p][t].since = version;
+        end
+      end
     endfunction
 
     // Mark a parked miss as resumed

@@ -29,6 +29,7 @@ module ptw_tb_l2 (
   bit id_open [256] = '{default: 0};
   bit hold_line [logic [45:0]];
   longint seen_line [logic [45:0]];
+  longint returned_line [logic [45:0]];
   int read_count [logic [45:0]];
   int ready_percent = 100;
   longint cycle = 0;
@@ -89,6 +90,9 @@ module ptw_tb_l2 (
       last_valid = 1'b0;
     end else begin
       if (l2_rsp_valid && l2_rsp_ready && presenting) begin
+        if (!returned_line.exists(reads[0].line)) begin
+          returned_line[reads[0].line] = cycle;
+        end
         id_open[reads[0].id] = 1'b0;
         void'(reads.pop_front());
         presenting = 1'b0;
@@ -141,6 +145,9 @@ module ptw_tb_l2 (
     if (seen_line.exists(line)) begin
       seen_line.delete(line);
     end
+    if (returned_line.exists(line)) begin
+      returned_line.delete(line);
+    end
   endfunction
 
   function automatic void release_line(logic [45:0] line);
@@ -160,6 +167,11 @@ module ptw_tb_l2 (
 
   function automatic bit was_read(logic [45:0] line);
     return seen_line.exists(line);
+  endfunction
+
+  // Give the edge that took the first return of a line since its hold
+  function automatic longint returned_at(logic [45:0] line);
+    return returned_line.exists(line) ? returned_line[line] : -1;
   endfunction
 
   function automatic int open_reads();
