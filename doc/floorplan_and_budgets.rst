@@ -2,9 +2,7 @@ Floorplan and budgets
 =====================
 
 The walker is built as four copies of one hardened slice (``ptw_slice``) around a spine that holds the top's own
-logic (``ptw_top``). This page gives the floorplan of both levels, the power grid, the budgets at the slice's ports
-and the way you run the physical flow. Figures that rest on the typical-only SRAM views or on the slice's abstract
-are estimates.
+logic (``ptw_top``). Figures that rest on the typical-only SRAM views or on the slice's abstract are estimates.
 
 Slice floorplan
 ---------------
@@ -40,7 +38,8 @@ The west column is then 120.96 um tall. A 16.2 um channel is left between the da
 table for the page walk cache's merge logic. The step pipeline, scheduler and batch compare fill the area between
 the arrays and the east edge.
 
-The core area is set from the planned 54% utilization. Utilization counts standard cells (taps included, fill and
+The outline follows the RTL until the RTL is frozen, and the figures below are those of the current netlist. The
+core area is set from the planned 54% utilization. Utilization counts standard cells (taps included, fill and
 decap not), buffers and macros over the core area. Taps, scan flops, the clock tree and repair buffers are expected
 to add 20% to the synthesized cell area, so the core area is (1.20 x cell area + macro area) / 0.54. The width
 follows from that area and the column's height.
@@ -51,19 +50,21 @@ follows from that area and the column's height.
    * - item
      - value
    * - synthesized cells
-     - 30,039 cells, 4,392 um2
+     - 25,540 cells, 3,687 um2
    * - macros
      - 2,656 um2
    * - core
-     - 121.392 x 120.960 um (14,679 um2)
+     - 108.648 x 120.960 um (13,142 um2)
    * - die (outline)
-     - 125.712 x 125.280 um, 2.16 um margin on every side
+     - 112.968 x 125.280 um, 2.16 um margin on every side
    * - keep-out around arrays
      - 1.08 um (rows are cut)
 
 Every signal pin is on the east edge on M4. The line return (``line_valid``, ``line_walk``, ``line_data``,
 ``line_credit``) and ``rd_credit`` take the southern 45% of that edge, because the master's south edge lies at the
-die's centreline in every placement of the slice. The other pins take the northern part.
+die's centreline in every placement of the slice. The other pins take the rest of the edge up to 2.16 um below the
+walk-state tables. No pin faces the tables, because a net from there to the logic west of them would have to cross
+them, and only M2 and M4 run east to west.
 
 Top floorplan
 -------------
@@ -101,13 +102,17 @@ the mid height.
    * - item
      - value
    * - die
-     - 313.200 x 265.680 um (with the slice outline above)
+     - 287.712 x 265.680 um (with the slice outline above)
    * - spine
      - 49.68 um wide, full height
    * - port strips
      - 6.048 um, west and east
    * - channel between slices
      - 10.8 um
+
+The port strips carry a soft placement blockage, so global placement keeps the port logic in the spine and only
+the port buffers are legalized into the strips. The top's global placement also ignores the port pins, which stand
+beyond the slices. Without both, the placer crowded the port registers against the slices and diverged.
 
 The ports are placed as follows. Miss and fill ports are on the west edge and the L2 port is on the east edge, all on
 M6, so that they cross the slices on M6, which is free there. ``pass_in`` is on the south edge and ``pass_out`` on the
@@ -223,6 +228,9 @@ by the top Makefile.
    * - ``timing-slice``, ``timing-top``
      - placed timing, congestion and pictures
      - ``reports/placed_*``
+   * - ``cts-slice``, ``cts-top``
+     - clock tree, setup and hold repair against it
+     - ``6_cts.odb``, ``reports/cts_*``
    * - ``abstract-slice``
      - abstract LEF and one timing view a corner
      - ``ptw_slice.lef``, ``ptw_slice_{SS,TT,FF}.lib``

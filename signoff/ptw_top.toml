@@ -21,6 +21,9 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+[[macro]]
+name = "ptw_slice"
+
 [files]
 synth = "build/ptw_top/1_synth.v"
 odb = "build/ptw_top/5_place.odb"
@@ -32,3 +35,26 @@ sdc = ["constraints/ptw_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ptw_top.shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,141 @@
+# Physical design flow
+
+FLOW_THREADS := 4
+FLOW_OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
+FLOW_GUI := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(FLOW_THREADS)
+FLOW_LIB := flow/lib/views.tcl flow/lib/floorplan.tcl
+FLOW_RTL_ptw_slice := rtl/ptw_pkg.sv rtl/ptw_clock_gate.sv rtl/ptw_ram.sv rtl/ptw_regfile.sv $(sort $(wildcard rtl/ptw_slice*.sv))
+FLOW_RTL_ptw_top := $(filter-out $(wildcard rtl/ptw_slice*.sv),$(sort $(wildcard rtl/*.sv))) build/ptw_slice/1_synth.v
+SLICE := build/ptw_slice
+TOP := build/ptw_top
+
+# A stage reruns only when the content of its inputs changes: the stamp holds their hashes and is rewritten only when they differ
+define flow_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
+endef
+
+# Run one OpenROAD session for a stage of level $*
+define flow_stage
+@echo "flow: $* $(1)"
+@mkdir -p build/$*/logs
+@/usr/bin/time -f "flow: $* $(1) took %e s" env LEVEL=$* $(FLOW_OPENROAD) flow/stages/$(1).tcl > build/$*/logs/$(1).log 2>&1 || (tail -20 build/$*/logs/$(1).log; false)
+@tail -1 build/$*/logs/$(1).log
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/pdn.stamp build/%/global_place.stamp build/%/place.stamp
+.PRECIOUS: build/%/timing.stamp build/%/1_synth.v build/%/2_floorplan.odb build/%/3_pdn.odb build/%/4_global_place.odb build/%/5_place.odb
+
+# Synthesis, the top with the slice as a black box
+.SECONDEXPANSION:
+build/%/synth.stamp: $$(FLOW_RTL_$$*) flow/stages/synth.tcl flow/%/setup.tcl FORCE
+	$(flow_stamp)
+
+build/%/1_synth.v: build/%/synth.stamp
+	@echo "flow: $* synth"
+	@mkdir -p build/$*/logs
+	@/usr/bin/time -f "flow: $* synth took %e s" env LEVEL=$* yosys -q -l build/$*/logs/synth.log -c flow/stages/synth.tcl > /dev/null || (tail -20 build/$*/logs/synth.log; false)
+	@grep -E "cells$$" build/$*/reports/synth_stat.txt | tail -1
+
+# Floorplan: outline, arrays, taps and pins
+build/%/floorplan.stamp: build/%/1_synth.v flow/stages/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+$(TOP)/floorplan.stamp: $(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_SS.lib
+
+build/%/2_floorplan.odb: build/%/floorplan.stamp
+	$(call flow_stage,floorplan)
+
+# Power grid
+build/%/pdn.stamp: build/%/2_floorplan.odb flow/stages/pdn.tcl flow/%/setup.tcl flow/%/pdn.tcl FORCE
+	$(flow_stamp)
+
+build/%/3_pdn.odb: build/%/pdn.stamp
+	$(call flow_stage,pdn)
+
+# Global placement
+build/%/global_place.stamp: build/%/3_pdn.odb flow/stages/global_place.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+build/%/4_global_place.odb: build/%/global_place.stamp
+	$(call flow_stage,global_place)
+
+# Repair and detailed placement
+build/%/place.stamp: build/%/4_global_place.odb flow/stages/place.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+build/%/5_place.odb: build/%/place.stamp
+	$(call flow_stage,place)
+
+# Placed timing, congestion and pictures at the slow corner
+build/%/timing.stamp: build/%/5_place.odb flow/stages/timing.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+build/%/reports/placed_wns.txt: build/%/timing.stamp
+	@echo "flow: $* timing"
+	@/usr/bin/time -f "flow: $* timing took %e s" env LEVEL=$* $(FLOW_GUI) flow/stages/timing.tcl > build/$*/logs/timing.log 2>&1 || (tail -20 build/$*/logs/timing.log; false)
+	@grep "^placed:" build/$*/logs/timing.log
+
+# Slice abstract and timing views, one session a corner, from constraints without the boundary driver
+$(SLICE)/model.sdc: constraints/ptw_slice.func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(SLICE)/abstract.stamp: $(SLICE)/5_place.odb $(SLICE)/model.sdc flow/stages/abstract.tcl flow/ptw_slice/setup.tcl $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+$(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_SS.lib $(SLICE)/ptw_slice_TT.lib $(SLICE)/ptw_slice_FF.lib &: $(SLICE)/abstract.stamp
+	@mkdir -p $(SLICE)/logs
+	@for corner in SS TT FF; do \
+	  echo "flow: ptw_slice abstract $$corner"; \
+	  env LEVEL=ptw_slice CORNER=$$corner $(FLOW_OPENROAD) flow/stages/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Continuous integration: the slice through global placement, then the flow's own checks
+build/%/ci.txt: build/%/4_global_place.odb flow/stages/ci_checks.tcl constraints/%.func.sdc
+	env LEVEL=$* $(FLOW_OPENROAD) flow/stages/ci_checks.tcl 2>&1 | tee build/$*/logs/ci_checks.log | grep "^ci:"
+	@grep -q "^ci: PASS" build/$*/logs/ci_checks.log
+	@cp build/$*/logs/ci_checks.log $@
+
+# Floorplan and scan targets on the latest database of a level
+check-floorplan-%: FORCE
+	env LEVEL=ptw_$* $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: synth-slice floorplan-slice pdn-slice global-place-slice place-slice timing-slice abstract-slice
+.PHONY: synth-top floorplan-top pdn-top global-place-top place-top timing-top ci-flow early-slice early-top
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+pdn-slice: $(SLICE)/3_pdn.odb
+global-place-slice: $(SLICE)/4_global_place.odb
+place-slice: $(SLICE)/5_place.odb
+timing-slice: $(SLICE)/reports/placed_wns.txt
+abstract-slice: $(SLICE)/ptw_slice.lef
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+global-place-top: $(TOP)/4_global_place.odb
+place-top: $(TOP)/5_place.odb
+timing-top: $(TOP)/reports/placed_wns.txt
+ci-flow: $(SLICE)/ci.txt
+
+# Early sign-off on the placed slice and on the top's netlist
+early-slice: $(SLICE)/5_place.odb
+	signoff run signoff/ptw_slice.toml --early $< --out build/flow-signoff/ptw_slice.early -j $(FLOW_THREADS)
+
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/ptw_top.toml --early $< --out build/flow-signoff/ptw_top.early -j $(FLOW_THREADS)
+
+# Clock tree, with setup and hold repair against the built tree
+build/%/cts.stamp: build/%/5_place.odb flow/stages/cts.tcl flow/%/setup.tcl flow/%/clock.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+build/%/6_cts.odb: build/%/cts.stamp
+	$(call flow_stage,cts)
+
+.PRECIOUS: build/%/cts.stamp build/%/6_cts.odb
+.PHONY: cts-slice cts-top
+cts-slice: $(SLICE)/6_cts.odb
+cts-top: $(TOP)/6_cts.odb

@@ -1,0 +1,17 @@
+# Slice settings
+
+set design ptw_slice
+set macro_masters {fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
+set block_masters {}
+set rtl_sources [concat rtl/ptw_pkg.sv rtl/ptw_clock_gate.sv rtl/ptw_ram.sv rtl/ptw_regfile.sv [lsort [glob rtl/ptw_slice*.sv]]]
+set sdc_file constraints/ptw_slice.func.sdc
+
+# Routing
+set min_route_layer M2
+set max_route_layer M5
+
+# Placement
+set place_density 0.45
+set place_options {}
+set repair_design_options {}
+set legalize_options {}

@@ -1,0 +1,56 @@
+# Top floorplan
+
+# Size the die from the slices, the spine, the port strips and the channel
+set slice_master [[ord::get_db] findMaster ptw_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set strip_width 6.048
+set spine_width 49.68
+set channel_height 10.8
+set margin 2.16
+set die_width [expr {2 * $strip_width + 2 * $slice_width + $spine_width}]
+set die_height [expr {2 * $margin + 2 * $slice_height + $channel_height}]
+puts [format "top: slice %.3f x %.3f um, die %.3f x %.3f um, spine %.2f um" $slice_width $slice_height $die_width $die_height $spine_width]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0.432 $margin [expr {$die_width - 0.432}] [expr {$die_height - $margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# Place the slices around the spine, pins toward it
+set west_x $strip_width
+set east_x [expr {$strip_width + $slice_width + $spine_width}]
+set south_y $margin
+set north_y [expr {$margin + $slice_height + $channel_height}]
+place_macro -macro_name u_slice_nw -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name u_slice_sw -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name u_slice_ne -location [list $east_x $north_y] -orientation MY
+place_macro -macro_name u_slice_se -location [list $east_x $south_y] -orientation R180
+
+# Stand the leaf-cache arrays on the spine's east side above the return register, pins facing west
+set spine_x [expr {$strip_width + $slice_width}]
+set leaf_x [expr {round(($spine_x + $spine_width - 16.72 - 1.08) / 0.054) * 0.054}]
+set leaf_top [expr {$die_height / 2 + 3 * 21.6 + 2 * 2.16 + 8.64}]
+stack_macros [instances_of fakeram7_128x64] $leaf_x $leaf_top R0 2.16 2.16
+
+# Keep the channels between slices free of cells
+set channel_y [expr {$margin + $slice_height}]
+create_blockage -region [list $west_x $channel_y [expr {$west_x + $slice_width}] [expr {$channel_y + $channel_height}]]
+create_blockage -region [list $east_x $channel_y [expr {$east_x + $slice_width}] [expr {$channel_y + $channel_height}]]
+
+# Keep placement out of the port strips, which take only the port buffers added later
+# Without this the placer pulls the port registers into the narrow strips and fails to converge.
+create_blockage -soft -region [list 0 0 $strip_width $die_height]
+create_blockage -soft -region [list [expr {$die_width - $strip_width}] 0 $die_width $die_height]
+
+# Cut rows around slices and arrays and insert taps
+cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Put the compute-unit ports west, the L2 port east, the bus south to north and the ring and test ports north
+set spine_left [expr {int(ceil($spine_x))}]
+set spine_right [expr {int(floor($spine_x + $spine_width))}]
+set_io_pin_constraint -region left:* -pin_names [get_ports {miss_* fill_*}]
+set_io_pin_constraint -region right:* -pin_names [get_ports {l2_*}]
+set_io_pin_constraint -region bottom:$spine_left-$spine_right -pin_names [get_ports {pass_in[*]}]
+set_io_pin_constraint -region top:$spine_left-$spine_right -pin_names [get_ports {pass_out[*] ring_* core_clk core_rst_n test_mode scan_en scan_in[*] scan_out[*]}]
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,25 @@
+# Global placement
+
+source flow/lib/views.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set build_dir build/$design
+set_thread_count 4
+
+# Read the grid and the timing views
+read_db $build_dir/3_pdn.odb
+read_libraries SS
+read_sdc $sdc_file
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# Keep tiny cells, scan flops, clock gates and the flop without a scan twin out of repairs
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Spread the cells with timing and routability driving
+global_placement -density $place_density -timing_driven {*}$place_options
+
+# Connect the supplies of cells added by repair
+global_connect
+
+# Save the global placement
+write_db $build_dir/4_global_place.odb

@@ -1,0 +1,63 @@
+First mutant runs
+=================
+
+The first ``signoff run signoff/ptw_top.toml --only lock,design,bench,mutants``
+failed before drawing any mutant::
+
+    ERROR mutants      0 of 1 items passed, 330 s
+      error run: with no mutant on, run test=full_load,seed=1 of ptw_tb does not
+      pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR [5504] l2_req
+      line 000000000019 is not in a page table
+
+The bench passed on the RTL in Verilator, so the difference was in the view
+that Yosys elaborates. Each slice unit was replaced in turn by its Yosys view
+(read_slang, proc, flatten, write_verilog) under the same bench, and only
+``ptw_slice_walk_cache`` failed. Running the two views side by side showed the
+inserted way of the 256-bit data word written as zeros. The merge used a
+left-hand part-select with a variable base (``data_wdata[64 * victim +: 64]``),
+which Yosys writes out as a 64-bit mask shifted by ``64 * victim``, and the
+simulator sizes that shift at 64 bits, so every way but way 0 was lost. The
+merge now selects each way by its own compare, and the slice's Yosys view passes
+the full-load run.
+
+The second run, at 64 walks, drew its mutants and took 1,300 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules
+     - 24 of 30 (80%)
+     - 85%
+   * - control logic
+     - 13 of 20 (65%)
+     - 70%
+
+The survivors and the test that each needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Missing test
+   * - ``old_ahead`` window in ``ptw_top_done`` stuck, ``old_live`` reset stuck
+     - flush done must not be read while a miss issued before the flush has no fill
+   * - ``pick_report`` stuck in one slice
+     - faults in every slice
+   * - ``credit_busy`` stuck in one slice
+     - isolated walks to one slice with idle gaps, so credits return to a stopped slice
+   * - the join-in-acceptance slot and open-bit updates in two slices
+     - the D3 join placed on the acceptance cycle in every slice
+   * - pseudo-LRU bit stuck
+     - a full walk-cache set whose victim choice shows in latency
+   * - ring acknowledge wait stuck
+     - ring requests sent back to back
+   * - fill clock-gate reset term inverted
+     - no fill in the first cycle after reset, from a random start
+   * - tag SRAM clock stuck, state-table write clock inverted
+     - the first needs a set that uses its fourth way in that slice. The second changes
+       no output in zero-delay simulation, because no table is read and written at one
+       address on one edge
