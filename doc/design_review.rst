@@ -6,14 +6,24 @@ it and had only the requirements and the plan. They worked concrete cases
 through it step by step, recomputed its budgets, and reported only faults
 they could show. The plan was fixed as given below, and no requirement was
 eased. The changes made after that review were reviewed again in the same
-way, and the second table keeps those cases.
+way, and the second table keeps those cases. The last table holds the cases
+that the bench, the models and the flow found later.
 
-Bench runs are named by their ``+test`` argument, and the protocol models are
-``protocol/ptw_messages.m`` (messages between slices, top and L2) and
-``protocol/ptw_step.m`` (the slice's step pipeline, cycle by cycle). The
-floorplan picture, the floorplan check ``scripts/check_floorplan``, the top's
-global-route congestion map and the IR runs come with the full layout pass,
-so the rows they cover are closed only when that pass has run.
+Bench runs are named by their ``+test`` argument. The runs are
+``full_load``, ``partial_load``, ``idle``, ``stream``, ``batching``,
+``caches``, ``flush``, ``core_reset``, ``ring_reset``, ``faults`` and
+``registers``, and ``make -f tb/bench.mk bench`` runs them all. The protocol
+models are ``protocol/ptw_messages.m`` (messages between slices, top and L2)
+and ``protocol/ptw_step.m`` (the slice's step pipeline, cycle by cycle), run
+by ``make model``. Each of their counterexamples is replayed by a bench run,
+as the Counterexamples table of :doc:`protocol_model` lists.
+
+The layout checks exist in part. The floorplan check
+(``scripts/check_floorplan.tcl``, run by ``make check-floorplan-slice`` and
+``make check-floorplan-top``), the pictures and congestion map of the placed
+slice, and the top's floorplan picture exist now. The top's global-route
+congestion map and the IR runs of both levels come with the routing pass and
+do not exist yet, so the rows that rest on them stay open.
 
 Findings on the plan
 --------------------
@@ -43,10 +53,11 @@ Findings on the plan
      - serious
      - The 640-cycle round trip runs from miss acceptance to fill. The
        testbench's L2 latency is 640 less the walker's own cycles from the
-       latency table. Below 64 walks the throughput falls in proportion, and
-       the goal of 400 a kilocycle stands.
-     - ``+test=full_load``, its ``translations_per_kcycle`` figure and its
-       mean round trip
+       latency table. The throughput follows the walk count, and the goal of
+       400 a kilocycle stands and is still open at 48 walks.
+     - ``+test=full_load``, its ``translations_per_kcycle`` figure (313.4 at
+       48 walks) and its mean round trip, and ``+test=idle``, which measures
+       the 640-cycle round trip and the walker's 27 cycles
    * - D3
      - Head H's line is accepted in cycle c while walk J, in its check,
        matches H's pending line and records the join at c+1. J is never
@@ -57,19 +68,22 @@ Findings on the plan
      - The batch closes at acceptance. A later match adds its word while the
        line is still staged, or becomes a new head. A walk wakes when its own
        word is written.
-     - ``protocol/ptw_step.m`` and ``+test=joins``, which places a join in
-       the return cycle
+     - ``protocol/ptw_step.m`` (``CLOSE_AT_ACCEPT``) and
+       ``+test=batching``, which places a join in the acceptance cycle in
+       every slice
    * - D4
      - The 64x256 data array and the leaf tag word have no write mask. Two
        walks of one batch insert into one set on consecutive cycles, and the
        second writes back a stale copy of the first's way. A tag is then
        paired with another entry and a wrong PPN is returned.
      - serious
-     - Every insert is a read-modify-write that holds the arrays for both
-       cycles, forwards its merged word to later accesses of the set until
-       it is written, and is dropped if its tag already hits.
-     - ``+test=coherence``, with sixteen walks on one 2 MB page and on one
-       PD line
+     - Every insert is a read-modify-write that owns the arrays for its read
+       and its write, and is dropped if its tag already hits. In the slice,
+       no lookup is picked while an insert is queued, which takes the place
+       of forwarding the merged word.
+     - ``+test=caches``, with sixteen walks on one 2 MB page and on one PD
+       line and two tags queued for one walk-cache set, and
+       ``protocol/ptw_step.m`` (``FORWARD_INSERT``)
    * - D5
      - A PDPT entry is read-only and the PD and PT entries below it are
        writable. The first walk returns read-only, and the next hits the
@@ -77,7 +91,7 @@ Findings on the plan
      - serious
      - Each cached entry keeps the permissions combined down to its level,
        and a walk that hits starts from them.
-     - ``+test=coherence``, walking such a region twice
+     - ``+test=caches``, walking such regions twice
    * - D6
      - Walk W reads its PML4 entry before a flush or root change and its
        PDPT entry after it. The PDPT entry of the freed table is cached as
@@ -88,8 +102,11 @@ Findings on the plan
        flushes. Joins stay within one flush state, stale walks fill no cache,
        and flush done waits for every stale walk. The per-walk epoch was
        later replaced by one old bit (case 5 below).
-     - ``+test=coherence``, which changes the tables, flushes and changes
-       the root with walks in flight
+     - ``+test=flush``, which changes the tables, flushes and changes the
+       root with walks in flight and replays the model cases on flush (join
+       across a flush, staged add across a flush, completion across a flush,
+       two flushes merged), and ``protocol/ptw_messages.m``
+       (``JOIN_SAME_OLD``, ``STAGED_ADD_SAME_OLD``)
    * - D7
      - A slice's root gate enable comes from flops behind that gate, which
        power up random, so the gate can stay shut through reset. Under
@@ -99,8 +116,9 @@ Findings on the plan
      - The synchronized reset is ORed into every gate enable, the root enable
        includes every input valid, and flush and resume raise the slices'
        ``wake``.
-     - the four-state simulation from unknown state, and
-       ``+test=partial_flush``
+     - ``+test=partial_load``, which flushes while slices 1 to 3 are
+       stopped and then walks every slice, and the sign-off function runs,
+       which start the bench on the netlist from random and all-ones states
    * - D8
      - Walk 5 reads line X before a core reset, and the new walk 5 reads
        line Y after it with the same ID. X returns and is taken as Y.
@@ -108,8 +126,8 @@ Findings on the plan
      - ``core_rst_n`` also resets the neighbouring L2, as an integration
        requirement, so no return arrives for an older read. The testbench's
        L2 model drops its reads on core reset.
-     - ``+test=resets``, a core reset in mid-traffic with an access in the
-       first cycle after it
+     - ``+test=core_reset``, a core reset in mid-traffic with a ROOT write
+       in the first ring cycle after it
    * - D9
      - The eight slice arrays have 160 um of pin edge against a 105 um outer
        edge, and the slice has no horizontal layer above M4 to cross a second
@@ -118,7 +136,8 @@ Findings on the plan
      - The arrays stand in columns with their pins facing the logic, and the
        slice's shape is derived from their pin edges. The placement was
        revised for case 6 below.
-     - the first floorplan picture and ``scripts/check_floorplan``
+     - the floorplan check (macro orientation, pin sides) and the placed
+       slice's picture, both available
    * - D10
      - 54% of the core less the macros reads 65.6% as sign-off counts it, and
        69 to 75% after routing.
@@ -126,7 +145,8 @@ Findings on the plan
      - Utilization has one definition, the area of standard cells with taps,
        hold and clock buffers, and macros over the core area of the routed
        slice. The project's script measures it at every stage.
-     - ``scripts/check_floorplan`` at each stage
+     - the floorplan check at each stage (the placed slice is at about
+       50%), final on the routed slice
    * - D11
      - The pass-through (544 wires) and the line return (512) need 1,056 long
        vertical wires in a 40 um spine that has about 1,300 tracks after
@@ -134,8 +154,10 @@ Findings on the plan
      - serious
      - The return register stands at mid height with the slices' line-data
        pins near the centreline, the pass-through uses M7 and M5, and the
-       spine width comes from a track count (60 um planned).
-     - the top's global-route congestion map
+       spine width comes from a track count (60 um planned, 49.68 um
+       built).
+     - the top's global-route congestion map, which comes with the routing
+       pass and does not exist yet
    * - D12
      - Fed over whole M5 strap pins, the slice's IR run sees no drop along
        them, while the top's run stops at the vias. About 1.2% along M5
@@ -143,7 +165,8 @@ Findings on the plan
      - serious
      - The slice's IR run is fed where the top's M6 straps cross its M5
        pins, and the M6 pitch over the slices is fixed in the plan.
-     - the IR runs of both levels
+     - the IR runs of both levels, which come with the routing pass and do
+       not exist yet
 
 .. list-table:: Minor findings
    :header-rows: 1
@@ -174,12 +197,13 @@ Findings on the plan
      - minor
      - The pending-line register is written at the edge where the head is
        decided.
-     - ``protocol/ptw_step.m`` and ``+test=joins``
+     - ``protocol/ptw_step.m`` and ``+test=batching``
    * - A transfer could be taken at the first edges of a reset.
      - minor
      - ``miss_ready`` and ``l2_rsp_ready`` are ANDed with the reset
        synchronizer's output, which asserts asynchronously.
-     - ``+test=resets`` and the four-state simulation
+     - ``+test=core_reset`` and the sign-off function runs from random
+       states
    * - The fault log had no stated depth, so a burst of faults had nowhere
        to go.
      - minor
@@ -190,7 +214,8 @@ Findings on the plan
        lock-up latch.
      - minor
      - Each chain holds flops of one clock.
-     - the scan shift simulation through every chain
+     - the scan shift simulation through every chain, which comes when the
+       chains are stitched and does not exist yet
    * - A read queue that filled could make ``l2_rsp_ready`` depend on
        ``l2_req_ready``.
      - minor
@@ -200,12 +225,12 @@ Findings on the plan
        cells.
      - minor
      - They count in the size estimate and in utilization.
-     - the slice's synthesis cell count and ``scripts/check_floorplan``
+     - the slice's synthesis cell count (25,540) and the floorplan check
    * - The 544 pass-through pins on the spine's north and south edges do not
        fit on one layer at a usable pin pitch.
      - minor
      - They use M5 and M7 together.
-     - ``scripts/check_floorplan`` (pin sides and layers)
+     - the floorplan check (pin sides and layers)
    * - The top has no root clock gate, so its free-running flops count
        against the 90% gating target.
      - minor
@@ -232,7 +257,9 @@ Cases on the revised plan
      - serious
      - Each walk has a staged bit, set for every member when its batch
        closes, and the wake compare requires it with the slot.
-     - ``+test=joins`` and ``protocol/ptw_step.m``
+     - ``+test=batching``, with seven walks on one line so that the old
+       line still drains when the head is reused. ``protocol/ptw_step.m``
+       keeps the staged bit but cannot reach this case at its size.
    * - 2
      - A walk with its old bit set faults and parks. Flush done waits for
        every old walk, so it never comes while the host waits for flush done
@@ -241,6 +268,7 @@ Cases on the revised plan
      - Parked walks are excluded from flush done. A retry clears the old
        bit, and an abort sends no translation.
      - ``+test=faults`` and ``protocol/ptw_messages.m``
+       (``PARKED_EXCLUDED``)
    * - 3
      - After a core reset the root PPN is 0. Misses taken before the host
        writes ROOT walk from table 0 and return whatever translations or
@@ -248,14 +276,15 @@ Cases on the revised plan
      - serious
      - ``root_valid`` holds every ``miss_ready`` low until ROOT has been
        written after the core reset.
-     - ``+test=resets``
+     - ``+test=core_reset`` and ``+test=registers``
    * - 4
      - The top's IR run had no load for the slices, so the current they draw
        through the top's grid was missing from the top's 1.8%.
      - serious
      - The top's IR run loads each slice with its measured full-load cell
        power plus 13.5 mW of SRAM, drawn at the M6 crossings of its M5 pins.
-     - the top's IR run
+     - the top's IR run, which comes with the routing pass and does not
+       exist yet
    * - 5
      - With an epoch of a few bits, flushes that follow each other faster
        than walks finish bring the counter back to the stamp of a walk from
@@ -264,14 +293,67 @@ Cases on the revised plan
      - serious
      - One old bit a walk, set by every flush or root write and cleared at
        allocation and retry. It cannot wrap.
-     - ``+test=coherence`` and ``protocol/ptw_messages.m``
+     - ``+test=flush``, whose fourth held-line round flushes twice before
+       the first flush is done, and ``protocol/ptw_messages.m``
    * - 6
      - The plan turned the slice arrays by 90 degrees so that their pins
        faced the logic from the north and south edges. R90 is not a legal
        orientation for these arrays in ASAP7.
      - serious
-     - Only R0, MX, MY and R180 are used. The arrays stand in two columns
-       with their pins facing the logic horizontally, and the slice's shape
-       (102 x 130 um planned) is derived from the columns.
-     - ``scripts/check_floorplan`` (macro orientation) and the first
-       floorplan picture
+     - Only R0, MX, MY and R180 are used. The arrays stand along the
+       slice's west and north edges, all placed MY with their pins facing
+       east toward the logic, and the slice's shape (112.968 x 125.280 um
+       built) is derived from the west column.
+     - the floorplan check (macro orientation) and the placed slice's
+       picture, both available
+
+Cases found later
+-----------------
+
+.. list-table:: Cases found by the bench, the models and the flow
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The walk-cache insert merged its way into the 256-bit data word with
+       a part-select of variable base on the left-hand side. Yosys writes
+       this as a 64-bit mask shifted by 64 times the way, which the netlist
+       simulator sizes at 64 bits, so in the synthesized view every inserted
+       way but way 0 was written as zeros. A later hit on such a way walked
+       from table 0 (run record "First mutant runs").
+     - serious
+     - The merge selects each way by its own compare, with constant
+       part-selects only.
+     - ``+test=full_load`` on the slice's Yosys view, and the sign-off
+       function runs, which run the bench on the synthesized netlist
+   * - L2
+     - The slice held one walk-cache insert at a time and dropped any that
+       arrived while it was in progress. A batch wakes one walk a cycle and
+       each may insert, so when two lines returned back to back most of
+       their inserts were lost, and later walks on those entries took a full
+       walk.
+     - minor
+     - Inserts wait in a queue of four, and no lookup is picked while it
+       holds an entry, so each read-modify-write owns the arrays for its
+       read and its write.
+     - ``+test=caches``, which returns two PD lines whose entries share one
+       walk-cache set back to back and requires walks on both entries to
+       hit
+   * - L3
+     - A completion from before a flush waits in the top's completion FIFO
+       for its fill port, or leaves the slice before the slice has seen the
+       pulse. Flush done is reported with it still queued, the host
+       invalidates the L1 TLBs, and the stale fill arrives afterwards.
+     - serious
+     - The top counts as old every completion queued at the flush pulse and
+       every one pushed within 8 cycles after it, and flush done waits for
+       them.
+     - ``protocol/ptw_messages.m`` (``TOP_MARKS_COMPLETIONS``). The flush
+       run passes completions across the pulse but cannot fail without the
+       fix, because a completion waits in the top for fewer cycles than a
+       FLUSH read takes on the ring.

@@ -315,8 +315,8 @@ Bit 543 of ``pass_out`` is bit 543 of ``pass_in`` two cycles earlier. Each
 stage loads its data bits only when its input's bit 543 is 1, so when bit 543
 of ``pass_in`` was 1 two cycles earlier, ``pass_out[542:0]`` equals
 ``pass_in[542:0]`` of that cycle, and otherwise it holds its value. The bus
-has no reset and keeps running through a core reset. While the core reset is
-asserted, its data bits may change when bit 543 is 0.
+has no reset and keeps running through a core reset, and its data bits hold
+in reset as in any other cycle in which bit 543 is 0.
 
 Ring packets
 ~~~~~~~~~~~~
@@ -352,8 +352,11 @@ consumes it, carries it to the core domain by a four-phase handshake with the
 address, command and data held, and answers with a response packet: command 2,
 hop count 0, the same address, and as data the read value or, for a write,
 the register's value after the write. A reserved packet with hop count 0 is
-dropped without a response. The host keeps at most one request in flight on
+forwarded unchanged, as a response is, so the host must never send one. The host keeps at most one request in flight on
 the ring, so a response never meets forwarded traffic.
+
+An access takes 18 ``ring_clk`` cycles at this node in ``func`` mode, from
+the request's header flit to the last flit of its response.
 
 Registers
 ---------
@@ -477,7 +480,8 @@ are ignored.
      - 7:6
      - slice
      -
-     - Write only, reads 0. A write resumes the named walk if it is parked.
+     - Write only, reads 0. A write resumes the named walk if it is parked
+       and its report has left the slice.
    * - RESUME
      - 5:0
      - walk
@@ -560,7 +564,7 @@ the whole cycle less uncertainty. The slice's pins lie on its inner edge.
    * - ``root_ppn``
      - in
      - 40
-     - PML4 table PPN. Changes only in the cycle of a flush pulse.
+     - PML4 table PPN. Changes only in the cycle before a flush pulse.
    * - ``pwc_enable``
      - in
      - 1
@@ -704,8 +708,8 @@ the whole cycle less uncertainty. The slice's pins lie on its inner edge.
    * - ``fault_credit``
      - in
      - 1
-     - Pulses when the top takes the slice's report into its holding
-       register.
+     - Pulses when the top moves the slice's report from its holding
+       register into the fault record register.
    * - ``flush``
      - in
      - 1
@@ -757,7 +761,8 @@ the whole cycle less uncertainty. The slice's pins lie on its inner edge.
    * - fault
      - slice
      - 1
-     - ``fault_credit``, when the top's holding register takes the report
+     - ``fault_credit``, when the top moves the report from its holding
+       register into the fault record register
 
 Each transfer uses one credit, and every credit pulse returns exactly one.
 Both sides reset their counters together with the core reset. ``flush`` and
@@ -799,20 +804,23 @@ flight.
      - The new walk's batch is not staged, so the old line's writes wake none
        of its members. They wait for their own read.
    * - Leaf-cache lookup and insert on one set
-     - They never share a cycle, because the arbiter takes no miss while an
-       insert waits and the insert uses only cycles with no lookup. A lookup whose tag read comes before the insert's write
-       sees the old contents and may walk. A later lookup sees the new entry.
+     - The insert reads the tag word in a cycle with no lookup read and
+       writes it in the next, and the arbiter takes no miss while the insert
+       waits or reads, so no lookup reaches the set in between. A lookup
+       whose tag read comes before the insert's read sees the old contents
+       and may walk. A later lookup sees the new entry.
    * - Two leaf-cache inserts on one set
      - The second reads the tag word after the first has written it. If its
        tag hits, it is dropped. Otherwise it takes an invalid way or the LRU
        way. An offer that finds the insert register full is dropped.
    * - Page-walk-cache lookup and insert on one set
-     - The insert reads in a cycle with no lookup and writes in the next,
-       which no lookup uses, and it forwards its merged word until the write
-       lands. A lookup before the
-       write misses the new entry, and one after it hits. An insert whose tag
-       already hits is dropped, and one that finds the insert register full
-       is dropped.
+     - Inserts wait in a queue of four. While it holds an entry no lookup is
+       picked, and each insert reads its set in a cycle with no lookup and
+       writes it in the next, so no access reaches the set before the write
+       lands. A lookup picked before the insert was queued may miss the new
+       entry, and every later one sees it. An insert whose tag already hits
+       is dropped, and so is one that finds the queue full or arrives with a
+       flush.
    * - Flush or ROOT write with walks in flight
      - Walks go on. Every live walk is marked old, fills no cache and joins
        only old heads. A walk that has not yet read its PML4 entry reads the
@@ -820,11 +828,15 @@ flight.
        in the top, and every leaf hit looked up before the flush is sent
        before flush done.
    * - Flush while a cache insert is pending
-     - The flush cancels the insert in each insert register. The top drops
-       leaf offers that arrive within 8 cycles after the flush pulse.
+     - The flush empties each slice's walk-cache insert queue and cancels the
+       insert in the top's leaf insert register. The top drops leaf offers
+       that arrive in the cycle of the flush pulse or within 8 cycles after
+       it.
    * - Flush while a completion passes from a slice to the top
-     - The top marks old every completion that enters its FIFOs within 8
-       cycles after the pulse, so flush done waits for it.
+     - The slice marks its own completions old only from the cycle it
+       registers the pulse. The top counts as old every completion queued in
+       its FIFOs at the pulse and every one pushed within 8 cycles after it,
+       so flush done waits for them.
    * - Two flushes close together (FLUSH or ROOT writes)
      - The second sets the old bit again and restarts the done tracking.
        FLUSH bit 0 stays 1 until the done after the last flush. The old bit
@@ -835,13 +847,19 @@ flight.
        ``fill_fault``.
    * - Resume to a walk that is not parked
      - Ignored. The response to the RESUME write is 0.
+   * - Resume to a walk that has faulted but whose report has not yet left
+       the slice
+     - Ignored, as for a walk that is not parked. A resume is accepted only
+       for a parked walk whose report has been sent to the top.
    * - Resume to a parked walk whose record has not been read yet
-     - Applied. The record is not withdrawn. A retry is always safe, but an
+     - Applied, once the report is in the top's holding register or in
+       FAULT. The record is not withdrawn. A retry is always safe, but an
        abort must name a walk whose record the host has read, once for each
        record, or it may act on a later fault of the same walk index.
    * - Resume and flush pulse in the same cycle in one slice
-     - Order free. A retried walk that sees the flush after the retry is
-       marked old and is counted by flush done.
+     - They cannot meet, because each comes from its own ring write. If they
+       did, the retry would clear the walk's old bit, and the walk would
+       start from the new root with the caches already cleared.
    * - Several sources for one fill port in one cycle
      - The fill router takes one, in round robin between the hit queue and
        the four slices' completion FIFOs. The others wait. The order is
@@ -902,12 +920,12 @@ Resets
        response is lost, and the host times out and reads again.
 
 Each synchronizer releases its reset at the second edge of its clock after
-the reset input rises. In the first ``core_clk`` cycle after release, the core
-side of the ring handshake can take a request, ``l2_rsp_ready`` rises at the
-next edge, and ``miss_ready`` stays low until ROOT has been written. Once ``root_valid`` is
-set, ``miss_ready`` rises at the next edge on every port, and a miss offered
-in that cycle transfers at the edge after. In the first ``ring_clk`` cycle
-after release, the ring node takes a header flit.
+the reset input rises. ``l2_rsp_ready`` rises at that release edge, and from
+the first ``core_clk`` cycle after it the core side of the ring handshake can
+take a request. ``miss_ready`` stays low until ROOT has been written. It rises
+on every port at the edge that sets ``root_valid``, and a miss offered in the
+cycle after that edge transfers at the next edge. In the first ``ring_clk``
+cycle after release, the ring node takes a header flit.
 
 A FAULT read whose response is lost to a ring reset also loses its record,
 and the walk stays parked. You can recover it by writing a retry to RESUME

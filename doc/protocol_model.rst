@@ -158,38 +158,53 @@ case under ``tests/cases/``.
      - error reported
      - time
      - test case
+     - bench run
    * - ``JOIN_SAME_OLD`` (D6)
      - current walk uses a line issued before the last flush
      - under 1 s
      - ``model_join_across_flush.txt``
+     - ``+test=flush``
    * - ``STAGED_ADD_SAME_OLD``
      - current walk uses a line issued before the last flush
      - under 1 s
      - ``model_staged_add_across_flush.txt``
+     - ``+test=flush``
    * - ``PARKED_EXCLUDED`` (second review, case 2)
      - liveness "flush done is reported" violated
      - 150 s
      - ``model_parked_walk_flush_done.txt``
+     - ``+test=faults``
    * - ``TOP_MARKS_COMPLETIONS``
      - flush done while a completion from before the flush waits in the top
      - under 1 s
      - ``model_completion_across_flush.txt``
+     - ``+test=flush``, which cannot fail without the fix
    * - ``STRICT_DATA`` set
      - walk uses a line issued before a flush that it was allocated after
      - under 1 s
      - ``model_two_flush_merge.txt``
+     - ``+test=flush``
    * - ``CLOSE_AT_ACCEPT`` (D3)
      - walk woken by another read's line
      - under 1 s
      - ``model_join_in_accept_cycle.txt``
+     - ``+test=batching``
    * - ``ADD_SEES_WRITE``
      - deadlock (a walk is never woken)
      - 2 s
      - ``model_add_on_write_cycle.txt``
+     - ``+test=batching``
    * - ``FORWARD_INSERT`` (D4)
      - invariant "every valid way holds its own tag's entry" failed
      - 2 s
      - ``model_insert_forwarding.txt``
+     - ``+test=caches``
+
+The head reuse of the second review's case 1 has its own test case,
+``model_head_reuse_false_wake.txt``, covered by ``+test=batching``. The flush
+run cannot fail without the ``TOP_MARKS_COMPLETIONS`` fix, because a
+completion waits in the top for fewer cycles than a FLUSH read takes on the
+ring, so the message model is the check for that fix.
 
 A full ``make model`` takes about 7.5 minutes.
 
@@ -200,7 +215,8 @@ The D3 case is worse than the review found. The walk that joins in the
 acceptance cycle is not only left waiting. When its head issues its next read,
 the lost walk is taken into that batch and woken by the wrong line.
 
-Three rules are needed that the walk rules do not state:
+The models found three rules that the walk rules did not state. The
+specification and the RTL now contain them:
 
 * A walk adds its word to the staged line only when the staged line's old bit
   equals its own. The staged line takes the old bit of its head at acceptance
@@ -225,14 +241,13 @@ until it is a head again, and a member then joins one cycle later, so the old
 line must still be writing about six cycles after the head's word. With one
 word written a cycle that needs about six needed words and seven walks, which
 the checker cannot explore in five minutes. The staged bit is kept in the model
-(``STAGED_BIT``), and clearing it gives no error at three walks. You must cover
-this case in the testbench with a batch of at least seven walks on one line.
+(``STAGED_BIT``), and clearing it gives no error at three walks. The bench's
+batching run covers the case with seven walks on seven words of one line.
 
 Decisions
 ---------
 
-The writer of the models made these decisions where the walk rules leave a
-choice:
+The models make these choices where the walk rules leave one open:
 
 * A slot is busy while a staged walk refers to it or the staging register holds
   it. A staged walk clears its staged bit when its line-buffer read is issued.
@@ -245,7 +260,9 @@ choice:
   start of the cycle. The line credit's delay is not modelled.
 * The page walk cache victim is the first invalid way, else the LRU way. With one
   set, every access meets the insert in flight, so it takes the forwarded word
-  and no port stall is needed.
+  and no port stall is needed. The RTL does not forward. It queues inserts and
+  picks no lookup while one is queued, so no access reads the set before the
+  write lands, which gives every access the same contents as forwarding.
 * The slice sees a flush, a new walk and a resume in the order the top sent them.
   The host writes a second FLUSH only after the slices have seen the first,
   because ring writes are far slower than the slice's input registers.
@@ -264,5 +281,5 @@ core and ring resets, the ring, pass-through, configuration bits, permissions,
 the four real levels and the leaf-cache lookup pipeline. The step model leaves
 out old bits and flush, faults and parking, read credits and the L2, the
 completion path, the three lookup levels, cache sets other than one (and so
-port stalls between sets), four-way pseudo-LRU, and the real sizes of eight
-words and sixteen slots.
+port stalls between sets), four-way pseudo-LRU, the RTL's insert queue and
+lookup hold, and the real sizes of 48 walks, eight words and sixteen slots.

@@ -16,7 +16,7 @@ reads.
 
 The block is built in ASAP7 for a 900 MHz core clock as two hardened levels:
 
-* ``ptw_slice``, a walker slice that holds 64 walks, its page walk cache and its
+* ``ptw_slice``, a walker slice that holds 48 walks, its page walk cache and its
   line buffer. It is placed four times, as ``u_slice_nw``, ``u_slice_sw``,
   ``u_slice_ne`` and ``u_slice_se`` (slice index 0 to 3 in that order).
 * ``ptw_top``, the spine between the slices. It holds the sixteen miss and fill
@@ -43,19 +43,21 @@ The block is built in ASAP7 for a 900 MHz core clock as two hardened levels:
    * - Test ports
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` at both levels
    * - Sizing parameter
-     - ``WALKS``, walks a slice, 48 to 64, planned 64
+     - ``WALKS``, walks a slice, 48 (the state tables stay 64 deep and the
+       walk index stays 6 bits)
 
 Every port, transfer rule and register is given in :doc:`interface`. The
-protocol models are described in :doc:`protocol_model`, and the detailed
-floorplan and timing budgets in :doc:`floorplan_and_budgets`.
+protocol models are described in :doc:`protocol_model`, the detailed
+floorplan and timing budgets in :doc:`floorplan_and_budgets`, and the review
+cases with the runs that cover them in :doc:`design_review`.
 
 Data flow
 ---------
 
 A translation takes the following path through the block.
 
-1. A miss enters the port register of its port in the spine. Its slice is
-   ``slice_of(vpn)``, the XOR of the VPN bit pairs 4:3, 6:5 up to 34:33, with
+1. A miss enters the port register of its port in the spine, and its slice is
+   computed as it enters. The slice is ``slice_of(vpn)``, the XOR of the VPN bit pairs 4:3, 6:5 up to 34:33, with
    bit 35 folded into bit 0. The eight pages of one leaf-table line therefore
    go to one slice, and consecutive 32 KB groups rotate over the four slices.
 2. A 16-way round-robin arbiter takes one miss a cycle into the leaf-cache
@@ -110,19 +112,20 @@ counted from the edge at which the miss transfers (edge 0).
        port falls.
    * - 1
      - Arbiter register
-     - In the cycle before this edge the slice number is computed from the
-       port register and the arbiter picks one requesting port. The picked
-       VPN, tag, port and slice are registered, an intake entry of that slice
-       is reserved, and the port register is freed.
+     - In the cycle before this edge the arbiter picks one requesting port.
+       The picked VPN, tag, port and slice are registered, an intake entry of
+       that slice is reserved, and the port register is freed.
    * - 2
      - Tag read
      - The tag word of set ``VPN[15:9]`` is read, only when the set holds a
-       valid way. The set's valid and LRU flops are sampled.
+       valid way or an insert into it is about to land. The set's valid
+       flops are sampled.
    * - 3
      - Compare
      - Both tags are compared with ``VPN[35:16]``. On a hit, the entry array
        of the hit way is read at this edge, enabled by the compare, and the
-       LRU flop is updated. The other way's entry array is not read. A miss
+       LRU flop is updated at the next. The other way's entry array is not
+       read. A miss
        is written into its slice's intake queue at this edge.
    * - 4
      - Hit queue
@@ -183,9 +186,10 @@ Leaf-cache inserts
 A slice offers a 2 MB leaf on ``leaf_fill_valid`` without a credit. The top
 takes one offer a cycle, in round robin over the slices, into its insert
 register, and drops the other offers and any offer that finds the register
-full. While an insert waits, the arbiter takes no miss. The insert reads the
-tag word of its set in a cycle with no lookup, and writes the tag word and
-the victim way's entry array in the next cycle, which no lookup uses.
+full. The insert reads the tag word of its set in a cycle in which no lookup
+reads the tag array, and writes the tag word and the victim way's entry array
+in the next cycle. The arbiter takes no miss while the insert waits or reads,
+so no lookup reaches the arrays between the insert's read and its write.
 
 Control and ring
 ~~~~~~~~~~~~~~~~
@@ -207,16 +211,28 @@ of the data flops of each stage.
 Slice step pipeline
 -------------------
 
-The slice keeps each walk's 128-bit state in the walk-state table (two
-``fakeregfile_64x64``) and its status in flops: live, ready, the next step's
-kind, the old bit, parked, reported, the pending read, the pending line
-(46 bits), the batch head and word, the staged bit and the line-buffer slot.
-The scheduler picks one ready walk a cycle in round robin over the 64 ready
-bits, and the pick and the wake-up compare are each a single-cycle loop.
+Each walk's miss and step state live in two ``fakeregfile_64x64`` tables. The
+miss table holds the VPN, port and tag, written when the walk is allocated.
+The step table holds the level, the combined permissions and the fault reason,
+written back by every step that needs memory or faults. The walk's status is
+kept in flops: live, ready, the next step's kind, the old bit, waiting,
+staged, open head, pending read, the pending line (46 bits), the head, the
+word and the line-buffer slot. Walk indices are 6 bits wide and the tables
+are 64 deep, of which ``WALKS`` entries are used.
 
-A new walk from the top enters the pipeline in place of a pick and carries
-its state in the pipeline registers, so it does not read the table. A walk
-occupies at most one stage, so the table is never read and written at one
+A new walk from the top is allocated in the cycle after the slice registers
+``new_valid``. Its miss is written into the miss table and it is marked ready,
+and from then on it is picked like any other walk. The scheduler picks one
+ready walk a cycle in round robin over the ``WALKS`` ready bits, and the pick
+and the wake-up compare are each a single-cycle loop. A lookup step is not
+picked while the page walk cache has an insert queued. A step that reads an
+entry from the line buffer, and so may finish the walk, is picked only while a
+done credit is free, and it takes the credit at the pick. An abort step is
+picked the same way. A step that does not finish gives the credit back at its
+write-back. A report step is picked only
+while the slice holds its fault credit.
+
+A walk occupies at most one stage, so a table is never read and written at one
 address on one edge.
 
 .. list-table:: Step stages
@@ -227,89 +243,119 @@ address on one edge.
      - Stage
      - Work
    * - p
-     - S0 pick
-     - The picked walk index, or the new walk, is registered. The walk's
-       ready bit clears.
+     - Pick
+     - The picked walk's index, kind, slot and word are registered and its
+       ready bit clears. The miss table is read.
    * - p+1
-     - S1 read
-     - Both halves of the walk state are read. A walk woken by a line also
-       reads its word from the line buffer at ``{slot, word}`` and clears its
-       staged bit.
+     - Read
+     - A lookup step reads the four tag arrays and the data array at the set
+       of its level. A step woken by a line reads its word from the line
+       buffer at ``{slot, word}``, reads the step table and clears its staged
+       bit. A report step reads the step table.
    * - p+2
-     - S2 tag
-     - A lookup step reads the four tag arrays at the set of its level.
+     - Compare
+     - In the cycle before this edge the tags are compared. The hit way's
+       entry, or the line-buffer word, is registered.
    * - p+3
-     - S3 data
-     - On a hit, the data array is read and the hit way's entry is selected.
+     - Check
+     - In the cycle before this edge the entry is checked, the next line is
+       computed and compared with every walk's pending line. The outcome is a
+       further lookup, a read of the next line, a translation or a fault, and
+       it is registered with the line compares.
    * - p+4
-     - S4 check
-     - The entry is checked. The result is another lookup, the next line, a
-       translation or a fault.
-   * - p+5
-     - S5 write
-     - In the cycle before this edge the next line is compared with the
-       staged line and with every open head. At the edge the walk state is
-       written back, the status flops take the join or the new head, and a
-       finished walk loads the done register.
+     - Write
+     - In the cycle before this edge the walk joins, adds its word or becomes
+       a head. At the edge the step table and the status flops are written,
+       the walk's pending line is loaded, a finished walk loads the done
+       register, a report loads the fault register, and an insert enters the
+       page walk cache's queue.
 
-A new head's pending-line register is written at the edge where it is decided,
-so the step that follows one cycle later already compares with it.
+A new head's pending-line register is written at the edge where it is decided.
+The step that follows one cycle later has already made its line compare, so
+its compare with that head goes through a bypass register, and it still
+finds the open read.
 
-A finished walk loads the done register at S5 when the register is free and
-the slice holds a done credit. Otherwise it waits, and a finish step later
-reads its result from the table and loads the register. A walk is freed, and
-``new_credit`` pulses, when its completion loads the done register. A parked
-walk's record leaves the same way through the fault register, by a report
-step that the slice schedules only while the register is free and it holds
-the fault credit.
+A finished walk loads the done register at p+4 with the credit it took at the
+pick. The walk is freed, and ``new_credit`` pulses, at the same edge. A step
+that finds a fault writes the reason into the step table and leaves the walk
+ready for a report step. The report step loads the fault register and parks
+the walk.
 
 Read issue
 ~~~~~~~~~~
 
 Each walk has one pending-read bit. The slice picks open reads in round robin
-and loads the ``rd`` register while it holds a read credit. Because pending
-reads are one bit a walk, no read queue can fill, and ``l2_rsp_ready`` never
-depends on ``l2_req_ready``.
+and loads the ``rd`` register while it holds one of its two read credits.
+Because pending reads are one bit a walk, no read queue can fill, and
+``l2_rsp_ready`` never depends on ``l2_req_ready``.
 
 Uncontended latency
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the latency of each path with no other traffic. Edges are
-counted from the transfer of the first event. The values are planned from the
-stage structure above and are replaced by the measured counts from the
-simulation of the RTL.
+The tables give the latency of each path with no other traffic, measured in
+simulation of the RTL. A count between two signals runs from the cycle in
+which the first is high to the cycle in which the second is high. A count
+from an edge runs from the edge that takes the transfer.
 
-.. list-table:: Uncontended latency (planned)
+.. list-table:: Uncontended latency by segment (measured)
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 30 45 25
+
+   * - Level
+     - From, to
+     - Cycles
+   * - ``ptw_top``
+     - edge that takes the miss to ``new_valid`` at the slice
+     - 4
+   * - ``ptw_slice``
+     - ``new_valid`` to ``rd_valid``, PD entry hits in the page walk cache
+     - 9
+   * - ``ptw_slice``
+     - ``new_valid`` to ``rd_valid``, every level misses
+     - 19
+   * - ``ptw_top``
+     - ``rd_valid`` to ``l2_req_valid``
+     - 2
+   * - ``ptw_top``
+     - edge that takes ``l2_rsp`` to ``line_valid``
+     - 0, set at that edge
+   * - ``ptw_slice``
+     - ``line_valid`` to ``done_valid``
+     - 8
+   * - ``ptw_slice``
+     - ``line_valid`` to the next ``rd_valid``
+     - 10
+   * - ``ptw_top``
+     - ``done_valid`` to ``fill_valid``
+     - 2
+
+Each lookup that misses adds one pass through the five step stages, which is
+why a walk that misses at every level takes 10 cycles more than one whose PD
+entry hits.
+
+.. list-table:: Uncontended round trips (measured by ``+test=idle``)
+   :header-rows: 1
+   :widths: 50 35 15
 
    * - Path
      - From, to
      - Cycles
    * - Large-page hit in the leaf cache
-     - miss transfer to ``fill_valid``
-     - 5 (limit 6), planned
+     - edge that takes the miss to ``fill_valid``
+     - 5 (limit 6)
    * - Walk whose PD entry hits in the page walk cache
-     - miss transfer to ``l2_req_valid``
-     - 14, planned
-   * - Walk with no page-walk-cache hit
-     - miss transfer to ``l2_req_valid``
-     - 26, planned
-   * - Next level after a returned line
-     - ``l2_rsp`` transfer to ``l2_req_valid``
-     - 11, planned
-   * - Last level after a returned line
-     - ``l2_rsp`` transfer to ``fill_valid``
-     - 10, planned
-   * - Walker's own cycles in one round trip (PD hit)
-     - miss transfer to fill, less the L2 latency
-     - 25, planned
-   * - Testbench L2 latency for a 640-cycle round trip
-     - ``l2_req`` transfer to ``l2_rsp`` transfer
-     - 615, planned
+     - edge that takes the miss to the edge at which the TLB samples
+       ``fill_valid``
+     - 640
+   * - Testbench L2 latency
+     - edge that takes ``l2_req`` to the edge that takes ``l2_rsp``
+     - 613
+   * - Walker's own cycles in that round trip
+     - the round trip less the L2 latency
+     - 27
 
-The L2 latency of the testbench is 640 less the measured walker cycles of the
-row above it.
+The walker's 27 cycles are the segments above (4, 9, 2, 8 and 2) plus one
+edge for the L2 to take the read and one for the TLB to sample the fill.
 
 Walk rules
 ----------
@@ -392,12 +438,20 @@ address bits 51:21 and the combined permissions) fill another. Valid and LRU
 bits are flops. A hit returns the cached translation with size 1 and no walk.
 
 An insert is a read-modify-write of the tag word, because the arrays have no
-write mask. The insert picks an invalid way, or else the LRU way. It is
-dropped if its tag already hits, if the insert register is full, or if it
-arrives within 8 cycles after a flush, because it may then come from a walk
-that had not yet seen the flush. A flush also cancels the insert held in the
-insert register. With ``CONTROL.leaf_enable`` at 0 the cache is neither looked
-up nor filled.
+write mask. It reads the tag word only in a cycle with no lookup read, writes
+it in the next cycle, and holds the arbiter in between, so no lookup meets the
+set between the read and the write. A valid bit that is still on its way to
+its flop is forwarded to the next access, so a second insert of the same tag
+finds the first. The insert picks an invalid way, or else the LRU way. It is
+dropped in these cases:
+
+* its tag already hits,
+* the insert register is busy,
+* it arrives in the cycle of a flush or within 8 cycles after it, because it
+  may then come from a walk that had not yet seen the flush.
+
+A flush also cancels the insert held in the insert register. With
+``CONTROL.leaf_enable`` at 0 the cache is neither looked up nor filled.
 
 Page walk cache
 ~~~~~~~~~~~~~~~
@@ -406,11 +460,25 @@ Each slice has a page walk cache of 64 sets of four ways. Each way has its own
 ``fakeram7_64x28`` tag array, and the ``fakeram7_64x256`` data array holds the
 four ways' 64-bit entries, way ``w`` at bits ``64w+63:64w``. The cache holds
 PML4, PDPT and PD entries that point to a next table, each with the
-permissions combined down to its level. The set index is the lowest six bits
-of the level's tag (``VPN[14:9]`` for PD, ``VPN[23:18]`` for PDPT,
-``VPN[32:27]`` for PML4), and the stored tag holds the level and the remaining
-tag bits. Valid and pseudo-LRU bits are flops, so a flush clears the cache in
-one cycle.
+permissions combined down to its level. Valid and pseudo-LRU bits are flops,
+so a flush clears the cache in one cycle.
+
+.. list-table:: Page-walk-cache index and tag
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Level
+     - Set
+     - Stored tag
+   * - PD
+     - ``VPN[14:9]``
+     - level and ``VPN[35:15]``
+   * - PDPT
+     - ``VPN[23:18]``
+     - level and ``VPN[35:24]``
+   * - PML4
+     - ``VPN[32:27]``
+     - level and ``VPN[35:33]``
 
 A new or retried walk looks up PD (tag ``VPN[35:9]``), then PDPT
 (``VPN[35:18]``), then PML4 (``VPN[35:27]``), one lookup a step, and starts
@@ -419,14 +487,23 @@ at the current ``root_ppn``. With ``pwc_enable`` at 0 the cache is neither
 looked up nor filled, and a new walk reads the PML4 entry in its first step.
 
 A walk that reads a PML4, PDPT or PD entry pointing to a next table offers it
-as an insert. The insert waits in the slice's insert register for a cycle in
-which no lookup uses the arrays. It reads the tag arrays and the data word of
-its set in that cycle and writes the victim way's tag and the merged data
-word in the next, which no lookup may use, so it holds the arrays for both
-cycles. Until the write lands, the merged word is forwarded to any later
-access of the same set. The insert is dropped if its tag already hits, and an
-insert that arrives while the register is full is dropped. A walk whose old
-bit is set inserts nothing, and a flush cancels the insert in the register.
+as an insert at its write stage. Inserts wait in a queue of four entries,
+because a batch can wake one walk a cycle and each of them may insert. While
+the queue holds an entry, no lookup step is picked. The insert at the head of
+the queue reads the tag arrays and the data word of its set in a cycle with no
+lookup, and writes the victim way's tag and the merged data word in the next
+cycle. Each read-modify-write therefore owns the arrays for its read and its
+write, and no later access reaches the set before the write lands. This
+serialization takes the place of forwarding the merged word. The victim is the
+first invalid way, or else the pseudo-LRU way. An insert is dropped in these
+cases:
+
+* its tag already hits when it reads the set,
+* it finds the queue full,
+* it arrives in the cycle the slice registers a flush, which also empties the
+  queue.
+
+A walk whose old bit is set inserts nothing.
 
 Batching and the line buffer
 ----------------------------
@@ -434,15 +511,17 @@ Batching and the line buffer
 Joins and heads
 ~~~~~~~~~~~~~~~
 
-A walk that needs memory compares its line in the cycle that ends with S5,
-in this order:
+A walk that needs memory compares its next line with every walk's pending line
+in its check stage. In the next cycle it decides, in this order:
 
-1. with the line in the staging register, if that line's old bit equals the
-   walk's. On a match the walk adds its word to the staged line.
-2. with the pending line of every head whose read is open and whose old bit
-   equals the walk's, including a head decided in the cycle before. On a
-   match the walk joins and records the head and its word.
-3. Otherwise the walk becomes a head. Its walk index is the read ID and its
+1. It joins an open head whose pending line matches and whose old bit equals
+   its own, including a head decided in the cycle before. It records the head
+   and its word.
+2. It joins the batch of a matching head whose line is accepted in this same
+   cycle. It is staged at once with the batch's slot and adds its word.
+3. It adds its word to the staged line when a staged walk of the staging
+   register's slot has a matching pending line and an equal old bit.
+4. Otherwise it becomes a head. Its walk index is the read ID and its
    pending-read bit is set.
 
 The read therefore serves every walk that joined before the line came back,
@@ -453,18 +532,22 @@ Line return and the staged bit
 
 The slice takes a line into its staging register when the register is empty
 and one of the 16 line-buffer slots is free, and it pulses ``line_credit``
-when both hold again. The staging register keeps the line, its address and
-the old bit of its head. At acceptance the batch closes. Every walk of the
-batch, the head included, gets its staged bit set and the slot number. Only
-the words that staged walks need are written into the line buffer
-(``fakeregfile_128x64``, address ``{slot, word}``), one a cycle.
+when both hold again. The staging register keeps the line's data and its slot.
+The line's address and old bit are those of the walks staged on it, which keep
+the line in their pending-line registers until they read their words. At
+acceptance the batch closes. Every walk of the batch, the head included, gets
+its staged bit set and the slot number. Only the words that staged walks need
+are written into the line buffer (``fakeregfile_128x64``, address
+``{slot, word}``), lowest word first, one a cycle.
 
 A walk wakes when it is staged, its slot matches and its word matches the
 write in progress. A walk that adds its word while the line is still staged is
-woken at once if that word was already written. The staging register drains
-when every needed word has been written, counting a word added in the same
-cycle. After it drains, a walk that needs the same line becomes a new head.
-A slot is freed when no staged walk refers to it.
+woken at once if that word was already written, counting the word written in
+the same cycle. The staging register drains when every needed word has been
+written. After it drains, a walk that needs the same line becomes a new head.
+A staged walk clears its staged bit when it reads its word. A scan visits one
+slot a cycle and frees it when no staged walk refers to it and the staging
+register does not hold it.
 
 The staged bit keeps the wake-up exact when a head's walk index is reused. If
 walk H finishes and is reallocated, and the new walk H becomes the head of
@@ -475,21 +558,22 @@ Old bit and flush
 ~~~~~~~~~~~~~~~~~
 
 Each walk has one old bit. A flush pulse, from a FLUSH or a ROOT write, sets
-it in every live walk, and allocation and retry clear it. The pulse also sets
-the old bit of the staged line and of the completion in the done register,
-and a walk allocated at the edge where the slice takes the pulse is marked
-old. A walk whose old bit is set fills neither cache and joins only old
-heads, and a clear walk joins only clear heads. The bit never wraps, so two
-flushes close together leave no stale walk looking current.
+it in every live walk, and allocation and retry clear it. A walk in the step
+pipeline carries the pulse through its stages, and a walk allocated at the
+edge where the slice registers the pulse is marked old at the next edge. A
+walk whose old bit is set fills neither cache and joins only old heads, and a
+clear walk joins only clear heads. The bit never wraps, so two flushes close
+together leave no stale walk looking current.
 
 The flush clears every valid bit of the leaf cache and of the four page walk
-caches. In the top, it marks as old every completion in the completion FIFOs
-and every completion that enters them within 8 cycles after the pulse,
-because a slice sees the pulse through registers. Flush done is reported
-when no live walk that is not parked has its old bit set, no old completion
-waits in the top, and no leaf-cache lookup from before the flush is still on
-its way to a fill port. The control unit samples this condition from the 6th
-cycle after the latest pulse. Parked walks do not hold back flush done.
+caches. The slice marks its own completions old only from the cycle it
+registers the pulse. The top therefore counts as old every completion queued
+in its completion FIFOs at the pulse, and every completion pushed within 8
+cycles after it. Flush done is reported when no live walk that is not parked
+has its old bit set, no old completion waits in the top, and no leaf-cache
+lookup from before the flush is still on its way to a fill port. The control
+unit samples this condition from the 6th cycle after the latest pulse. Parked
+walks do not hold back flush done.
 
 After flush done, every fill from before the flush has been sent, so you can
 invalidate the L1 TLBs. A walk that was in flight at the flush may have read
@@ -502,10 +586,13 @@ Fault record and resume
 A faulting walk parks. It keeps its walk index and tag, and its state already
 holds the record. No fill is sent for a parked walk until it is resumed. Each
 slice reports each parked walk once, in round robin, through its fault
-register while it holds its single fault credit. The top moves a slice's
+register while it holds its single fault credit. The top takes a slice's
 report into its own holding register for that slice, and fills the block's one
-fault record register from the holding registers in round robin. The host
-reads the record over the ring, and the read clears it. The record register
+fault record register from the holding registers in round robin. The credit
+returns to the slice when its report moves into the record register. The host
+reads the record over the ring, and the read clears it when it is applied, so
+a ring reset that drops the read's response loses the record (:doc:`interface`,
+Resets, gives the recovery). The record register
 takes the part of the page fault register in "Supporting x86-64 Address
 Translation for 100s of GPU Lanes" (HPCA 2014, section 5), where the host
 handles the fault and then lets the walk go on.
@@ -513,8 +600,55 @@ handles the fault and then lets the walk go on.
 The host answers with a RESUME write naming the slice and walk. A retry
 clears the walk's old bit and walks again as a new walk would, from the
 current root. An abort sends a fill with ``fill_fault`` at 1 and PPN,
-permissions and size at 0, and then frees the walk. A resume that names a
-walk that is not parked is ignored.
+permissions and size at 0, and then frees the walk. A resume is accepted only
+for a parked walk whose fault report has already been sent to the top.
+Otherwise it is ignored.
+
+Protocol models
+---------------
+
+The batching, line-return, old-bit, flush-done and fault rules are checked in
+two Murphi models with Rumur. ``protocol/ptw_messages.m`` follows the
+transfers between a slice, the top and the L2, and ``protocol/ptw_step.m``
+follows one slice's step pipeline cycle by cycle. You run both with
+``make model``. It fails if a model reports an error or runs past five
+minutes, and then clears each fix in turn and fails unless the expected
+counterexample appears. :doc:`protocol_model` gives the sizes, the properties
+and the results.
+
+The models found three rules that the walk rules above now contain:
+
+* A walk adds its word to a staged line only when their old bits are equal.
+* The top counts as old the completions queued at a flush and those that
+  reach it before the slice has registered the pulse.
+* A word added to the staged line counts as written when it is written in the
+  same cycle.
+
+They also showed that the join in the acceptance cycle (D3 in
+:doc:`design_review`), left unfixed, is worse than a lost walk, because the
+walk is later woken by its head's next line. The old bit merges two flushes
+that come close together, so a walk allocated between them can use a line read
+before the first. This is accepted, because the walk is old, fills no cache,
+and holds flush done until its fill has left.
+
+Where the walk rules left a choice, the models took the following ones, and
+the RTL follows them:
+
+* A slot is busy while a staged walk or the staging register refers to it.
+* A staged walk clears its staged bit when its line-buffer read is issued.
+* The staging register writes the needed words lowest first.
+* A line is accepted only with an empty staging register and a free slot.
+* The walk-cache victim is the first invalid way, or else the LRU way.
+* A leaf fill that may come from before a flush is dropped, and the 8-cycle
+  window after the pulse covers the path from the slice.
+
+The models leave out the other slices, the fill ports, resets, the ring, the
+configuration bits, permissions, the four real levels, the leaf-cache pipeline
+and the real sizes. The step model forwards an insert's merged word to later
+accesses of its set, where the RTL holds lookups back until the insert has
+written, and both give every access the same contents. The reuse of a head
+while its old line drains (second review, case 1) needs about seven walks and
+is beyond the models' reach, so the bench's batching run covers it.
 
 Clocks and resets
 -----------------
@@ -548,25 +682,36 @@ chains: eight for each slice (``SLICE_CHAINS``) and nine for the top
 (``TOP_CHAINS``), of which the last holds the ``ring_clk`` flops. Each chain
 holds flops of one clock, so no lock-up latch is needed. Chains stay near
 600 flops and end on a plain flop, never on a synchronizer's first stage. The
-reset synchronizer flops are not scanned. Shift runs at 100 MHz.
+reset synchronizer flops are not scanned. Shift runs at 100 MHz. The chains
+are stitched after synthesis, and the RTL drives ``scan_out`` at 0.
 
-Every clock gate is ``ptw_clock_gate`` around ``ICGx1_ASAP7_75t_R``, and every
+Every clock gate is ``ptw_clock_gate`` around ``ICGx1_ASAP7_75t_R``. Every
 gate enable includes the synchronized reset, so every flop sees its
-synchronous reset. The slice's root gate is enabled by the reset, by ``wake``
-registered in an ungated flop, by any live walk, by any input valid register,
-and while the pipeline, staging register or line buffer is busy. Below it,
-each walk's pending-line register and the staging register have their own
-gates. The top has no root gate. Its port registers, pass-through stages,
-return register, fill registers and leaf valid and LRU flops each have their
-own gates. At least 90% of the flops of each level sit behind a gate, and no
+synchronous reset. The pass-through stages are the exception, because they
+have no reset. The slice's root gate is enabled by these terms:
+
+* the reset,
+* ``wake``, registered in an ungated flop,
+* any live walk,
+* any input valid register (new walk, line, flush, resume),
+* a credit pulse just received, or a done or fault credit not yet returned by
+  the top, because the top returns credits without raising ``wake``,
+* a busy step pipeline, read issue, staging register, line buffer or
+  walk-cache insert queue,
+* ``old_live``.
+
+Below the root gate, each walk's pending-line register and the staging
+register have their own gates. The top has no root gate. Its port registers,
+pass-through stages, return register, fill registers, leaf valid and LRU flops
+and its queues each have their own gates. At least 90% of the flops of each level sit behind a gate, and no
 SRAM enable is asserted in a cycle where the logic has no use for it.
 
 Floorplan
 ---------
 
-The sizes below are planned. The slice outline is fixed from the synthesized
-cell area at RTL freeze, and :doc:`floorplan_and_budgets` carries the
-measured figures.
+The figures below are those of the slice's placement and the top's floorplan,
+built from the synthesized slice at 48 walks. :doc:`floorplan_and_budgets`
+gives the detail and the flow that builds them.
 
 Slice
 ~~~~~
@@ -589,7 +734,7 @@ logic that an array talks to must sit on its pin side.
      - 1
      - 33.25 x 46.80
      - 46.8
-   * - ``fakeregfile_64x64`` (walk-state table)
+   * - ``fakeregfile_64x64`` (walk-state tables)
      - 2
      - 8.36 x 28.00
      - 56.0
@@ -602,61 +747,60 @@ logic that an array talks to must sit on its pin side.
      - 14.63 x 6.00
      - 24.0
 
-The 160.4 um of pin edge does not fit on one slice edge, so the arrays form
-two columns that face each other across the step pipeline:
+The 160.4 um of pin edge does not fit on one slice edge, so the arrays stand
+along the two outer edges of the slice master, all placed MY with their pins
+facing east toward the logic:
 
-* Column A stands on the outer edge with its pins facing the spine (MY). It
-  holds the data array and both walk-state arrays. With 2 um between arrays
-  and 2 um at each end it is 102.8 + 4 + 4 = 110.8 um tall.
-* Column B faces column A (R0) and stands against the slice edge nearest the
-  die's centreline. It holds the line buffer and the four tag arrays,
-  57.6 + 8 + 2 = 67.6 um tall, so horizontal routes pass it on the side away
-  from the centreline.
+* The west column holds the data array at its north end, the four tag arrays
+  below it and the line buffer at its south end. Array heights are rounded up
+  to the 2.16 um grid with 2.16 um between arrays, and the column is
+  120.96 um tall, which sets the slice's height.
+* The two walk-state tables stand on the north edge, each with a 14 um pin
+  channel on its east side.
 
-The step pipeline sits between the columns. The scheduler, the pending-line
-compare, the staging register and the partition pins lie between column B and
-the slice's inner edge.
+The step pipeline, scheduler and batch compare fill the area between the
+arrays and the east edge. Every signal pin is on the east edge on M4. The line
+return and ``rd_credit`` take the southern 45% of that edge, because the
+master's south edge lies at the die's centreline in every placement of the
+slice.
 
-The cell area sets the slice's area. At about 24,000 cells and a planned
-average of 0.19 um² a cell (the slice is rich in scan flops), the cells need
-about 4,560 um², and the eight arrays take 2,656 um². At 54% utilization
-the slice needs (4,560 + 2,656) / 0.54 = 13,360 um². Column A needs at
-least 111 um of height, and the die must come out about square, so the slice
-is planned at 102 um wide and 130 um tall (13,260 um²). Utilization counts
-standard cells with taps, hold and clock buffers, and macros, over the core
-area, on the routed slice, as sign-off counts it.
-
-The slice's partition pins lie on its inner edge on M4. The line-data pins
-(519 with valid and walk) take about 50 um at two tracks a pin, on the part
-nearest the die's centreline, and the other pins take about 35 um.
+The cell area sets the slice's area. Synthesis gives 25,540 cells and
+3,687 um², and the eight arrays take 2,656 um². Taps, scan flops, the clock
+tree and repair buffers are expected to add 20% to the cell area, so at 54%
+utilization the core needs (1.2 x 3,687 + 2,656) / 0.54 = 13,112 um². The
+core is 108.648 x 120.960 um (13,142 um²), and the outline adds 2.16 um on
+every side, to 112.968 x 125.280 um. The placed slice reaches about 50%.
+Utilization counts standard cells with taps, hold and clock buffers, and
+macros, over the core area, as sign-off counts it.
 
 Die
 ~~~
 
-.. list-table:: Planned regions
+.. list-table:: Die regions
    :header-rows: 1
    :widths: 35 65
 
    * - Region
      - Content
-   * - West strip, 6 um
+   * - West strip, 6.048 um
      - miss and fill port buffers
    * - ``u_slice_nw`` (R0), ``u_slice_sw`` (MX)
      - west slices, pins on their east edge
-   * - Spine, 60 um
+   * - Spine, 49.68 um
      - port and fill registers, arbiter, leaf cache and fill router at mid
-       height, intake queues, read FIFOs and completion FIFOs beside each
-       slice, return register at mid height, fault record, ring node at the
-       north end, pass-through stages at one third and two thirds of the
-       height
+       height, the three leaf arrays on the spine's east side just above mid
+       height with their pins facing west, intake queues, read FIFOs and
+       completion FIFOs beside each slice, return register at mid height,
+       fault record, ring node at the north end, pass-through stages at one
+       third and two thirds of the height
    * - ``u_slice_ne`` (MY), ``u_slice_se`` (R180)
      - east slices, pins on their west edge
-   * - East strip, 6 um
+   * - East strip, 6.048 um
      - L2 port buffers
 
-The width is 6 + 102 + 60 + 102 + 6 = 276 um. The height is
-3 + 130 + 10 + 130 + 3 = 276 um, with a 10 um channel between the north and
-south slices (at most 12 um) and a 3 um margin at the north and south edges.
+The width is 6.048 + 112.968 + 49.68 + 112.968 + 6.048 = 287.712 um. The
+height is 2.16 + 125.28 + 10.8 + 125.28 + 2.16 = 265.68 um, with a 10.8 um
+channel between the north and south slices that holds no cells.
 
 Spine width
 ~~~~~~~~~~~
@@ -664,24 +808,25 @@ Spine width
 The spine's width comes from its vertical tracks at mid height, where the
 three leaf arrays block M1 to M4. Two buses run along the spine there: the
 pass-through (544 wires, the full height) and the line data from the return
-register to the slices' line-data pins (512 wires each way). That is 1,056
-wires at any cut near mid height. M5 and M7 give 1/0.048 + 1/0.064 = 36.5
-tracks a micron, and the planned straps take 20%, which leaves 29.2. The buses
-may use 60% of those tracks, to leave the rest to the spine's own logic, so
-the spine needs 1,056 / (0.6 x 29.2) = 60 um. The port buses do not run
-along the spine, because they cross the west and east slices on M6 and M7 to
-the registers at mid height.
+register to the slices' line-data pins (512 wires). That is 1,056 wires at
+any cut near mid height. M5 and M7 give 1/0.048 + 1/0.064 = 36.5 tracks a
+micron, and the planned straps take 20%, which leaves 29.2. The plan let the
+buses use 60% of those tracks, which asked for 60 um. The spine is built at
+49.68 um, where the buses take 1,056 / (49.68 x 29.2) = 73% of the tracks.
+The top's global-route congestion map, which comes with the routing pass, must
+show that this fits. The port buses do not run along the spine, because they
+cross the slices on M6 to the registers at mid height.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
-Miss and fill ports (1,472 pins) are on the west edge on M4 and M6, centred
-on mid height. The L2 port (578 pins) is on the east edge at mid height. The
-pass-through enters on the south edge and leaves on the north edge, on M5 and
-M7 together. The ring, clock, reset and test ports are on the north edge.
-Slices route on M1 to M5 and end their grid on M5 straps. The top routes on M1
-to M7 and uses M6 and M7 over the slices for the port buses. M8 and M9 carry
-power only.
+Miss and fill ports (1,472 pins) are on the west edge and the L2 port
+(578 pins) is on the east edge, all on M6. The pass-through enters on the
+south edge and leaves on the north edge, inside the spine's width on M5 and
+M7 together. The ring, clock, reset, test and scan ports are on the north
+edge inside the spine's width. Slices route on M1 to M5 and end their grid on
+M5 straps. The top routes on M1 to M7 and uses M6 over the slices for the
+port buses. M8 and M9 carry power only.
 
 Power intent and IR
 -------------------
@@ -716,12 +861,12 @@ load. The levels share it because their drops add. The top takes 1.8%, from
 the bumps to the slice pins and its own cells, and each slice takes 0.6%, from
 its M5 pins to its cells. Each level's IR run uses full-load power.
 
-VDD bumps stand on a 50 um grid over the whole die and VSS bumps on the same
-grid offset by 25 um in x and y, about 36 of each on the planned outline. Each
-bump feeds the M9 strap points under a 16 um pad. The top's grid runs from M9
-through M8, M7 and M6 to the slices' M5 pins and its own rails. Its M6 straps
-cross each slice at a planned pitch of 10.8 um a VDD and VSS pair, 12 pairs
-over a 130 um slice.
+VDD bumps stand on a 50 um grid from (25, 25) um over the whole die, and VSS
+bumps on the same grid offset by 25 um in x and y. Each bump feeds the M9
+strap points under a 16 um pad. The top's grid runs from M9 through M8, M7
+and M6 to the slices' M5 pins and its own rails. Its M6 straps cross each
+slice at a pitch of 10.8 um a VDD and VSS pair, about 11 pairs over the
+125.28 um slice.
 
 The slice's own IR run is fed at the points where the top's M6 straps cross
 its M5 pins, so the drop along its M5 straps counts in the slice's share. The
@@ -729,7 +874,8 @@ top's IR run loads each slice with its measured full-load cell power plus
 13.5 mW of SRAM (seven arrays at 1.5 mW and the 64x256 at 3 mW), drawn at the
 same M6 crossings. The top's three leaf arrays count 1.5 mW each. The
 ``fakeram7_64x28`` tag arrays draw about 1.5 mW over 88 um², or 17 W/mm², so
-the slice grid is denser over them.
+they set the pitch of the slice's M5 straps, a VDD and VSS pair every
+2.16 um over the whole slice.
 
 Timing budgets
 --------------
@@ -778,71 +924,106 @@ the slices' clock pins early so that their insertion delay lines up with the
 spine's registers, and flat timing across both levels checks this. In shift
 mode both clocks run at 10 ns.
 
-Three single-cycle loops cannot be pipelined: the slice's pick over 64 ready
-bits, its wake-up compare over 64 walks, and the root gate enable. The root
-gate sits at the top of the slice's clock tree, so its clock arrives earlier
-than the flops' clock by the insertion delay below it, and that delay comes
-off the enable path. Every term of the enable therefore comes straight from a
-flop, and the OR over the 64 live bits is kept in a registered summary.
+Three single-cycle loops cannot be pipelined: the slice's pick over the 48
+ready bits, its wake-up compare over the 48 walks, and the root gate enable.
+The root gate sits at the top of the slice's clock tree, so its clock arrives
+earlier than the flops' clock by the insertion delay below it, and that delay
+comes off the enable path. The enable is therefore an OR of flops and of small
+compares over flops, the 48 live bits among them, with no other logic. The
+slice meets setup and hold with it after placement and after clock tree
+synthesis.
 
 Throughput
 ----------
 
 Throughput is the number of walks in flight over the time each is held. The
-4-bit tags allow 16 misses outstanding a port and 256 in all, which equals
-four slices of 64 walks. With every walk busy and a round trip of 640 cycles,
-from the acceptance of a miss to its fill, the block gives 256 / 640 = 0.4
-translations a cycle. The round trip includes the walker's own cycles (see
-the latency table), so the testbench's L2 latency is 640 less those cycles.
+4-bit tags allow 16 misses outstanding a port and 256 in all. With 256 walks
+busy and a round trip of 640 cycles, from the acceptance of a miss to its
+fill, the block would give 256 / 640 = 0.4 translations a cycle, which is the
+target of 400 a kilocycle. The round trip includes the walker's own 27 cycles
+(see the latency tables), so the testbench's L2 latency is 613 cycles.
 
-Below 64 walks the throughput falls in proportion, to 4 x ``WALKS`` / 640
-(0.3 at 48). Batching cuts L2 reads but does not shorten a walk, so it adds
-no throughput. The figure assumes misses spread evenly over the slices,
-which the slice hash gives for streams.
+The slice is built with 48 walks (see Size), so the four slices hold 192 walks
+for 256 tags, and the other misses wait in the intake queues and at the port
+registers. Throughput follows the walk count. The full-load run
+(``+test=full_load``) prints ``FIGURE translations_per_kcycle N`` and gives
+these figures:
+
+.. list-table:: Full-load throughput (``+test=full_load``)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``WALKS``
+     - Translations a kilocycle
+     - Target
+   * - 48 (built)
+     - 313.4
+     - 400
+   * - 64
+     - 369.9
+     - 400
+
+The target assumes 256 walks and a perfect balance of the misses over the four
+slices, which hash steering cannot keep. At 64 walks the run saw on average
+237 tags in flight and about nine misses queued behind full slices. The target
+is not met and stays open. Batching cuts L2 reads but does not shorten a walk,
+so it adds no throughput.
 
 At 0.4 translations a cycle with upper levels hitting, each slice takes
 0.4 x 2 / 4 = 0.2 steps a cycle and writes about 0.1 words a cycle into its
-line buffer. The L2 port carries at most 0.4 reads a cycle. The full-load run
-prints ``FIGURE translations_per_kcycle N``, which must reach 400.
+line buffer. The L2 port carries at most 0.4 reads a cycle.
 
-Size estimate
--------------
+Size
+----
 
-.. list-table:: Planned size
+The counts below come from synthesis with the project's flow (``make
+synth-slice`` and ``make synth-top``), with the slices as black boxes in the
+top. The slice's eight arrays are its four tag arrays, its data array, its two
+walk-state tables and its line buffer. The top has the three leaf-cache
+arrays, so the block holds 35.
+
+.. list-table:: Cells at synthesis
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 22 14 12 14 10 28
 
    * - Part
-     - Cells (planned)
-     - Main contents
+     - Cells
+     - Flops
+     - Clock gates
+     - Arrays
+     - Planned cells
    * - ``ptw_slice``
+     - 25,540
+     - 5,556
+     - 50
+     - 8
      - 24,000
-     - pending-line compare (46 bits a walk), walk status flops, pick,
-       staging register, step pipeline, about 3,200 hold buffers on SRAM
-       inputs
    * - ``ptw_top``
+     - 21,678
+     - 6,947
+     - 114
+     - 3
      - 15,000
-     - pass-through (1,088 flops), 16 port registers, 512-bit return
-       register, fill registers and router, leaf cache logic, queues, ring
-       node and control
    * - Unique
-     - 39,000
+     - 47,218
      -
-   * - Placed
+     -
+     - 11
+     - 39,000
+   * - Placed, four slices and the top
+     - 123,838
+     -
+     -
+     - 35
      - 111,000
-     - four slices and the top, with 35 SRAMs (8 a slice and 3 in the top)
 
-The flop counts behind these estimates are planned as follows. A slice holds
-about 6,000 flops: 2,944 in the pending lines (64 x 46), about 1,300 of walk
-status (about 20 a walk), about 570 in the staging register, and the
-pipeline, input and output registers. Its pending-line compare adds about
-64 x 60 = 3,840 gates. The top holds about 5,300 flops: 1,088 in the
-pass-through, 656 in the port registers (16 x 41), 521 in the return
-register, 800 in the fill registers (16 x 50), 704 in the intake queues
-(4 x 4 x 44), 880 in the completion FIFOs, 416 in the read FIFOs and 210 in
-the hit queue.
+The top's flop count leaves out the four flops of its two reset
+synchronizers. The top was planned at about 5,300 flops and comes out larger
+in both flops and cells, and the slice was planned at about 6,000 flops.
 
-Most of a slice's size follows ``WALKS``. The first synthesis counts cells,
-and ``WALKS`` is then set between 48 and 64 to come nearest the estimate. The
-state arrays stay 64 deep. Cell counts and areas from synthesis replace these
-figures in :doc:`floorplan_and_budgets`.
+Most of a slice's size follows ``WALKS``. The first synthesis gave 31,110 cells
+at 64 walks and 25,253 at 48 (run record "First synthesis and the walk
+count"), about 366 cells a walk, and 48 is the value in the accepted range of
+48 to 64 that comes nearest the 24,000 estimate. ``WALKS`` is therefore 48. The state tables stay
+64 deep and the walk index stays 6 bits. The slice's count on the current RTL
+is the 25,540 above. :doc:`floorplan_and_budgets` gives the areas.

@@ -55,29 +55,6 @@ module ptw_slice_scheduler
 
   localparam int DONE_CREDITS = 4;
 
-  // Flag the positions above each set bit in log depth
-  function automatic logic [WALKS-1:0] below(input logic [WALKS-1:0] bits);
-    logic [WALKS-1:0] span;
-    span = bits << 1;
-    for (int distance = 1; distance < WALKS; distance = distance * 2) begin
-      span = span | (span << distance);
-    end
-    return span;
-  endfunction
-
-  // Encode a one-hot vector with one OR tree a bit
-  function automatic logic [5:0] encode(input logic [WALKS-1:0] onehot);
-    logic [WALKS-1:0] column;
-    logic [5:0]       index;
-    for (int b = 0; b < 6; b++) begin
-      for (int w = 0; w < WALKS; w++) begin
-        column[w] = onehot[w] && (((w >> b) & 1) == 1);
-      end
-      index[b] = |column;
-    end
-    return index;
-  endfunction
-
   logic [WALKS-1:0] live;
   logic [WALKS-1:0] ready;
   logic [2:0]       kind [WALKS];
