@@ -89,7 +89,8 @@
     "fakeram7_64x28",
     "fakeram7_64x256",
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ptw_slice"
   ],
   "platform": "asap7",
   "flow": null,
