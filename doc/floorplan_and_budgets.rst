@@ -59,6 +59,8 @@ follows from that area and the column's height.
      - 112.968 x 125.280 um, 2.16 um margin on every side
    * - keep-out around arrays
      - 1.08 um (rows are cut)
+   * - placed cells, with scan flops, taps and repair
+     - 4,363 um2, utilization 53.4%
 
 Every signal pin is on the east edge on M4. The line return (``line_valid``, ``line_walk``, ``line_data``,
 ``line_credit``) and ``rd_credit`` take the southern 45% of that edge, because the master's south edge lies at the
@@ -70,8 +72,9 @@ Top floorplan
 -------------
 
 The die is built from the slice's outline. Two slices stand west of a 49.68 um spine and two east of it, with a
-6.048 um port strip on the west and east edges and a 10.8 um channel between the slices on each side. The channels
-hold no cells (placement blockage). Every slice has its pins on the edge toward the spine.
+6.048 um port strip on the west and east edges and a 10.8 um channel between the slices on each side. The rows
+of the channels are cut, so they hold no cells and no taps, while the rows of the spine and the strips run through
+at that height. Every slice has its pins on the edge toward the spine.
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +112,23 @@ the mid height.
      - 6.048 um, west and east
    * - channel between slices
      - 10.8 um
+   * - placed cells, with scan flops, taps, port buffers and repair
+     - 5,398 um2, utilization 84.2% with the slices (35% of the core outside them)
 
 The port strips carry a soft placement blockage, so global placement keeps the port logic in the spine and only
 the port buffers are legalized into the strips. The top's global placement also ignores the port pins, which stand
-beyond the slices. Without both, the placer crowded the port registers against the slices and diverged.
+beyond the slices. Without both, the placer crowded the port registers against the slices and diverged. Global
+placement aims at a density of 45%, because the scan flops, the port buffers and repair add about 45% to the cell
+area after it. At 60%, legalization then cost 46 ps of slack. A short second round of repair follows legalization,
+and its few cells are legalized again.
+
+Each miss, fill and L2 port has two buffers. One stands at the pin in the port strip, and the other at the spine's
+edge level with the pin, or west of a leaf-cache array where one stands at the east edge. The wire between them
+crosses the slice on M6 without repeaters, since there are no rows over a slice, and it is kept out of repair.
+It is about 113 um long, up to 130 um for an L2 port that passes an array. At the slow corner the two buffers and
+the wire take about 200 ps with the placement's wire estimate, whose resistance is 2.7 times that of M6, against
+the 476 ps that the port budget leaves inside the block. The rest goes to the slice-steering fold (five ``XNOR2``
+levels, about 240 ps) ahead of the port register.
 
 The ports are placed as follows. Miss and fill ports are on the west edge and the L2 port is on the east edge, all on
 M6, so that they cross the slices on M6, which is free there. ``pass_in`` is on the south edge and ``pass_out`` on the
@@ -223,7 +239,7 @@ by the top Makefile.
      - timing-driven global placement
      - ``4_global_place.odb``
    * - ``place-slice``, ``place-top``
-     - repair, detailed placement
+     - scan flops, port buffers, repair, detailed placement
      - ``5_place.odb``
    * - ``timing-slice``, ``timing-top``
      - placed timing, congestion and pictures
@@ -250,7 +266,11 @@ differ. Every tool runs on at most four threads. The top's floorplan needs the s
 which are written from the placed slice in one session for each corner, from constraints without the boundary
 driver.
 
-Synthesis maps every flop to ``DFFHQNx1``, whose scan twin is ``SDFHx1``. ``DFFHQx4`` is never used. Logic is
+Synthesis maps every flop to ``DFFHQNx1``, whose scan twin is ``SDFHx1``. ``DFFHQx4`` is never used. The placement
+stage swaps every ``DFFHQNx1`` for ``SDFHx1`` before any repair, and ties scan enable and scan input low, with one
+tie cell for the flops of each 5.4 um square, until the chains are stitched. The reset synchronizers' flops stay
+plain. While the ports are buffered and the nets repaired, the case analysis on ``scan_en`` and ``test_mode`` is
+lifted, because both nets reach across the block and repair skips a constant net. Logic is
 mapped to LVT and RVT cells, and placement repair may move critical cells to SLVT. The clock gates come from the RTL's
 ``ptw_clock_gate`` wrapper, and the arrays and the clock gate cell are read as black boxes from their Liberty files.
 
@@ -262,4 +282,5 @@ The script ``scripts/check_floorplan.tcl`` (``make check-floorplan-slice``) hold
 or the one that ``DB`` names, to the floorplan: utilization by the definition above (between 40% and 56% for the
 slice), no row or cell inside a 1.08 um keep-out, pins on their edges, macro orientations and the direction their
 pins face, routing layers (M5 for the slice, M7 for the top) and the slice's M5 supply pins. It traces the scan
-chains once they are stitched and reports them as not yet stitched until then.
+chains once they are stitched and reports them as not yet stitched until then, when it fails on a scan flop whose
+scan enable and scan input are not both tied low.

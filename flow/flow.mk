@@ -65,7 +65,7 @@ build/%/4_global_place.odb: build/%/global_place.stamp
 	$(call flow_stage,global_place)
 
 # Repair and detailed placement
-build/%/place.stamp: build/%/4_global_place.odb flow/stages/place.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+build/%/place.stamp: build/%/4_global_place.odb flow/stages/place.tcl flow/%/setup.tcl flow/%/ports.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
 	$(flow_stamp)
 
 build/%/5_place.odb: build/%/place.stamp

@@ -296,7 +296,34 @@ if {$scan_flops == 0} {
       }
     }
   }
-  if {$chains != $planned_chains} {
+  if {$chains == 0} {
+    set tied 0
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set tied_pins 0
+      foreach pin {SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            incr tied_pins
+          }
+        }
+      }
+      if {$tied_pins == 2} {
+        incr tied
+      }
+    }
+    puts "check_floorplan: scan chains NOT YET STITCHED: $scan_flops scan flops, $tied with scan enable and scan input tied low, $planned_chains chains planned"
+    if {$tied != $scan_flops} {
+      fail "[expr {$scan_flops - $tied}] scan flops are neither on a chain nor tied low"
+    }
+    lappend notes "scan chains not stitched yet"
+  } elseif {$chains != $planned_chains} {
     fail "$chains chains stitched, $planned_chains planned"
   }
 }

@@ -32,18 +32,48 @@ set leaf_x [expr {round(($spine_x + $spine_width - 16.72 - 1.08) / 0.054) * 0.05
 set leaf_top [expr {$die_height / 2 + 3 * 21.6 + 2 * 2.16 + 8.64}]
 stack_macros [instances_of fakeram7_128x64] $leaf_x $leaf_top R0 2.16 2.16
 
-# Keep the channels between slices free of cells
-set channel_y [expr {$margin + $slice_height}]
-create_blockage -region [list $west_x $channel_y [expr {$west_x + $slice_width}] [expr {$channel_y + $channel_height}]]
-create_blockage -region [list $east_x $channel_y [expr {$east_x + $slice_width}] [expr {$channel_y + $channel_height}]]
-
 # Keep placement out of the port strips, which take only the port buffers added later
 # Without this the placer pulls the port registers into the narrow strips and fails to converge.
 create_blockage -soft -region [list 0 0 $strip_width $die_height]
 create_blockage -soft -region [list [expr {$die_width - $strip_width}] 0 $die_width $die_height]
 
-# Cut rows around slices and arrays and insert taps
+# Cut rows around slices and arrays
 cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+
+# Cut the rows of the channels between slices, which hold no cells, keeping their spine and strip parts
+# A placement blockage alone still lets taps into the channel, and they then fail the row check.
+set block [ord::get_db_block]
+set halo 1.08
+set channel_y [expr {$margin + $slice_height}]
+set channel_bottom [ord::microns_to_dbu $channel_y]
+set channel_top [ord::microns_to_dbu [expr {$channel_y + $channel_height}]]
+set kept_spans [list \
+  0.0 [expr {$west_x - $halo}] \
+  [expr {$west_x + $slice_width + $halo}] [expr {$east_x - $halo}] \
+  [expr {$east_x + $slice_width + $halo}] $die_width]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_bottom || [$box yMax] > $channel_top} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set orient [$row getOrient]
+  set row_x [$box xMin]
+  set row_end [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  foreach {span_start span_end} $kept_spans part {west spine east} {
+    set first [expr {max($row_x, $row_x + int(ceil(([ord::microns_to_dbu $span_start] - $row_x) / double($site_width))) * $site_width)}]
+    set sites [expr {(min($row_end, [ord::microns_to_dbu $span_end]) - $first) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site $first $row_y $orient HORIZONTAL $sites $site_width
+    }
+  }
+}
+
+# Insert taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # Put the compute-unit ports west, the L2 port east, the bus south to north and the ring and test ports north

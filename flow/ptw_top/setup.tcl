@@ -11,9 +11,9 @@ set min_route_layer M2
 set max_route_layer M7
 
 # Placement
-set place_density 0.60
+# Scan flops, port buffers and repair add about 45% to the cell area after global placement, so the target leaves room for them.
+set place_density 0.45
 # The ports stand beyond the slices, so global placement ignores them, or it crowds the port logic against the slices and diverges.
 set place_options {-skip_io}
 set repair_design_options {}
-# Repair buffers that land over a slice move to the spine or a strip, up to 140 um away.
-set legalize_options {-max_displacement {140 40}}
+set legalize_options {}

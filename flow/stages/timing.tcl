@@ -28,16 +28,16 @@ report_cell_usage -verbose -file $report_dir/placed_cells.txt
 puts "placed: [exec cat $report_dir/placed_wns.txt]"
 puts "placed: [exec cat $report_dir/placed_tns.txt]"
 
-# Route globally for a congestion map
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/placed_congestion.rpt
-
-# Draw the placement and the routing congestion
+# Draw the placement at one scale for both levels, fine enough to show the cells
 set die [[ord::get_db_block] getDieArea]
 set picture_area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $picture_area -width 1600 $report_dir/placed.png
+save_image -area $picture_area -resolution 0.17 $report_dir/placed.png
+
+# Route globally and draw the routing congestion
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/placed_congestion.rpt
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -area $picture_area -width 1600 $report_dir/placed_congestion.png
+save_image -area $picture_area -resolution 0.17 $report_dir/placed_congestion.png

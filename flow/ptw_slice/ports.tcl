@@ -1,0 +1,4 @@
+# Slice port buffers
+
+# Buffer every port at its pin
+buffer_ports

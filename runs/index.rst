@@ -1,0 +1,69 @@
+Runs
+====
+
+Placement runs at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and 35 ps of setup
+uncertainty, on the placement's wire estimate. The top reads the slices' placed timing views.
+Overflow is the global router's sum over its congested gcells, from the timing stage. Area counts
+standard cells with taps and buffers, and utilization adds the macros (at the top, the slices too)
+over the core, as ``scripts/check_floorplan.tcl`` counts it. No run is routed yet, so no DRC has been
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC count
+     - area
+   * - :doc:`2026-12-20-trial-placement`, top before the fix
+     - detailed placement failed (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+   * - :doc:`2026-12-20-trial-placement`, top with port wire pairs
+     - placed
+     - -49.45
+     - -257.08
+     - 31.76
+     - not run (stopped)
+     - not run
+     - 5,357 um2, 84.1%
+   * - :doc:`2026-12-20-scan-placement`, slice with scan flops
+     - placed
+     - 0.00 (worst +9.82)
+     - 0.00
+     - 5.04
+     - 1,082 in 727 gcells
+     - not run
+     - 4,363 um2, 53.4%
+   * - :doc:`2026-12-20-top-legalization`, top 1
+     - placed
+     - -46.03
+     - -265.08
+     - 31.76
+     - not run (stopped)
+     - not run
+     - 5,359 um2, 84.1%
+   * - :doc:`2026-12-20-top-legalization`, top 2
+     - placed
+     - -10.47
+     - -31.59
+     - 33.54
+     - not run
+     - not run
+     - 5,396 um2, 84.2%
+   * - :doc:`2026-12-20-top-legalization`, top 3
+     - placed
+     - 0.00 (worst +1.4)
+     - 0.00
+     - 33.54
+     - 47,002 in the 20,000 gcells reported
+     - not run
+     - 5,398 um2, 84.2%
