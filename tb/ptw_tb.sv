@@ -69,6 +69,7 @@ module ptw_tb;
   longint beyond_walks_sum = 0;
   longint held_sum = 0;
 
+
   assign scan_in = '0;
 
   ptw_top dut (
@@ -212,6 +213,17 @@ module ptw_tb;
         in_flight_sum = in_flight_sum + board.slice_outstanding[s];
         if (board.slice_outstanding[s] > WALKS) begin
           beyond_walks_sum = beyond_walks_sum + board.slice_outstanding[s] - WALKS;
+        end
+      end
+    end
+  end
+
+  // Note the last cycle in which each slice had nearly every walk taken
+  always @(posedge core_clk) begin
+    if (board != null) begin
+      for (int s = 0; s < 4; s++) begin
+        if (board.slice_outstanding[s] >= WALKS - 8) begin
+          board.crowded_at[s] = u_ports.cycle;
         end
       end
     end
@@ -379,6 +391,8 @@ module ptw_tb;
     u_ring.access(COMMAND_READ, address, 64'(random_word()), data, ok);
     if (!ok) begin
       report_error($sformatf("no response to the read of register %h", address));
+    end else if ((address == REG_FLUSH && !data[0]) || (address == REG_STATUS && !data[1])) begin
+      void'(board.check_guard((address == REG_FLUSH) ? "FLUSH" : "STATUS"));
     end
   endtask
 
@@ -394,6 +408,7 @@ module ptw_tb;
   task automatic write_root(input logic [39:0] ppn, input bit wait_done);
     int version;
     version = reference.current_version();
+    board.guard_flush(u_ports.cycle);
     write_register(REG_ROOT, {24'd0, ppn}, {1'b1, 23'd0, ppn}, '1);
     reference.settle(version);
     if (wait_done) begin
@@ -405,6 +420,7 @@ module ptw_tb;
   task automatic flush(input bit wait_done);
     int version;
     version = reference.current_version();
+    board.guard_flush(u_ports.cycle);
     write_register(REG_FLUSH, 64'(random_word()), 64'd0, 64'hFFFF_FFFF_FFFF_FFFE);
     reference.settle(version);
     if (wait_done) begin
@@ -418,6 +434,7 @@ module ptw_tb;
     int polls;
     polls = 0;
     data = 64'd1;
+    board.guard_last = 0;
     while (data[0] && polls < 40) begin
       read_register(REG_FLUSH, data);
       polls = polls + 1;
@@ -430,7 +447,8 @@ module ptw_tb;
     end else begin
       board.settle_all(version);
       reference.prune(board.oldest_version());
-      progress($sformatf("flush done after %0d polls", polls));
+      progress($sformatf("flush done after %0d polls, with the fills of %0d walks from before it checked", polls,
+                         board.guard_last));
     end
   endtask
 
@@ -684,6 +702,17 @@ module ptw_tb;
       report_error($sformatf("large-page hit took %0d cycles, so fill_valid rose more than six cycles after the miss",
                              round_trip));
     end
+
+    // Send one walk to each slice at a time, with idle gaps in which every slice clock stops, so that credits come
+    // back to stopped slices
+    progress("seven isolated walks in each slice, with idle gaps");
+    for (int round = 0; round < 7; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        board.push(4 + s, steer(small_regions[round % small_regions.size()] + 36'(random_below(512)), s));
+      end
+      u_ports.drain(4000, "isolated walks");
+      wait_cycles(20 + random_below(100));
+    end
   endtask
 
   // Sixteen ports streaming one 4 MB buffer
@@ -883,11 +912,29 @@ module ptw_tb;
       bit taken_together;
       logic [45:0] line;
       logic [35:0] head;
+      logic [45:0] decoy_line;
+      logic [35:0] decoy;
       region = round % 4;
       head_word = random_below(8);
       joiner_word = (round % 2 == 0) ? head_word : (head_word + 1 + random_below(7)) % 8;
-      head = small_regions[region] + 36'((48 + round) * 8 + head_word);
+      head = steer(small_regions[region] + 36'((48 + round) * 8 + head_word), (round / 2) % 4);
       line = leaf_line(region, head);
+
+      // Hold sixteen walks of the same slice on two words of another line, returned six cycles before the stream's
+      // line, so that their slot is still in use when the stream's line is accepted
+      decoy = steer(small_regions[(region + 1) % 4] + 36'((40 + round) * 8), (round / 2) % 4);
+      decoy_line = leaf_line((region + 1) % 4, decoy);
+      u_l2.hold(decoy_line);
+      for (int p = 0; p < 16; p++) begin
+        board.push(p, {decoy[35:3], 3'(p % 2)});
+      end
+      waited = 0;
+      while (!u_l2.was_read(decoy_line) && waited < 2000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      wait_cycles(40);
+
       u_l2.hold(line);
       reads_start = u_l2.reads_of(line);
       board.push(0, head);
@@ -908,6 +955,9 @@ module ptw_tb;
             board.push(p, {head[35:3], 3'(joiner_word)});
           end
         end
+        if (c == request_latency - 5 + round % 3) begin
+          u_l2.release_line(decoy_line);
+        end
         if (c == request_latency + 1 + round % 3) begin
           u_l2.release_line(line);
         end
@@ -922,14 +972,19 @@ module ptw_tb;
         taken_together = taken_together && (board.last_accepted[p] == joiner_taken);
       end
       returned = u_l2.returned_at(line);
-      progress($sformatf("stream %0d: %0s word, joiners taken %0d cycles before the return, read latency %0d",
-                         round, (joiner_word == head_word) ? "shared" : "other", returned - joiner_taken,
-                         request_latency));
+      progress($sformatf("stream %0d: slice %0d, %0s word, joiners %0d cycles before the return, read latency %0d",
+                         round, slice_of(head), (joiner_word == head_word) ? "shared" : "other",
+                         returned - joiner_taken, request_latency));
       progress($sformatf("stream %0d: %0d reads of the line", round, u_l2.reads_of(line) - reads_start));
       if (!taken_together || joiner_taken + request_latency >= returned ||
           u_l2.reads_of(line) - reads_start < 2) begin
         report_error($sformatf("stream %0d did not cross the acceptance of its line", round));
       end
+    end
+
+    // Fill every slice with heads of held reads, so that every walk index holds an open read, and join half of them
+    for (int half = 0; half < 2; half++) begin
+      heads_and_joiners(half);
     end
 
     // Send sixteen walks a slice to one PD line, two on each PD entry, so a head wakes while its line is written.
@@ -969,6 +1024,111 @@ module ptw_tb;
         board.push(i % 16, trial[i]);
       end
       u_ports.drain(5000, "new heads");
+    end
+  endtask
+
+  // Send one head on its own held line to every walk of every slice. Return the lines of one half, then send a joiner
+  // to each line of the other half, which must join the open read, and last send a walk to each of those lines after
+  // its return, which must read it again.
+  task automatic heads_and_joiners(input int half);
+    logic [35:0] vpns [4][WALKS];
+    logic [45:0] lines [4][WALKS];
+    int reads_start [4][WALKS];
+    int waited;
+    bit all_read;
+    progress($sformatf("half %0d: a held read on every walk of every slice, joiners on %0s half", half,
+                       (half == 0) ? "the second" : "the first"));
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < WALKS; i++) begin
+        vpns[s][i] = steer(small_regions[i % 4] + 36'((i / 4) * 32 + random_below(8)), s);
+        lines[s][i] = leaf_line(i % 4, vpns[s][i]);
+        u_l2.hold(lines[s][i]);
+        reads_start[s][i] = u_l2.reads_of(lines[s][i]);
+        board.push((s * WALKS + i) % 16, vpns[s][i]);
+      end
+    end
+    waited = 0;
+    all_read = 1'b0;
+    while (!all_read && waited < 2000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      all_read = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < WALKS; i++) begin
+          all_read = all_read && u_l2.was_read(lines[s][i]);
+        end
+      end
+    end
+    if (!all_read) begin
+      report_error("the heads did not all read their lines");
+    end
+    for (int s = 0; s < 4; s++) begin
+      progress($sformatf("slice %0d: %0d walks wait for held lines", s, board.slice_outstanding[s]));
+    end
+
+    // Abort a quarter of the walks of each slice, which must be ignored since none is parked. Over both halves and
+    // the four slices, every walk index is named.
+    progress("aborts naming walks that are not parked");
+    u_ring.back_to_back = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < WALKS; w++) begin
+        if (w % 4 == (s + 2 * half) % 4) begin
+          write_register(REG_RESUME, {55'd0, 1'b1, 2'(s), 6'(w)}, 64'd0, '1);
+        end
+      end
+    end
+    u_ring.back_to_back = 1'b0;
+
+    // Return the lines of the half that is not joined, then join the other half
+    wait_cycles(L2_LATENCY);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < WALKS; i++) begin
+        if ((i < WALKS / 2) == (half == 0)) begin
+          u_l2.release_line(lines[s][i]);
+        end
+      end
+    end
+    waited = 0;
+    while (board.unfilled() > 4 * WALKS / 2 && waited < 1000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < WALKS; i++) begin
+        if ((i < WALKS / 2) != (half == 0)) begin
+          board.push((s * WALKS + i + 5) % 16, {vpns[s][i][35:3], 3'(vpns[s][i][2:0] + 3'd1)});
+        end
+      end
+    end
+    wait_cycles(300);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < WALKS; i++) begin
+        if ((i < WALKS / 2) != (half == 0)) begin
+          if (u_l2.reads_of(lines[s][i]) - reads_start[s][i] != 1) begin
+            report_error($sformatf("slice %0d: a joiner on held line %h read it again", s, lines[s][i]));
+          end
+          u_l2.release_line(lines[s][i]);
+        end
+      end
+    end
+    u_ports.drain(1000, "joined heads");
+
+    // Walk each joined line again, which must read it again now that its read has closed
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < WALKS; i++) begin
+        if ((i < WALKS / 2) != (half == 0)) begin
+          board.push((s * WALKS + i + 9) % 16, vpns[s][i]);
+        end
+      end
+    end
+    u_ports.drain(2000, "walks after the joined reads closed");
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < WALKS; i++) begin
+        if ((i < WALKS / 2) != (half == 0) && u_l2.reads_of(lines[s][i]) - reads_start[s][i] != 2) begin
+          report_error($sformatf("slice %0d: line %h read %0d times, expected a second read after the first closed",
+                                 s, lines[s][i], u_l2.reads_of(lines[s][i]) - reads_start[s][i]));
+        end
+      end
     end
   endtask
 
@@ -1111,6 +1271,175 @@ module ptw_tb;
     for (int round = 0; round < 4; round++) begin
       insert_pair(round);
     end
+    walk_cache_victims();
+  endtask
+
+  // Walk one entry of the set in every slice, wait for its leaf read, and report which slices read its PD line
+  task automatic victim_step(input logic [35:0] regions [4][8], input logic [45:0] pd_lines [4][8], input int entry,
+                             input int port, output bit missed [4]);
+    logic [35:0] vpn;
+    logic [48:0] address;
+    logic [45:0] leaf_lines [4];
+    int leaf_reads [4];
+    int pd_reads [4];
+    int waited;
+    bit all_read;
+    for (int s = 0; s < 4; s++) begin
+      vpn = steer(regions[s][entry] + 36'(random_below(512)), s);
+      address = tables.entry_address(reference.live(), root, 0, vpn, PERM_ALL);
+      leaf_lines[s] = address[48:3];
+      leaf_reads[s] = u_l2.reads_of(leaf_lines[s]);
+      pd_reads[s] = u_l2.reads_of(pd_lines[s][entry]);
+      board.push(4 * s + port, vpn);
+    end
+    waited = 0;
+    all_read = 1'b0;
+    while (!all_read && waited < 3000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      all_read = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        all_read = all_read && (u_l2.reads_of(leaf_lines[s]) > leaf_reads[s]);
+      end
+    end
+    wait_cycles(10);
+    for (int s = 0; s < 4; s++) begin
+      missed[s] = (u_l2.reads_of(pd_lines[s][entry]) != pd_reads[s]);
+    end
+  endtask
+
+  // Keep three entries of one walk-cache set known to be cached in every slice. Each round walks them one after another
+  // and then inserts an entry not known to be cached. A pseudo-LRU victim is never one of the two entries used last,
+  // so those two and the new entry are the next round's known entries. A walk whose PD entry hits reads only its
+  // leaf line, and one that misses reads the PD line first.
+  task automatic walk_cache_victims();
+    localparam int ENTRIES = 8;
+    localparam int ROUNDS = 12;
+    int sets [4] = '{5, 34, 50, 53};
+    page_memory memory;
+    logic [35:0] regions [4][ENTRIES];
+    logic [45:0] pd_lines [4][ENTRIES];
+    logic [48:0] address;
+    int known [4][3];
+    int fresh [4];
+    int pd_reads [4][ENTRIES];
+    int inserts [4];
+    logic [45:0] leaf_lines [4];
+    int leaf_reads [4];
+    int waited;
+    bit all_read;
+    logic [35:0] vpn;
+    bit missed [4];
+    progress("one walk-cache set in every slice: two entries used last must survive an insert");
+    memory = reference.live();
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        regions[s][i] = vpn_of(1, 20 + s, sets[s] + 64 * i, 0);
+        void'(tables.map_region(memory, root, regions[s][i], 1, PERM_ALL));
+        address = tables.entry_address(memory, root, 1, regions[s][i], PERM_ALL);
+        pd_lines[s][i] = address[48:3];
+      end
+      inserts[s] = 0;
+    end
+
+    // Fill the empty set with entries 0 to 3, in ways 0 to 3, and use 0 and 1 again
+    for (int i = 0; i < 4; i++) begin
+      victim_step(regions, pd_lines, i, 0, missed);
+    end
+    for (int round = 0; round < 2; round++) begin
+      victim_step(regions, pd_lines, 0, 1, missed);
+      victim_step(regions, pd_lines, 1, 1, missed);
+
+      // Insert entry 4, then entry 5. The two entries used last share one half of the set each time, so the tree
+      // pseudo-LRU victim is the least recently used entry, entry 2 and then entry 3.
+      victim_step(regions, pd_lines, 4 + round, 2, missed);
+    end
+
+    // Require hits for entries 4, 5, 0 and 1, which leaves entries 5, 0 and 1 known to be cached
+    for (int k = 0; k < 4; k++) begin
+      victim_step(regions, pd_lines, (k + 4) % 6, 3, missed);
+      for (int s = 0; s < 4; s++) begin
+        if (missed[s]) begin
+          report_error($sformatf("slice %0d: entry %0d of set %0d was evicted before the least recently used entry",
+                                 s, (k + 4) % 6, sets[s]));
+        end
+        if (k > 0) begin
+          known[s][k - 1] = (k + 4) % 6;
+        end
+      end
+    end
+    u_ports.drain(4000, "first entries of the walk-cache set");
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      // Walk the known entries in a random order, twelve cycles apart
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 2; k > 0; k--) begin
+          int other;
+          int swap;
+          other = random_below(k + 1);
+          swap = known[s][k];
+          known[s][k] = known[s][other];
+          known[s][other] = swap;
+        end
+        for (int i = 0; i < ENTRIES; i++) begin
+          pd_reads[s][i] = u_l2.reads_of(pd_lines[s][i]);
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          board.push(4 * s + k, steer(regions[s][known[s][k]] + 36'(random_below(512)), s));
+        end
+        wait_cycles(12);
+      end
+
+      // Insert an entry that is not known to be cached, and wait for its leaf read
+      for (int s = 0; s < 4; s++) begin
+        fresh[s] = random_below(ENTRIES);
+        while (fresh[s] == known[s][0] || fresh[s] == known[s][1] || fresh[s] == known[s][2]) begin
+          fresh[s] = random_below(ENTRIES);
+        end
+        vpn = steer(regions[s][fresh[s]] + 36'(random_below(512)), s);
+        address = tables.entry_address(memory, root, 0, vpn, PERM_ALL);
+        leaf_lines[s] = address[48:3];
+        leaf_reads[s] = u_l2.reads_of(leaf_lines[s]);
+        board.push(4 * s + 3, vpn);
+      end
+      waited = 0;
+      all_read = 1'b0;
+      while (!all_read && waited < 3000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+        all_read = 1'b1;
+        for (int s = 0; s < 4; s++) begin
+          all_read = all_read && (u_l2.reads_of(leaf_lines[s]) > leaf_reads[s]);
+        end
+      end
+      wait_cycles(10);
+
+      // Require a hit for every known entry
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (u_l2.reads_of(pd_lines[s][known[s][k]]) != pd_reads[s][known[s][k]]) begin
+            report_error($sformatf("slice %0d round %0d: entry %0d of set %0d, cached and walked %0d of 3, missed", s,
+                                   round, known[s][k], sets[s], k + 1));
+          end
+        end
+        if (u_l2.reads_of(pd_lines[s][fresh[s]]) != pd_reads[s][fresh[s]]) begin
+          inserts[s] = inserts[s] + 1;
+        end
+        known[s][0] = known[s][1];
+        known[s][1] = known[s][2];
+        known[s][2] = fresh[s];
+      end
+    end
+    u_ports.drain(4000, "walk-cache set");
+    for (int s = 0; s < 4; s++) begin
+      progress($sformatf("slice %0d: %0d of %0d new entries inserted into set %0d", s, inserts[s], ROUNDS, sets[s]));
+      if (inserts[s] < ROUNDS / 3) begin
+        report_error($sformatf("slice %0d: only %0d inserts into set %0d, so its victims were hardly checked", s,
+                               inserts[s], sets[s]));
+      end
+    end
   endtask
 
   // Insert tag T0 from six walks on PD entry 40 + w, then tag T1 from three walks on PD entry 104 + w, which share
@@ -1244,6 +1573,58 @@ module ptw_tb;
     for (int round = 0; round < 5; round++) begin
       flush_line(round);
     end
+    board.set_limits(16);
+    for (int round = 0; round < 2; round++) begin
+      flush_fill_port(round);
+    end
+  endtask
+
+  // Hold the lines of sixteen misses of port 0, four in each slice, and return them together while a flush starts, so
+  // that completions of every slice queue for port 0 as the flush pulse passes
+  task automatic flush_fill_port(input int round);
+    logic [45:0] lines [16];
+    logic [35:0] vpn;
+    int region;
+    int waited;
+    bit all_read;
+    longint fills_before;
+    for (int i = 0; i < 16; i++) begin
+      region = i % small_regions.size();
+      vpn = steer(small_regions[region] + 36'(random_below(512)), i % 4);
+      lines[i] = leaf_line(region, vpn);
+      u_l2.hold(lines[i]);
+      board.push(0, vpn);
+    end
+    waited = 0;
+    all_read = 1'b0;
+    while (!all_read && waited < 3000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      all_read = 1'b1;
+      foreach (lines[i]) begin
+        all_read = all_read & u_l2.was_read(lines[i]);
+      end
+    end
+    if (!all_read) begin
+      report_error("the sixteen misses of port 0 did not all read their held lines");
+    end
+    wait_cycles(L2_LATENCY);
+
+    // Release the lines a little before the flush write reaches the core
+    fills_before = board.port_fills[0];
+    fork
+      flush(1'b0);
+      begin
+        wait_cycles(40 + 8 * round);
+        foreach (lines[i]) begin
+          u_l2.release_line(lines[i]);
+        end
+      end
+    join
+    progress($sformatf("round %0d: %0d of 16 fills on port 0 came between the flush write and its response", round,
+                       board.port_fills[0] - fills_before));
+    wait_flush(reference.current_version());
+    u_ports.drain(3000, "completions queued for one port across a flush");
   endtask
 
   // Hold a line read by old walks across a flush, and send a walk on a remapped page of it after the flush. Rounds 2
@@ -1263,6 +1644,7 @@ module ptw_tb;
     logic [45:0] line;
     logic [45:0] pd_line;
     logic [48:0] address;
+    logic [63:0] data;
     bit hold_pd;
     region = round % small_regions.size();
     slice = round % 4;
@@ -1290,6 +1672,7 @@ module ptw_tb;
       wait_cycles(1);
       waited = waited + 1;
     end
+    wait_cycles(ALLOCATE_CYCLES);
 
     // Remap the late page after the line was read, then flush
     version_before = reference.current_version();
@@ -1308,6 +1691,11 @@ module ptw_tb;
       flush(1'b0);
       board.allow_older(8, version_before);
     end
+
+    // Poll once while the old walks wait for their line, which must find the flush pending
+    read_register(REG_FLUSH, data);
+    progress($sformatf("round %0d: FLUSH reads %0d while %0d old walks of slice %0d wait for their line", round,
+                       data[0], OLD_WALKS, slice));
 
     // Wait for the late walk to reach the line, or its PD line when that is held
     waited = 0;
@@ -1440,6 +1828,7 @@ module ptw_tb;
         memory.write_word({other_root, i[8:0]}, memory.read_word({root, i[8:0]}));
       end
       fills_before = board.fills_total;
+      board.guard_flush(u_ports.cycle);
       fork
         u_ring.access(COMMAND_WRITE, REG_ROOT, {24'd0, other_root}, response, ok);
         begin
@@ -1455,8 +1844,12 @@ module ptw_tb;
         root = other_root;
         reference.replace_root(root);
         wait_flush(reference.current_version());
-      end else if (data != {1'b1, 23'd0, root}) begin
-        report_error($sformatf("ROOT reads %h after a cut write of %h over %h", data, other_root, root));
+      end else begin
+        // Drop the guard, since no flush started
+        board.flush_guard.delete();
+        if (data != {1'b1, 23'd0, root}) begin
+          report_error($sformatf("ROOT reads %h after a cut write of %h over %h", data, other_root, root));
+        end
       end
       if (ok && data[39:0] != other_root) begin
         report_error("a ROOT write was answered but not applied");
@@ -1488,11 +1881,15 @@ module ptw_tb;
     int found;
     bit parked;
     bit abort;
+    int abort_ports [4] = '{10, 11, 12, 15};
     build_tables(4, 2);
     memory = reference.live();
 
+    // Map the page that faults at PT level outside the regions that ordinary traffic walks
+    void'(tables.map_region(memory, root, vpn_of(1, 2, 100, 0), 1, PERM_ALL));
+
     // Entries that fault at every level
-    faulting[0] = small_regions[0] + 36'd77;
+    faulting[0] = vpn_of(1, 2, 100, 77);
     faulting[1] = vpn_of(1, 2, 40, 9);
     faulting[2] = vpn_of(1, 9, 0, 0) + 36'd5;
     faulting[3] = vpn_of(5, 0, 0, 0) + 36'd6;
@@ -1517,17 +1914,34 @@ module ptw_tb;
     bring_up();
     u_pass.mode = 2;
 
-    // Park eight walks beside ordinary traffic
-    progress("eight faulting misses beside ordinary traffic");
+    // Park eight walks beside ordinary traffic, and two more in each slice under the faulting PML4 entries, on ports
+    // whose walks are aborted later
+    progress("sixteen faulting misses beside ordinary traffic, at least two in each slice");
+    u_ring.back_to_back = 1'b1;
     board.set_limits(6);
     feed(0, 7, PATTERN_RANDOM);
     foreach (faulting[i]) begin
       board.push(8 + i, faulting[i]);
     end
+    for (int s = 0; s < 4; s++) begin
+      board.push(abort_ports[s], steer({faulting[3][35:27], 27'(random_word())}, s));
+      board.push(abort_ports[(s + 1) % 4], steer({faulting[4][35:27], 27'(random_word())}, s));
+    end
     wait_cycles(3200);
-    collect_faults(8, 60, found, slices, walks, ports, tags);
-    if (found != 8) begin
-      report_error($sformatf("%0d fault records, expected 8", found));
+    collect_faults(16, 100, found, slices, walks, ports, tags);
+    if (found != 16) begin
+      report_error($sformatf("%0d fault records, expected 16", found));
+    end
+    for (int s = 0; s < 4; s++) begin
+      int count;
+      count = 0;
+      foreach (slices[i]) begin
+        count = count + ((slices[i] == 2'(s)) ? 1 : 0);
+      end
+      progress($sformatf("slice %0d reported %0d faults", s, count));
+      if (count < 2) begin
+        report_error($sformatf("slice %0d reported %0d faults, expected at least 2", s, count));
+      end
     end
     check_register(REG_STATUS, 64'd1, "status with every record read");
     check_register(REG_FAULT, 64'd0, "fault record after every record was read");
@@ -1559,6 +1973,31 @@ module ptw_tb;
     if (board.parked_count() != found) begin
       report_error($sformatf("%0d walks parked after resumes to other walks, expected %0d",
                              board.parked_count(), found));
+    end
+
+    // Abort a walk in each slice that waits for a held line, which must be ignored since the walk is not parked
+    progress("aborts naming walks that wait for a line");
+    for (int s = 0; s < 4; s++) begin
+      logic [35:0] vpn;
+      logic [45:0] line;
+      logic [7:0] id;
+      int waited;
+      vpn = steer(vpn_of(1, 2, 100, 8 * (16 + 4 * s)), s);
+      address = tables.entry_address(memory, root, 0, vpn, PERM_ALL);
+      line = address[48:3];
+      u_l2.hold(line);
+      board.push(8 + s, vpn);
+      waited = 0;
+      while (!u_l2.was_read(line) && waited < 4000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      id = u_l2.seen_id[line];
+      if (id[7:6] != 2'(s)) begin
+        report_error($sformatf("read of line %h for slice %0d came with id %h", line, s, id));
+      end
+      resume(id[7:6], id[5:0], 1'b1);
+      u_l2.release_line(line);
     end
 
     // Fix four tables and retry those walks, and abort the rest
@@ -1601,6 +2040,8 @@ module ptw_tb;
     logic [63:0] junk;
     logic [35:0] vpn;
     int round_trip;
+    longint early_before;
+    logic [1:0] control;
     build_tables(4, 4);
     start_up();
 
@@ -1645,6 +2086,31 @@ module ptw_tb;
     u_ring.forward({COMMAND_RESPONSE, 6'd9, REG_FAULT, 64'(random_word())});
     check_register(REG_CONTROL, 64'd3, "control after writes for other nodes");
     check_register(REG_ROOT, {1'b1, 23'd0, root}, "root after writes for other nodes");
+
+    // Mix reads and writes back to back, each header in the ring cycle after the last flit of the response before
+    progress("register accesses back to back");
+    u_ring.back_to_back = 1'b1;
+    early_before = u_ring.early_headers;
+    control = 2'd3;
+    for (int i = 0; i < 16; i++) begin
+      case (i % 6)
+        0: begin
+          junk = random_word();
+          control = junk[1:0];
+          write_register(REG_CONTROL, junk, {62'd0, control}, '1);
+        end
+        1: check_register(REG_CONTROL, {62'd0, control}, "control read back to back");
+        2: check_register(REG_ROOT, {1'b1, 23'd0, root}, "root read back to back");
+        3: write_register(REG_STATUS, random_word(), 64'd1, '1);
+        4: write_register(8'h06, random_word(), 64'd0, '1);
+        default: check_register(REG_STATUS, 64'd1, "status read back to back");
+      endcase
+    end
+    write_register(REG_CONTROL, 64'd3, 64'd3, '1);
+    progress($sformatf("%0d headers sent in the cycle after a response", u_ring.early_headers - early_before));
+    if (u_ring.early_headers - early_before < 15) begin
+      report_error("register accesses were not sent back to back");
+    end
 
     // Walk large pages with the leaf cache off and check they are not inserted
     progress("leaf cache switched off and on");

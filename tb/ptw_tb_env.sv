@@ -228,6 +228,16 @@ package ptw_tb_env;
     logic [5:0]  walk;
   } miss_t;
 
+  // Miss that a flush in progress must fill before FLUSH reads done
+  typedef struct {
+    int          port;
+    int          tag;
+    longint      accepted;
+    logic [35:0] vpn;
+  } guarded_t;
+
+  localparam int ALLOCATE_CYCLES = 64;
+
   // Misses of the sixteen ports, checked against the model as their fills come back
   class miss_board;
 
@@ -251,6 +261,9 @@ package ptw_tb_env;
     int last_round_trip [16];
     longint slice_misses [4];
     int slice_outstanding [4];
+    longint crowded_at [4];
+    guarded_t flush_guard [$];
+    int guard_last;
 
     function new();
       for (int p = 0; p < 16; p++) begin
@@ -541,6 +554,43 @@ package ptw_tb_env;
       for (int p = 0; p < 16; p++) begin
         limit[p] = value;
       end
+    endfunction
+
+    // Note the misses that a flush about to start must fill before it is done. A miss counts only once it must hold
+    // a walk: taken ALLOCATE_CYCLES ago into a slice that has had free walks since, and not able to park. A miss still
+    // in the port register or an intake queue at the flush becomes a new walk, which flush done does not wait for.
+    function void guard_flush(longint cycle);
+      miss_t miss;
+      guarded_t entry;
+      for (int p = 0; p < 16; p++) begin
+        for (int t = 0; t < 16; t++) begin
+          miss = misses[p][t];
+          if (busy[p][t] && !miss.may_park && !miss.parked && miss.accepted + ALLOCATE_CYCLES < cycle &&
+              crowded_at[slice_of(miss.vpn)] < miss.accepted) begin
+            entry.port = p;
+            entry.tag = t;
+            entry.accepted = miss.accepted;
+            entry.vpn = miss.vpn;
+            flush_guard.push_back(entry);
+          end
+        end
+      end
+    endfunction
+
+    // Check, on a read that shows no flush pending, that every guarded miss has its fill
+    function int check_guard(string what);
+      guarded_t entry;
+      guard_last = flush_guard.size();
+      foreach (flush_guard[i]) begin
+        entry = flush_guard[i];
+        if (busy[entry.port][entry.tag] && misses[entry.port][entry.tag].accepted == entry.accepted &&
+            !misses[entry.port][entry.tag].parked) begin
+          report_error($sformatf("%s shows the flush done before port %0d tag %0d (vpn %h, slice %0d) has its fill",
+                                 what, entry.port, entry.tag, entry.vpn, slice_of(entry.vpn)));
+        end
+      end
+      flush_guard.delete();
+      return guard_last;
     endfunction
 
   endclass

@@ -29,6 +29,7 @@ module ptw_tb_l2 (
   bit id_open [256] = '{default: 0};
   bit hold_line [logic [45:0]];
   longint seen_line [logic [45:0]];
+  logic [7:0] seen_id [logic [45:0]];
   longint returned_line [logic [45:0]];
   int read_count [logic [45:0]];
   int ready_percent = 100;
@@ -130,6 +131,7 @@ module ptw_tb_l2 (
     reads.push_back(read);
     id_open[l2_req_id] = 1'b1;
     seen_line[l2_req_line] = cycle;
+    seen_id[l2_req_line] = l2_req_id;
     if (read_count.exists(l2_req_line)) begin
       read_count[l2_req_line] = read_count[l2_req_line] + 1;
     end else begin

@@ -30,6 +30,9 @@ module ptw_tb_ring (
   longint sent_at = 0;
   bit in_flight = 1'b0;
   longint requests = 0;
+  bit back_to_back = 1'b0;
+  realtime response_seen_at = -1.0;
+  longint early_headers = 0;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -138,10 +141,15 @@ module ptw_tb_ring (
     post(KIND_SEND, packet);
   endtask
 
-  // Send five flits on consecutive cycles, with noise on the data while valid is low
+  // Send five flits on consecutive cycles, with noise on the data while valid is low. In back-to-back mode a header
+  // posted at the falling edge where a response was seen goes out at once, in the cycle after the last response flit.
   task automatic send(input packet_t packet);
     for (int f = 0; f < 5; f++) begin
-      @(negedge ring_clk);
+      if (f != 0 || !back_to_back || $realtime != response_seen_at) begin
+        @(negedge ring_clk);
+      end else begin
+        early_headers = early_headers + 1;
+      end
       ring_in_valid = 1'b1;
       if (f == 0) begin
         ring_in_data = {packet.command, packet.hop, packet.address};
@@ -168,6 +176,7 @@ module ptw_tb_ring (
       @(negedge ring_clk);
       waited = waited + 1;
     end
+    response_seen_at = $realtime;
     result_ok = 1'b0;
     result_data = '0;
     if (received.size() != 0) begin
