@@ -18,5 +18,19 @@ function-slice:
 function-top:
 	signoff run signoff/ptw_top.toml --only lock,design,bench,mutants --out build/signoff-ci/ptw_top -j $(THREADS)
 
-# Everything that runs on every landing
-ci: function-top function-slice ci-flow early-slice early-top check-floorplan-slice
+# Everything that runs on every landing; the layout checks run in order, beside the function checks
+.PHONY: ci-layout
+ci: function-top function-slice ci-layout
+
+ci-layout:
+	$(MAKE) ci-flow early-slice early-top
+	$(MAKE) check-floorplan-slice
+
+# Pictures for the documents, drawn from the placed databases and scaled to 700 pixels across
+.PHONY: pictures
+pictures: $(TOP)/5_place.odb $(SLICE)/5_place.odb
+	mkdir -p doc/images
+	for level in ptw_top ptw_slice; do \
+	  env LEVEL=$$level DATABASE=5_place.odb PICTURE=build/$$level/reports/document.png $(FLOW_GUI) flow/stages/picture.tcl || exit 1; \
+	  convert build/$$level/reports/document.png -resize 700x doc/images/$${level}_placed.png || exit 1; \
+	done

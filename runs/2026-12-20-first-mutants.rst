@@ -61,3 +61,42 @@ The survivors and the test that each needs:
      - the first needs a set that uses its fourth way in that slice. The second changes
        no output in zero-delay simulation, because no table is read and written at one
        address on one edge
+
+After the survivor tests
+------------------------
+
+The bench then gained the tests in the table above, and both levels were run
+again at 48 walks (``--out build/tb3/so_top`` and ``build/tb3/so_slice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``ptw_slice``
+     - 27 of 30, passes
+     - 14 of 20, passes
+   * - ``ptw_top``
+     - 25 of 30, fails (bar 26)
+     - 16 of 20, passes
+
+The top's five survivors in the all-modules draw:
+
+- The post-flush window in ``ptw_top_done`` moves flush done 20 to 30 cycles
+  early. A FLUSH poll cannot be applied sooner than about 110 core cycles after
+  the flush, because the ring runs at 100 MHz with five-flit packets and one
+  request in flight, so the ports cannot show it. The protocol model checks the
+  rule (its ``TOP_MARKS_COMPLETIONS`` option).
+- The inverted reset term of one fill port's clock gate only lets that port's
+  fill data change while ``fill_valid`` is low, which the interface leaves free.
+- ``credit_busy`` in one slice, and the ring node's wait for acknowledge, change
+  only when a clock runs or how long a handshake waits. The slice's clock is kept
+  running by other terms whenever a credit can arrive, and the ring is nine times
+  slower than the core.
+- The inverted write clock of one state table changes no output in zero-delay
+  simulation.
+
+The top's miss stands in ``signoff/pending``. The control-logic survivors at
+both levels each touch one walk index or one walk-cache set that the tests do
+not reach; hand-made versions that touch every index are caught.

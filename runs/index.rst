@@ -67,3 +67,10 @@ counted.
      - 47,002 in the 20,000 gcells reported
      - not run
      - 5,398 um2, 84.2%
+
+Synthesis and function runs are recorded apart from the placement table:
+
+- :doc:`2026-12-20-first-synthesis`: the slice at 64 and 48 walks, and the choice of 48.
+- :doc:`2026-12-20-check-demonstrations`: the floorplan and CI flow checks failing on bad inputs.
+- :doc:`2026-12-20-first-mutants`: the synthesised view that failed the bench, and the mutant draws before and
+  after the survivor tests.
