@@ -295,6 +295,11 @@ tells them apart. Every accepted miss gets exactly one fill, with the
 exceptions of a miss lost to a core reset and a miss whose walk is parked,
 which gets its fill after the host resumes it.
 
+Between two fills, a port's ``fill_tag``, ``fill_ppn``, ``fill_size``,
+``fill_perm`` and ``fill_fault`` hold the values of its last fill, so the long
+wires to the compute units toggle only when a fill is sent. After a core reset
+they are 0 until the port's first fill.
+
 L2 read
 ~~~~~~~
 

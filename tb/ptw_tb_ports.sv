@@ -24,6 +24,8 @@ module ptw_tb_ports (
   bit taken [16] = '{default: 0};
   int reset_edges = 0;
   int release_edges = 0;
+  bit filled [16] = '{default: 0};
+  logic [48:0] last_fill [16];
 
   initial begin
     miss_valid = '0;
@@ -65,6 +67,9 @@ module ptw_tb_ports (
         report_error($sformatf("fill_valid %h during core reset", fill_valid));
       end
       board.drop_all();
+      for (int p = 0; p < 16; p++) begin
+        filled[p] = 1'b0;
+      end
     end else begin
       if (reset_edges > 0) begin
         release_edges = release_edges + 1;
@@ -73,6 +78,19 @@ module ptw_tb_ports (
         end
         if (release_edges > 2) begin
           reset_edges = 0;
+        end
+      end
+      // Check that a port's fill outputs hold between its fills
+      for (int p = 0; p < 16; p++) begin
+        logic [48:0] shown;
+        shown = {fill_tag[4 * p +: 4], fill_ppn[40 * p +: 40], fill_size[p], fill_perm[3 * p +: 3], fill_fault[p]};
+        if (!fill_valid[p] && filled[p] && shown != last_fill[p]) begin
+          report_error($sformatf("fill outputs of port %0d changed to %h while fill_valid was low, last fill %h",
+                                 p, shown, last_fill[p]));
+        end
+        if (fill_valid[p]) begin
+          filled[p] = 1'b1;
+          last_fill[p] = shown;
         end
       end
       for (int p = 0; p < 16; p++) begin
