@@ -100,3 +100,18 @@ The top's five survivors in the all-modules draw:
 The top's miss stands in ``signoff/pending``. The control-logic survivors at
 both levels each touch one walk index or one walk-cache set that the tests do
 not reach; hand-made versions that touch every index are caught.
+
+Fill outputs between fills
+--------------------------
+
+The interface now states that a port's fill outputs hold the values of its last
+fill until its next one, which the gated fill registers already did, and the
+port model checks it. A copy of the RTL with the fill gates' reset term inverted
+then fails the full-load run. The next run of the top
+(``--out build/lead/so_top_final``) caught 26 of 30 over all modules and 16 of
+20 in control logic, and both bars pass. Its remaining survivors are the flush
+window, ``credit_busy``, the ring node's acknowledge wait and the state table's
+write clock described above, and in control logic one pseudo-LRU bit, two
+acceptance-cycle slot updates and one resume term, each in a single slice. The
+pending row for the top's mutants was removed.
+

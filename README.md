@@ -15,7 +15,7 @@ run come next.
 
 ## Targets and results
 
-Figures come from commit `738de4b` (the RTL and flow are those of the placement runs at `aab5e2e`) and the runs named in the last column, which are recorded in
+Figures come from commit `b38aeae` (the RTL and flow are those of the placement runs at `aab5e2e`) and the runs named in the last column, which are recorded in
 [runs/](runs/index.rst). Placement figures are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
 35 ps of setup uncertainty, on the placement's wire estimate; the SRAM views are typical only, so paths through them
 are estimates.
@@ -33,7 +33,7 @@ are estimates.
 | Placed hold slack | not negative | slice +5.0 ps, top +33.5 ps | the same two runs |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 | SLVT cells | at most 32% | slice 0.0%, top 0.9% | `make check-floorplan-slice`, `check-floorplan-top` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 14 of 20; top 25 of 30 and 16 of 20 | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20 | `signoff run --only mutants` |
 | Top global route | no overflow | 47,002 in 20,000 gcells | `make timing-top` |
 | Flops behind clock gates | at least 90% a level | not measured yet | |
 | Idle and partial-load power | at most 15% and 40% of full load | not measured yet (needs the routed netlists) | |
@@ -47,7 +47,7 @@ Closed:
   review table ([doc/design_review.rst](doc/design_review.rst)).
 - The two Murphi models of the walker's memory protocol (`make model`), whose counterexamples are bench tests.
 - The full-size RTL of both levels, the reference model and the self-checking testbench. `signoff run --only
-  lock,design,bench` passes at both levels.
+  lock,design,bench,mutants` passes at both levels.
 - `WALKS` set to 48 from the first synthesis, the count nearest the 24,000-cell estimate.
 - Constraints for `func` and `shift`, and the Tcl flow through placement at both levels with scan flops swapped in.
   Both levels place on their designed floorplans with no negative setup or hold slack at the slow corner.
@@ -55,8 +55,6 @@ Closed:
 Open:
 - Throughput: 313.4 translations per kilocycle against 400. Hash steering of 256 tags over four slices of 48
   walks leaves walks idle while misses wait for a full slice.
-- Mutants at the top: 25 of 30 caught against 26. The survivors are listed in
-  [the mutant record](runs/2026-12-20-first-mutants.rst).
 - The top's global route overflows near the die's centre, where the return data fans out to all four slices, and
   182 return-data nets exceed the slew limit. The floorplan needs work before the clock tree.
 - Clock trees, scan stitching, routing, GDS, the hand-off views, power, IR, flat timing, the four-state and scan
