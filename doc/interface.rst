@@ -66,14 +66,14 @@ of the port's clock.
      - 1 selects shift and forces every clock gate on. 0 in ``func``.
    * - ``scan_in``
      - in
-     - 41
+     - 48
      - ``core_clk``, ``ring_clk``
      - not budgeted
-     - Chain inputs. Bits ``8s+7:8s`` go to slice ``s``, bits 39:32 to the
-       top's ``core_clk`` chains and bit 40 to its ``ring_clk`` chain.
+     - Chain inputs. Bits ``9s+8:9s`` go to slice ``s``, bits 46:36 to the
+       top's ``core_clk`` chains and bit 47 to its ``ring_clk`` chain.
    * - ``scan_out``
      - out
-     - 41
+     - 48
      - ``core_clk``, ``ring_clk``
      - not budgeted
      - Chain outputs, numbered as ``scan_in``.

@@ -677,8 +677,8 @@ Test
 ----
 
 Full scan uses the ASAP7 scan flop. ``test_mode`` bypasses both reset
-synchronizers, and ``scan_en`` forces every clock gate on. There are 41
-chains: eight for each slice (``SLICE_CHAINS``) and nine for the top
+synchronizers, and ``scan_en`` forces every clock gate on. There are 48
+chains: nine for each slice (``SLICE_CHAINS``) and twelve for the top
 (``TOP_CHAINS``), of which the last holds the ``ring_clk`` flops. Each chain
 holds flops of one clock, so no lock-up latch is needed. Chains stay near
 600 flops and end on a plain flop, never on a synchronizer's first stage. The

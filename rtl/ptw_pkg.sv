@@ -5,8 +5,8 @@ package ptw_pkg;
   localparam int WALKS = 48;
   localparam int PORTS = 16;
   localparam int SLICES = 4;
-  localparam int SLICE_CHAINS = 8;
-  localparam int TOP_CHAINS = 9;
+  localparam int SLICE_CHAINS = 9;
+  localparam int TOP_CHAINS = 12;
   localparam int CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // Address widths

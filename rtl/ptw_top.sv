@@ -1,5 +1,7 @@
 // Page table walker top level
-module ptw_top (
+module ptw_top
+  import ptw_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         ring_clk,
@@ -7,9 +9,9 @@ module ptw_top (
   input  logic         test_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [40:0]  scan_in,
+  input  logic [CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [40:0]  scan_out,
+  output logic [CHAINS-1:0] scan_out,
 
   // Miss ports
   input  logic [15:0]  miss_valid,
@@ -425,8 +427,8 @@ module ptw_top (
     .core_rst_n(core_rst_sync_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0]),
+    .scan_in(scan_in[8:0]),
+    .scan_out(scan_out[8:0]),
     .wake(slice_wake[0]),
     .root_ppn(root_ppn),
     .pwc_enable(pwc_enable),
@@ -476,8 +478,8 @@ module ptw_top (
     .core_rst_n(core_rst_sync_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8]),
+    .scan_in(scan_in[17:9]),
+    .scan_out(scan_out[17:9]),
     .wake(slice_wake[1]),
     .root_ppn(root_ppn),
     .pwc_enable(pwc_enable),
@@ -527,8 +529,8 @@ module ptw_top (
     .core_rst_n(core_rst_sync_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16]),
+    .scan_in(scan_in[26:18]),
+    .scan_out(scan_out[26:18]),
     .wake(slice_wake[2]),
     .root_ppn(root_ppn),
     .pwc_enable(pwc_enable),
@@ -578,8 +580,8 @@ module ptw_top (
     .core_rst_n(core_rst_sync_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24]),
+    .scan_in(scan_in[35:27]),
+    .scan_out(scan_out[35:27]),
     .wake(slice_wake[3]),
     .root_ppn(root_ppn),
     .pwc_enable(pwc_enable),
@@ -625,6 +627,6 @@ module ptw_top (
   );
 
   // Top chains are stitched later
-  assign scan_out[40:32] = '0;
+  assign scan_out[CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 
 endmodule

@@ -241,6 +241,36 @@ if {$design eq "ptw_slice"} {
   }
 }
 
+# Follow a chain net through buffers to the next scan input or scan output
+# Returns {flop INST}, {port BTERM} or {none {}}.
+proc scan_successor {net visited} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach out [$net getBTerms] {
+        if {[string match {scan_out*} [$out getName]]} {
+          return [list port $out]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && $inst ni $visited} {
+          return [list flop $inst]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {none {}}
+}
+
 # Trace scan chains from scan_in to scan_out through the scan flops
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -248,12 +278,13 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set planned_chains [dict get {ptw_slice 8 ptw_top 9} $design]
+set planned_chains [dict get {ptw_slice 9 ptw_top 12} $design]
 if {$scan_flops == 0} {
   puts "check_floorplan: scan chains NOT YET STITCHED: no scan flop in $design, $planned_chains chains planned, scan_out is tied off"
   lappend notes "scan chains not stitched yet"
 } else {
   set chains 0
+  set chained 0
   foreach bterm [$block getBTerms] {
     if {![string match {scan_in*} [$bterm getName]]} {
       continue
@@ -261,32 +292,21 @@ if {$scan_flops == 0} {
     set net [$bterm getNet]
     set length 0
     set visited {}
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ni $visited} {
-          set flop [$iterm getInst]
-          lappend visited $flop
-          incr length
-          set next [[$flop findITerm QN] getNet]
-          break
-        }
-      }
-      if {$next eq "NULL"} {
-        break
-      }
-      set net $next
-    }
     set ends_on_port 0
-    if {$net ne "NULL"} {
-      foreach out [$net getBTerms] {
-        if {[string match {scan_out*} [$out getName]]} {
-          set ends_on_port 1
-        }
+    while {$net ne "NULL"} {
+      lassign [scan_successor $net $visited] kind object
+      if {$kind eq "flop"} {
+        lappend visited $object
+        incr length
+        set net [[$object findITerm QN] getNet]
+      } else {
+        set ends_on_port [expr {$kind eq "port"}]
+        break
       }
     }
     if {$length > 0} {
       incr chains
+      incr chained $length
       puts "check_floorplan: chain from [$bterm getName]: $length flops, reaches scan_out: $ends_on_port"
       if {!$ends_on_port} {
         fail "chain from [$bterm getName] does not reach a scan output"
@@ -325,6 +345,8 @@ if {$scan_flops == 0} {
     lappend notes "scan chains not stitched yet"
   } elseif {$chains != $planned_chains} {
     fail "$chains chains stitched, $planned_chains planned"
+  } elseif {$chained != $scan_flops} {
+    fail "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
   }
 }
 

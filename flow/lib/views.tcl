@@ -1,21 +1,34 @@
 # Library views
 
+# Keep tiny cells, flops, latches and clock gates out of repair
+# Resizing a flop would take it out of the scan swap, which knows only DFFHQNx1.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}
+
 # Read the standard cells of every threshold flavour, the macros and hardened blocks for one corner (SS, TT or FF)
-proc read_libraries {corner} {
+# With an analysis corner named, the views join that corner of a multi-corner session.
+proc read_libraries {corner {analysis_corner ""}} {
   suppress_message STA 1212
+  set options [expr {$analysis_corner eq "" ? {} : [list -corner $analysis_corner]}]
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   foreach vt {LVT RVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
+      read_liberty {*}$options $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $::macro_masters {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$options $lib_dir/$macro.lib
   }
   foreach block $::block_masters {
-    read_liberty build/$block/${block}_$corner.lib
+    read_liberty {*}$options build/$block/${block}_$corner.lib
   }
+}
+
+# Read the slow and fast views into a two-corner session, for repair against both
+proc read_corner_libraries {} {
+  define_corners slow fast
+  read_libraries SS slow
+  read_libraries FF fast
 }
 
 # Read the technology, cell, macro and hardened block abstracts

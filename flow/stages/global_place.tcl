@@ -13,7 +13,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 
 # Keep tiny cells, scan flops, clock gates and the flop without a scan twin out of repairs
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 
 # Spread the cells with timing and routability driving
 global_placement -density $place_density -timing_driven {*}$place_options

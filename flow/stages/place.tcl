@@ -3,6 +3,7 @@
 source flow/lib/views.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set build_dir build/$design
+file mkdir $build_dir/reports
 set_thread_count 4
 
 # Read the global placement and the timing views
@@ -11,7 +12,7 @@ read_libraries SS
 read_sdc $sdc_file
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 
 # Swap every plain flop for its scan twin in place
 set block [ord::get_db_block]
@@ -40,29 +41,9 @@ foreach inst $plain_flops {
 }
 puts "place: swapped [llength $scan_flops] flops for SDFHx1"
 
-# Tie scan enable and scan input low until the chains are stitched
-# One tie cell serves the flops of each 5.4 um square, so that no tie net leaves its neighbourhood.
-set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
-set square [ord::microns_to_dbu 5.4]
-set squares {}
-foreach flop $scan_flops {
-  lassign [$flop getLocation] x y
-  dict lappend squares "[expr {$x / $square}] [expr {$y / $square}]" $flop
-}
-set tie_count 0
-dict for {key flops} $squares {
-  set tie [odb::dbInst_create $block $tie_master scan_tie_$tie_count]
-  set tie_net [odb::dbNet_create $block scan_tie_$tie_count]
-  [$tie findITerm L] connect $tie_net
-  foreach flop $flops {
-    [$flop findITerm SE] connect $tie_net
-    [$flop findITerm SI] connect $tie_net
-  }
-  $tie setLocation {*}[[lindex $flops 0] getLocation]
-  $tie setPlacementStatus PLACED
-  incr tie_count
-}
-puts "place: $tie_count tie cells hold scan enable and scan input low"
+# Stitch the chains by location
+source flow/lib/scan.tcl
+stitch_scan_chains $scan_chains 4.32 $build_dir/reports/scan_chains.txt
 
 # Lift the case analysis of the test controls while ports are buffered and nets repaired
 # Buffering and repair skip a net held constant, and the scan enable and test mode nets reach across the block.
