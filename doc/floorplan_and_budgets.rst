@@ -10,8 +10,10 @@ Slice floorplan
 Every array of the kit has all its pins on one vertical edge on M4, and M1 to M4 are blocked over it. The macros
 may only be placed R0, MX, MY or R180, so no pin edge can be turned to face north or south. The eight arrays of a
 slice have 160.4 um of pin edge, which no edge of a square slice holds. They are therefore split between the two
-outer edges of the slice master (west and north), and every array is placed MY, so its pins face east toward the
-logic.
+outer edges of the slice master (west and north). The west column is placed MY, so its pins face east toward the
+logic. The two walk-state tables stand back to back on the north edge, the first R0 with its pins facing west into
+the data array's channel, the second MY with its pins facing east. Note that a table whose pins face a channel
+closed by its neighbour sends its nets over that neighbour, where M2 and M4 are blocked.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +32,12 @@ logic.
      - west column, south end
    * - walk-state tables (2)
      - ``fakeregfile_64x64``
-     - north edge, each with a 14 um pin channel on its east side
+     - north edge, back to back, 2.16 um apart
 
 The west column sets the slice's height. Each array's height is rounded up to the 2.16 um grid, on which array
 origins sit on both the row pitch (0.27 um) and the M4 track pitch (0.048 um), and 2.16 um is kept between arrays.
 The west column is then 120.96 um tall. A 16.2 um channel is left between the data array and the first walk-state
-table for the page walk cache's merge logic. The step pipeline, scheduler and batch compare fill the area between
+table for the page walk cache's merge logic and the first table's pins. The step pipeline, scheduler and batch compare fill the area between
 the arrays and the east edge.
 
 The outline follows the RTL until the RTL is frozen, and the figures below are those of the current netlist. The
@@ -236,19 +238,34 @@ by the top Makefile.
      - power grid, checked with ``check_power_grid``
      - ``3_pdn.odb``
    * - ``global-place-slice``, ``global-place-top``
-     - timing-driven global placement
+     - timing- and routability-driven global placement
      - ``4_global_place.odb``
    * - ``place-slice``, ``place-top``
-     - scan flops, port buffers, repair, detailed placement
-     - ``5_place.odb``
+     - scan flops and chains, port buffers, repair, detailed placement
+     - ``5_place.odb``, ``reports/scan_chains.txt``
    * - ``timing-slice``, ``timing-top``
      - placed timing, congestion and pictures
      - ``reports/placed_*``
    * - ``cts-slice``, ``cts-top``
-     - clock tree, setup and hold repair against it
+     - clock tree, chains reordered by clock leaf, setup and hold repair at SS and FF
      - ``6_cts.odb``, ``reports/cts_*``
+   * - ``global-route-slice``, ``global-route-top``
+     - global route, repair on routed guides, antenna repair
+     - ``7_global_route.odb``, ``reports/global_route_*``
+   * - ``route-slice``, ``route-top``
+     - detailed route and antenna rounds
+     - ``8_route.odb``, ``reports/route_*``
+   * - ``eco-slice``, ``eco-top``
+     - extraction, repair of what is left, incremental routing
+     - ``9_eco.odb``, ``reports/eco_*``
+   * - ``final-slice``, ``final-top``
+     - fill, final netlist, parasitics and constraints
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.sdc``
+   * - ``gds-slice``, ``gds-top``
+     - stream out with the cells' layouts (and the slice's, at the top)
+     - ``final.gds``
    * - ``abstract-slice``
-     - abstract LEF and one timing view a corner
+     - abstract LEF and one timing view a corner, from the routed slice
      - ``ptw_slice.lef``, ``ptw_slice_{SS,TT,FF}.lib``
    * - ``ci-flow``
      - the slice through global placement, then its checks
@@ -262,15 +279,24 @@ by the top Makefile.
 
 A stage reruns only when the content of one of its inputs changes (RTL, its scripts, the constraints or the
 previous stage's result). Each stage keeps a stamp with the hashes of its inputs, which is rewritten only when they
-differ. Every tool runs on at most four threads. The top's floorplan needs the slice's abstract and timing views,
-which are written from the placed slice in one session for each corner, from constraints without the boundary
-driver.
+differ. Every tool runs on four threads, except detailed routing and the ECO, which run on eight. The top's
+floorplan needs the slice's abstract and timing views, which are written from the routed slice with its extracted
+parasitics, in one session for each corner, from constraints without the boundary driver.
 
 Synthesis maps every flop to ``DFFHQNx1``, whose scan twin is ``SDFHx1``. ``DFFHQx4`` is never used. The placement
-stage swaps every ``DFFHQNx1`` for ``SDFHx1`` before any repair, and ties scan enable and scan input low, with one
-tie cell for the flops of each 5.4 um square, until the chains are stitched. The reset synchronizers' flops stay
-plain. While the ports are buffered and the nets repaired, the case analysis on ``scan_en`` and ``test_mode`` is
-lifted, because both nets reach across the block and repair skips a constant net. Logic is
+stage swaps every ``DFFHQNx1`` for ``SDFHx1`` before any repair and stitches the chains of each clock by location.
+Each chain is cut from a band of equal flop count and runs in a serpentine that starts and ends at the side of its
+ports. A flop that captures another clock's data never ends a chain. The reset synchronizers' flops stay plain.
+Flops, latches and clock gates are never resized, because a resized flop would have no scan twin. While the ports
+are buffered and the nets repaired, the case analysis on ``scan_en`` and ``test_mode`` is lifted, because both nets
+reach across the block and repair skips a constant net.
+
+The clock stage takes the arrays' clock pins off their nets before the tree is built and hangs each on the register
+leaf nearest to it, because the tree builder otherwise gives the arrays a macro tree of their own with an early
+edge. At the top, the slices stay on the tree, which the builder balances by the insertion delay in their timing
+views. The chains' inner flops are then reordered by clock leaf, so that neighbours share a leaf. Every repair after
+the tree runs at SS and FF together with ``scan_en`` and ``test_mode`` free, so that hold is repaired on the shift
+paths too, and hold repair may use the ``HB*xp67`` delay cells. Logic is
 mapped to LVT and RVT cells, and placement repair may move critical cells to SLVT. The clock gates come from the RTL's
 ``ptw_clock_gate`` wrapper, and the arrays and the clock gate cell are read as black boxes from their Liberty files.
 
@@ -282,5 +308,5 @@ The script ``scripts/check_floorplan.tcl`` (``make check-floorplan-slice``) hold
 or the one that ``DB`` names, to the floorplan: utilization by the definition above (between 40% and 56% for the
 slice), no row or cell inside a 1.08 um keep-out, pins on their edges, macro orientations and the direction their
 pins face, routing layers (M5 for the slice, M7 for the top) and the slice's M5 supply pins. It traces the scan
-chains once they are stitched and reports them as not yet stitched until then, when it fails on a scan flop whose
-scan enable and scan input are not both tied low.
+chains from ``scan_in`` to ``scan_out`` through buffers and fails on a chain that does not reach its output, a chain
+over 660 flops, a chain count other than the plan's, or a scan flop on no chain.

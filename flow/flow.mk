@@ -1,9 +1,10 @@
 # Physical design flow
 
 FLOW_THREADS := 4
+FLOW_ROUTE_THREADS := 8
 FLOW_OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_GUI := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(FLOW_THREADS)
-FLOW_LIB := flow/lib/views.tcl flow/lib/floorplan.tcl
+FLOW_LIB := flow/lib/views.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl
 FLOW_RTL_ptw_slice := rtl/ptw_pkg.sv rtl/ptw_clock_gate.sv rtl/ptw_ram.sv rtl/ptw_regfile.sv $(sort $(wildcard rtl/ptw_slice*.sv))
 FLOW_RTL_ptw_top := $(filter-out $(wildcard rtl/ptw_slice*.sv),$(sort $(wildcard rtl/*.sv))) build/ptw_slice/1_synth.v
 SLICE := build/ptw_slice
@@ -20,7 +21,7 @@ endef
 define flow_stage
 @echo "flow: $* $(1)"
 @mkdir -p build/$*/logs
-@/usr/bin/time -f "flow: $* $(1) took %e s" env LEVEL=$* $(FLOW_OPENROAD) flow/stages/$(1).tcl > build/$*/logs/$(1).log 2>&1 || (tail -20 build/$*/logs/$(1).log; false)
+@/usr/bin/time -f "flow: $* $(1) took %e s" env LEVEL=$* ROUTE_THREADS=$(FLOW_ROUTE_THREADS) $(FLOW_OPENROAD) flow/stages/$(1).tcl > build/$*/logs/$(1).log 2>&1 || (tail -20 build/$*/logs/$(1).log; false)
 @tail -1 build/$*/logs/$(1).log
 endef
 
@@ -84,7 +85,7 @@ build/%/reports/placed_wns.txt: build/%/timing.stamp
 $(SLICE)/model.sdc: constraints/ptw_slice.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(SLICE)/abstract.stamp: $(SLICE)/5_place.odb $(SLICE)/model.sdc flow/stages/abstract.tcl flow/ptw_slice/setup.tcl $(FLOW_LIB) FORCE
+$(SLICE)/abstract.stamp: $(SLICE)/final.odb $(SLICE)/model.sdc flow/stages/abstract.tcl flow/ptw_slice/setup.tcl $(FLOW_LIB) FORCE
 	$(flow_stamp)
 
 $(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_SS.lib $(SLICE)/ptw_slice_TT.lib $(SLICE)/ptw_slice_FF.lib &: $(SLICE)/abstract.stamp
@@ -129,7 +130,7 @@ early-top: $(TOP)/1_synth.v
 	signoff run signoff/ptw_top.toml --early $< --out build/flow-signoff/ptw_top.early -j $(FLOW_THREADS)
 
 # Clock tree, with setup and hold repair against the built tree
-build/%/cts.stamp: build/%/5_place.odb flow/stages/cts.tcl flow/%/setup.tcl flow/%/clock.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+build/%/cts.stamp: build/%/5_place.odb flow/stages/cts.tcl flow/%/setup.tcl flow/%/clock.tcl flow/lib/clock.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
 	$(flow_stamp)
 
 build/%/6_cts.odb: build/%/cts.stamp
@@ -139,3 +140,69 @@ build/%/6_cts.odb: build/%/cts.stamp
 .PHONY: cts-slice cts-top
 cts-slice: $(SLICE)/6_cts.odb
 cts-top: $(TOP)/6_cts.odb
+
+# Global route with repair and antenna diodes, detailed route, the ECO on the routed design, and fill
+build/%/global_route.stamp: build/%/6_cts.odb flow/stages/global_route.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+build/%/7_global_route.odb: build/%/global_route.stamp
+	$(call flow_stage,global_route)
+
+build/%/route.stamp: build/%/7_global_route.odb flow/stages/route.tcl flow/%/setup.tcl FORCE
+	$(flow_stamp)
+
+build/%/8_route.odb: build/%/route.stamp
+	$(call flow_stage,route)
+
+build/%/eco.stamp: build/%/8_route.odb flow/stages/eco.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(flow_stamp)
+
+build/%/9_eco.odb: build/%/eco.stamp
+	$(call flow_stage,eco)
+
+build/%/finish.stamp: build/%/9_eco.odb flow/stages/finish.tcl FORCE
+	$(flow_stamp)
+
+build/%/final.odb: build/%/finish.stamp
+	$(call flow_stage,finish)
+
+.PRECIOUS: build/%/global_route.stamp build/%/route.stamp build/%/eco.stamp build/%/finish.stamp
+.PRECIOUS: build/%/7_global_route.odb build/%/8_route.odb build/%/9_eco.odb build/%/final.odb
+
+# Stream out, with the cells' layouts merged and the slice's for the top
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_CELLS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(ASAP7)/lef/fakeram7_*.lef) $(wildcard $(ASAP7)/lef/fakeregfile_*.lef)
+
+build/%/klayout.lyt: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $@.new \
+	  --lef-files $(FLOW_LEFS) $(if $(filter ptw_top,$*),$(abspath $(SLICE)/ptw_slice.lef)) --reference-dir $(abspath $(@D))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE)/final.gds: $(SLICE)/final.odb $(SLICE)/klayout.lyt
+	$(call flow_stream,ptw_slice,$(FLOW_GDS_CELLS))
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(SLICE)/final.gds
+	$(call flow_stream,ptw_top,$(FLOW_GDS_CELLS) $(abspath $(SLICE)/final.gds))
+
+# The SRAM views have no layout, so their cells stay empty in the stream
+define flow_stream
+@echo "flow: $(1) stream"
+@env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$(2)" \
+  -rd seal_file="" -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/stream.log 2>&1 || (tail -20 build/$(1)/logs/stream.log; false)
+@grep -i "error" build/$(1)/logs/stream.log | head -5 || true
+endef
+
+.PHONY: global-route-slice route-slice eco-slice final-slice gds-slice global-route-top route-top eco-top final-top gds-top
+global-route-slice: $(SLICE)/7_global_route.odb
+route-slice: $(SLICE)/8_route.odb
+eco-slice: $(SLICE)/9_eco.odb
+final-slice: $(SLICE)/final.odb
+gds-slice: $(SLICE)/final.gds
+global-route-top: $(TOP)/7_global_route.odb
+route-top: $(TOP)/8_route.odb
+eco-top: $(TOP)/9_eco.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds

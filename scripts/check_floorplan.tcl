@@ -1,7 +1,8 @@
 # Floorplan and scan check
 
+source flow/lib/views.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set build_dir build/$design
+set build_dir [level_build_dir $design]
 set failures 0
 set notes {}
 
@@ -71,9 +72,28 @@ foreach inst $macros {
   }
 }
 if {$design eq "ptw_slice"} {
+  # The arrays have every pin on one edge, west in R0 and MX, east in MY and R180
+  # A strip 5 um wide beyond that edge must lie in the core and clear of other arrays, so the pins face logic.
+  set core [$block getCoreArea]
+  set strip [ord::microns_to_dbu 5.0]
   foreach inst $macros {
-    if {[$inst getOrient] ni {MY R180}} {
-      fail "[$inst getName] has its pins facing west, away from the logic"
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set x0 [expr {[$box xMin] - $strip}]
+      set x1 [$box xMin]
+    } else {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + $strip}]
+    }
+    set clear [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax]}]
+    foreach other $macros {
+      set obox [$other getBBox]
+      if {$other ne $inst && $x0 < [$obox xMax] && $x1 > [$obox xMin] && [$box yMin] < [$obox yMax] && [$box yMax] > [$obox yMin]} {
+        set clear 0
+      }
+    }
+    if {!$clear} {
+      fail "[$inst getName] has its pins facing the core edge or another array"
     }
   }
 } else {

@@ -65,25 +65,33 @@ proc receives_crossing {inst roots} {
   return 0
 }
 
-# Order flops in a serpentine through lanes of equal count, starting and ending at the east side
-proc serpentine {flops lanes} {
-  set by_y [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-  }}} $flops]
+# Order items, each {object x y}, in a serpentine through lanes of equal count, starting and ending at the east side
+proc serpentine {items lanes} {
+  set by_y [lsort -real -index 2 $items]
   set count [llength $by_y]
   set order {}
   for {set lane 0} {$lane < $lanes} {incr lane} {
     set first [expr {$count * $lane / $lanes}]
     set last [expr {$count * ($lane + 1) / $lanes - 1}]
-    set by_x [lsort -command {apply {{a b} {
-      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-    }}} [lrange $by_y $first $last]]
+    set by_x [lsort -real -index 1 [lrange $by_y $first $last]]
     if {$lane % 2 == 0} {
       set by_x [lreverse $by_x]
     }
-    lappend order {*}$by_x
+    lappend order {*}[lmap item $by_x {lindex $item 0}]
   }
   return $order
+}
+
+# Return {inst x y} for each instance
+proc located {insts} {
+  lmap inst $insts {concat $inst [$inst getLocation]}
+}
+
+# Return the lane count for a band of flops, an even number so that the chain returns to its side
+proc band_lanes {flops lane_height} {
+  set ys [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 1}]]
+  set height [ord::dbu_to_microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+  return [expr {max(2, 2 * round($height / (2.0 * $lane_height)))}]
 }
 
 # Stitch the scan flops of each clock into chains by location
@@ -127,10 +135,7 @@ proc stitch_scan_chains {chains lane_height record} {
     set count [llength $by_y]
     for {set band 0} {$band < $bands} {incr band} {
       set members [lrange $by_y [expr {$count * $band / $bands}] [expr {$count * ($band + 1) / $bands - 1}]]
-      set low [lindex [[lindex $members 0] getLocation] 1]
-      set high [lindex [[lindex $members end] getLocation] 1]
-      set lanes [expr {max(2, 2 * round(($high - $low) / (2.0 * $lane_height)))}]
-      set order [serpentine $members $lanes]
+      set order [serpentine [located $members] [band_lanes $members $lane_height]]
 
       # Keep a crossing's capture flop off the end of the chain
       set end [expr {[llength $order] - 1}]
@@ -169,4 +174,118 @@ proc stitch_scan_chains {chains lane_height record} {
   puts $file [join [lsort -dictionary $lines] \n]
   close $file
   puts "scan: stitched [llength $lines] chains of [dict size $roots] flops"
+}
+
+# Follow a chain from its scan input port through buffers and return its flops in order
+proc chain_flops {port} {
+  set flops {}
+  set net [$port getNet]
+  while {1} {
+    set next ""
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && $next eq "" && [llength $frontier] > 0} {incr depth} {
+      set buffers {}
+      foreach current $frontier {
+        foreach iterm [$current getITerms] {
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI" && $inst ni $flops} {
+            set next $inst
+          } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $buffers
+    }
+    if {$next eq ""} {
+      return $flops
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+# Reorder each chain's inner flops by clock tree leaf, so that neighbours share a leaf and need no hold buffers
+# A chain keeps its first and last flops, so the port connections stay. Buffers left without loads are removed.
+proc reorder_scan_chains {lane_height} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach port [$block getBTerms] {
+    if {![string match {scan_in*} [$port getName]]} {
+      continue
+    }
+    set flops [chain_flops $port]
+    if {[llength $flops] < 3} {
+      continue
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    foreach flop [lrange $flops 1 end] {
+      [$flop findITerm SI] disconnect
+    }
+
+    # Group the inner flops by leaf and visit the leaves in a serpentine
+    set leaves {}
+    foreach flop [lrange $flops 1 end-1] {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+      set xs [lmap flop $members {lindex [$flop getLocation] 0}]
+      set ys [lmap flop $members {lindex [$flop getLocation] 1}]
+      lappend centres [list $leaf [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    set order [list $first]
+    foreach leaf [serpentine $centres [band_lanes [lrange $flops 1 end-1] $lane_height]] {
+      set remaining [dict get $leaves $leaf]
+      while {[llength $remaining] > 0} {
+        lassign [[lindex $order end] getLocation] x y
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach flop $remaining {
+          lassign [$flop getLocation] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        lappend order [lindex $remaining $best]
+        set remaining [lreplace $remaining $best $best]
+      }
+    }
+    lappend order $last
+
+    # Connect the new order
+    set net [[$first findITerm QN] getNet]
+    foreach flop [lrange $order 1 end] {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    incr moved [llength $order]
+  }
+
+  # Remove buffers that now drive nothing
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "scan: reordered $moved flops by clock leaf, removed $removed idle buffers"
 }

@@ -4,6 +4,11 @@
 # Resizing a flop would take it out of the scan swap, which knows only DFFHQNx1.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}
 
+# Free the delay cells for hold repair, which otherwise strings three or four buffers on a short path
+proc free_delay_cells {} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}
+
 # Read the standard cells of every threshold flavour, the macros and hardened blocks for one corner (SS, TT or FF)
 # With an analysis corner named, the views join that corner of a multi-corner session.
 proc read_libraries {corner {analysis_corner ""}} {
@@ -22,6 +27,14 @@ proc read_libraries {corner {analysis_corner ""}} {
   foreach block $::block_masters {
     read_liberty {*}$options build/$block/${block}_$corner.lib
   }
+}
+
+# Return the level's build folder, or the one that FLOW_BUILD_DIR names for a trial run
+proc level_build_dir {design} {
+  if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    return $::env(FLOW_BUILD_DIR)
+  }
+  return build/$design
 }
 
 # Read the slow and fast views into a two-corner session, for repair against both

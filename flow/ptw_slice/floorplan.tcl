@@ -30,15 +30,16 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set core_top [expr {$die_height - $margin}]
 stack_macros $column $margin $core_top MY $array_gap 2.16
 
-# Stand the walk-state tables along the north edge, each with a pin channel on its east side
+# Stand the two walk-state tables back to back on the north edge, pins facing out to west and east
+# A table whose pins faced a channel closed by its neighbour sent its nets over that neighbour, where M2 and M4 are
+# blocked, and global route overflowed there.
 set channel_width 16.2
-set pin_channel_width 14.04
+set table_gap 2.16
 set data_array_width [ord::dbu_to_microns [[[lindex $column 0] getMaster] getWidth]]
-set x [expr {$margin + $data_array_width + $channel_width}]
-foreach table [instances_of fakeregfile_64x64] {
-  set x [expr {round($x / 0.054) * 0.054}]
-  stack_macros [list $table] $x $core_top MY 0 2.16
-  set x [expr {$x + 8.36 + $pin_channel_width}]
+set x [expr {round(($margin + $data_array_width + $channel_width) / 0.054) * 0.054}]
+foreach table [instances_of fakeregfile_64x64] orient {R0 MY} {
+  stack_macros [list $table] $x $core_top $orient 0 2.16
+  set x [expr {round(($x + 8.36 + $table_gap) / 0.054) * 0.054}]
 }
 
 # Cut rows around the arrays and insert taps

@@ -15,3 +15,9 @@ set place_density 0.45
 set place_options {}
 set repair_design_options {}
 set legalize_options {}
+
+# Scan chains on each clock, by scan_in index
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8}}
+
+# Global route capacity left to the router's detailed work, by layer
+set route_adjustments {M2-M5 0.25}

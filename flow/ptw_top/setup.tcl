@@ -17,3 +17,9 @@ set place_density 0.45
 set place_options {-skip_io}
 set repair_design_options {}
 set legalize_options {}
+
+# Scan chains on each clock, by scan_in index
+set scan_chains {core_clk {36 37 38 39 40 41 42 43 44 45 46} ring_clk {47}}
+
+# Global route capacity left to the router's detailed work, by layer
+set route_adjustments {M2-M7 0.25}

@@ -1,17 +1,18 @@
-# Slice abstract and timing view
+# Slice abstract and timing views
 
 source flow/lib/views.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set build_dir build/$design
+set build_dir [level_build_dir $design]
 set corner $::env(CORNER)
 set_thread_count 4
 
-# Read the placement at one corner
-read_db $build_dir/5_place.odb
+# Read the routed design at one corner with its extracted parasitics
+read_db $build_dir/final.odb
 read_libraries $corner
+set ::clock_tree_built 1
 read_sdc $build_dir/model.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {

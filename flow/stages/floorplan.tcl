@@ -3,7 +3,7 @@
 source flow/lib/views.tcl
 source flow/lib/floorplan.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set build_dir build/$design
+set build_dir [level_build_dir $design]
 set_thread_count 4
 
 # Read the netlist and its constraints

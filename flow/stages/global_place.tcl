@@ -2,7 +2,7 @@
 
 source flow/lib/views.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set build_dir build/$design
+set build_dir [level_build_dir $design]
 set_thread_count 4
 
 # Read the grid and the timing views
@@ -16,7 +16,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 set_dont_use $dont_use_cells
 
 # Spread the cells with timing and routability driving
-global_placement -density $place_density -timing_driven {*}$place_options
+# Without routability driving, the slice's horizontal layers overflowed by 54,000 at global route, against 1,400 with it.
+global_placement -density $place_density -timing_driven -routability_driven {*}$place_options
 
 # Connect the supplies of cells added by repair
 global_connect

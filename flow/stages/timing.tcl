@@ -2,7 +2,7 @@
 
 source flow/lib/views.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set build_dir build/$design
+set build_dir [level_build_dir $design]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count 4

@@ -1,0 +1,28 @@
+# Fill and final views
+
+source flow/lib/views.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set build_dir [level_build_dir $design]
+set report_dir $build_dir/reports
+set_thread_count 4
+
+# Read the repaired design
+read_db $build_dir/9_eco.odb
+read_libraries SS
+
+# Fill the rows
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# Write the database, the DEF for streaming, the netlist, the parasitics and the constraints
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build_dir/final.spef
+file copy -force $sdc_file $build_dir/final.sdc
+report_design_area > $report_dir/final_area.txt
+puts "finish: [exec cat $report_dir/final_area.txt]"

@@ -1,0 +1,53 @@
+# Global route
+
+source flow/lib/views.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set build_dir [level_build_dir $design]
+set report_dir $build_dir/reports
+set_thread_count 4
+
+# Read the clock tree and the slow and fast views
+read_db $build_dir/6_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# Route globally with the level's layer adjustments
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair on routed wires, with the test controls free so that shift hold is kept
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 50
+free_delay_cells
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+
+# Insert diodes where the routed guides break the antenna ratio
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+# Report slack on the routed guides
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+report_wns -digits 1 > $report_dir/global_route_wns.txt
+report_tns -digits 1 >> $report_dir/global_route_wns.txt
+report_worst_slack -max -digits 1 >> $report_dir/global_route_wns.txt
+report_worst_slack -min -digits 1 >> $report_dir/global_route_wns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.txt
+puts "global_route: [exec cat $report_dir/global_route_wns.txt]"
+
+# Save the routed guides
+write_db $build_dir/7_global_route.odb
