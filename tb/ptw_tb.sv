@@ -20,6 +20,7 @@ module ptw_tb;
   logic ring_clk;
   logic core_rst_n;
   logic ring_rst_n;
+  logic test_mode = 1'b0;
   real period_ns;
   int seed;
 
@@ -77,7 +78,7 @@ module ptw_tb;
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(scan_in),
     .scan_out(scan_out),
@@ -189,14 +190,15 @@ module ptw_tb;
     end
   end
 
-  // Take no miss or return while the core logic is in reset
+  // Take no miss or return while the core logic is in reset. With test_mode at 1 there is no synchronizer, so the
+  // reset ends with the port.
   always @(posedge core_clk) begin
     bit resetting;
     resetting = 1'b0;
     if (!core_rst_n) begin
       core_release_edges = 0;
       resetting = 1'b1;
-    end else if (core_release_edges < 2) begin
+    end else if (core_release_edges < 2 && !test_mode) begin
       core_release_edges = core_release_edges + 1;
       resetting = 1'b1;
     end
@@ -1783,6 +1785,41 @@ module ptw_tb;
     write_register(REG_CONTROL, 64'd3, 64'd3, '1);
     write_root(root, 1'b1);
     wait_cycles(2000);
+
+    // Reset for one edge with test_mode at 1, which takes both synchronizers out of the reset path. The mode changes
+    // while the core reset is asserted and the ring reset is not, where both reset paths give the same level.
+    progress("one-cycle core reset in mid-traffic with test_mode at 1");
+    if (board.unfilled() == 0) begin
+      report_error("no walk in flight when the reset came");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    if (!l2_rsp_ready || miss_ready != 16'd0) begin
+      report_error($sformatf("l2_rsp_ready %0d miss_ready %h at the first edge after a test-mode reset", l2_rsp_ready,
+                             miss_ready));
+    end
+    reference.restart(root);
+    accepted_before = board.accepted_total;
+    check_register(REG_STATUS, 64'd0, "status after a test-mode core reset");
+    check_register(REG_CONTROL, 64'd3, "control after a test-mode core reset");
+    if (board.accepted_total != accepted_before) begin
+      report_error("a miss was taken before ROOT was written");
+    end
+    write_root(root, 1'b1);
+    wait_cycles(1500);
+
+    // Reset the ring node for one ring cycle with test_mode at 1, and read on the first ring cycle after it
+    progress("one-cycle ring reset with test_mode at 1");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    check_register(REG_ROOT, {1'b1, 23'd0, root}, "root after a test-mode ring reset");
+    wait_cycles(500);
     stop_feeding();
     u_ports.drain(6000, "core reset");
   endtask
@@ -1818,6 +1855,13 @@ module ptw_tb;
     // Read on the first ring cycle the node can take
     @(negedge ring_clk);
     check_register(REG_CONTROL, 64'd3, "control after a write sent during the ring reset");
+
+    // Drop writes cut short by a ring reset upstream, after each number of flits
+    progress("writes cut short upstream");
+    for (int flits = 1; flits < 5; flits++) begin
+      u_ring.send_cut({COMMAND_WRITE, 6'd0, REG_CONTROL, 64'd0}, flits);
+      check_register(REG_CONTROL, 64'd3, $sformatf("control after a write cut after %0d flits", flits));
+    end
 
     // A ROOT write cut by a ring reset is applied whole or not at all
     memory = reference.live();

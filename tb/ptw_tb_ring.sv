@@ -95,9 +95,11 @@ module ptw_tb_ring (
   localparam int KIND_ACCESS = 0;
   localparam int KIND_FORWARD = 1;
   localparam int KIND_SEND = 2;
+  localparam int KIND_CUT = 3;
 
   packet_t request_packet = '0;
   int request_kind = 0;
+  int request_flits = 5;
   int request_number = 0;
   int served_number = 0;
   logic [63:0] result_data = '0;
@@ -109,6 +111,7 @@ module ptw_tb_ring (
       case (request_kind)
         KIND_ACCESS: serve_access();
         KIND_FORWARD: serve_forward();
+        KIND_CUT: serve_cut();
         default: send(request_packet);
       endcase
       served_number = request_number;
@@ -141,10 +144,17 @@ module ptw_tb_ring (
     post(KIND_SEND, packet);
   endtask
 
+  // Send the first flits of a packet, as a ring reset upstream leaves it, and check that nothing answers
+  task automatic send_cut(input packet_t packet, input int flits);
+    request_flits = flits;
+    post(KIND_CUT, packet);
+    request_flits = 5;
+  endtask
+
   // Send five flits on consecutive cycles, with noise on the data while valid is low. In back-to-back mode a header
   // posted at the falling edge where a response was seen goes out at once, in the cycle after the last response flit.
   task automatic send(input packet_t packet);
-    for (int f = 0; f < 5; f++) begin
+    for (int f = 0; f < request_flits; f++) begin
       if (f != 0 || !back_to_back || $realtime != response_seen_at) begin
         @(negedge ring_clk);
       end else begin
@@ -191,6 +201,19 @@ module ptw_tb_ring (
       end
     end
     in_flight = 1'b0;
+  endtask
+
+  task automatic serve_cut();
+    in_flight = 1'b0;
+    received.delete();
+    received_at.delete();
+    send(request_packet);
+    repeat (RESPONSE_TIMEOUT / 3) @(negedge ring_clk);
+    if (received.size() != 0) begin
+      report_error($sformatf("a packet cut after %0d flits was answered", request_flits));
+    end
+    received.delete();
+    received_at.delete();
   endtask
 
   task automatic serve_forward();
