@@ -8,15 +8,19 @@ THREADS := 4
 include tb/bench.mk
 include protocol/model.mk
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/power.mk
+include scripts/ir.mk
+include scripts/timing.mk
 
 .PHONY: ci function-slice function-top
 
 # Sign-off function checks, each level in its own folder
 function-slice:
-	signoff run signoff/ptw_slice.toml --only lock,design,bench,mutants --out build/signoff-ci/ptw_slice -j $(THREADS)
+	signoff run signoff/ptw_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/ptw_slice -j $(THREADS)
 
 function-top:
-	signoff run signoff/ptw_top.toml --only lock,design,bench,mutants --out build/signoff-ci/ptw_top -j $(THREADS)
+	signoff run signoff/ptw_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/ptw_top -j 6
 
 # Everything that runs on every landing; the layout checks run in order, beside the function checks
 .PHONY: ci-layout
@@ -34,3 +38,25 @@ pictures: $(TOP)/5_place.odb $(SLICE)/5_place.odb
 	  env LEVEL=$$level DATABASE=5_place.odb PICTURE=build/$$level/reports/document.png $(FLOW_GUI) flow/stages/picture.tcl || exit 1; \
 	  convert build/$$level/reports/document.png -resize 700x doc/images/$${level}_placed.png || exit 1; \
 	done
+
+# Whole sign-off: both levels to GDS, the command at each level, then the project's own scripts
+# Every step runs even after an earlier one failed, and the target fails if any did.
+SIGNOFF_THREADS := 8
+SIGNOFF_STEPS := signoff-slice signoff-top check-scan-slice check-scan-top check-four-state-slice check-four-state-top \
+	flat-timing power-slice power-top
+.PHONY: signoff signoff-slice signoff-top
+
+signoff-slice: $(SLICE)/final.gds
+	signoff run signoff/ptw_slice.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/ptw_top.toml -j $(SIGNOFF_THREADS)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

@@ -1,5 +1,8 @@
-include = "signoff/ptw_slice.limits.toml"
+include = ["signoff/ptw_slice.limits.toml", "signoff/ptw_slice.sources.toml"]
 design = "designs/ptw_slice.json"
+
+[vars]
+workload = "full_load"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -21,9 +24,15 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+[power]
+workload = "+test=$workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+
 [files]
 synth = "build/ptw_slice/1_synth.v"
-odb = "build/ptw_slice/5_place.odb"
+odb = "build/ptw_slice/final.odb"
+gds = "build/ptw_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,8 @@
-include = "signoff/ptw_top.limits.toml"
+include = ["signoff/ptw_top.limits.toml", "signoff/ptw_top.sources.toml"]
 design = "designs/ptw_top.json"
+
+[vars]
+workload = "full_load"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -23,10 +26,19 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ptw_slice"
+lef = "build/ptw_slice/ptw_slice.lef"
+gds = "build/ptw_slice/final.gds"
+lib = { slow = "build/ptw_slice/ptw_slice_SS.lib", typical = "build/ptw_slice/ptw_slice_TT.lib", fast = "build/ptw_slice/ptw_slice_FF.lib" }
+
+[power]
+workload = "+test=$workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 [files]
 synth = "build/ptw_top/1_synth.v"
-odb = "build/ptw_top/5_place.odb"
+odb = "build/ptw_top/final.odb"
+gds = "build/ptw_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -58,3 +70,8 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "ptw_ring_node"
+text = ["default: begin"]
+reason = "state is loaded only with the six codes of state_t, so codes 6 and 7 never occur"
