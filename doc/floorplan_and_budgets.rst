@@ -73,7 +73,7 @@ them, and only M2 and M4 run east to west.
 Top floorplan
 -------------
 
-The die is built from the slice's outline. Two slices stand west of a 49.68 um spine and two east of it, with a
+The die is built from the slice's outline. Two slices stand west of a 55.512 um spine and two east of it, with a
 6.048 um port strip on the west and east edges and a 10.8 um channel between the slices on each side. The rows
 of the channels are cut, so they hold no cells and no taps, while the rows of the spine and the strips run through
 at that height. Every slice has its pins on the edge toward the spine.
@@ -97,9 +97,27 @@ at that height. Every slice has its pins on the edge toward the spine.
      - R180
      - east, south
 
-The three ``fakeram7_128x64`` leaf-cache arrays stand on the east side of the spine just above its mid height,
-placed R0 so that their pins face west into the spine. The return register and the slices' line-data pins meet near
-the mid height.
+Each slice's pins take the 89 um of the spine's edge nearest the channel, with the 512 line-data pins closest to
+it. The three ``fakeram7_128x64`` leaf-cache arrays therefore stand at the spine's north end, above the slices'
+pins, because an array in front of them would leave their wires only M6 over it. The tag array stands below the
+east entry array and 4.32 um further from the spine's edge, so that the top 10 um of ``u_slice_ne``'s pins, which
+it faces, can leave through the corridor beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - orientation
+     - place
+   * - ``u_leaf.u_entry0_ram``
+     - MY, pins facing east
+     - spine's west edge, at the top of the core
+   * - ``u_leaf.u_entry1_ram``
+     - R0, pins facing west
+     - spine's east edge, at the top of the core
+   * - ``u_leaf.u_tag_ram``
+     - R0, pins facing west
+     - below ``u_entry1_ram``, 5.4 um clear of ``u_slice_ne``
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +125,22 @@ the mid height.
    * - item
      - value
    * - die
-     - 287.712 x 265.680 um (with the slice outline above)
+     - 293.544 x 265.680 um (with the slice outline above)
    * - spine
-     - 49.68 um wide, full height
+     - 55.512 um wide, full height
    * - port strips
      - 6.048 um, west and east
    * - channel between slices
      - 10.8 um
    * - placed cells, with scan flops, taps, port buffers and repair
-     - 5,398 um2, utilization 84.2% with the slices (35% of the core outside them)
+     - 5,476 um2, utilization 82.6% with the slices (33% of the core outside them)
+
+The spine's width follows from the vertical tracks at its mid height. About 2,100 nets of the placed spine cross
+it there: the line data from the return register to the four slices (512), the pass-through between its two stages
+(544) and the spine's own logic. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks a micron, and 44.6 of them remain
+beside the M5 and M7 straps and after global routing's 25% derate. At 85% of those tracks the nets need 55.4 um,
+which is rounded up to the 0.216 um grid. The first floorplan's 49.68 um counted only the two buses, and its mid
+height overflowed in global routing.
 
 The port strips carry a soft placement blockage, so global placement keeps the port logic in the spine and only
 the port buffers are legalized into the strips. The top's global placement also ignores the port pins, which stand
@@ -124,10 +149,15 @@ placement aims at a density of 45%, because the scan flops, the port buffers and
 area after it. At 60%, legalization then cost 46 ps of slack. A short second round of repair follows legalization,
 and its few cells are legalized again.
 
+The floorplan places the pins before any cell is placed, so the miss, fill and L2 pins fall where nothing pulls
+them. The placement stage places all pins again after global placement, with the floorplan's constraints, which
+the database keeps. The west and east pins then stand level with their registers, on average 23 um from their
+cells instead of 47 um, and 118 of their wires instead of 1,089 run along the spine across its mid height.
+
 Each miss, fill and L2 port has two buffers. One stands at the pin in the port strip, and the other at the spine's
-edge level with the pin, or west of a leaf-cache array where one stands at the east edge. The wire between them
+edge level with the pin, or beside a leaf-cache array where one stands at that edge. The wire between them
 crosses the slice on M6 without repeaters, since there are no rows over a slice, and it is kept out of repair.
-It is about 113 um long, up to 130 um for an L2 port that passes an array. At the slow corner the two buffers and
+It is about 113 um long, up to 138 um for a port that passes an array. At the slow corner the two buffers and
 the wire take about 200 ps with the placement's wire estimate, whose resistance is 2.7 times that of M6, against
 the 476 ps that the port budget leaves inside the block. The rest goes to the slice-steering fold (five ``XNOR2``
 levels, about 240 ps) ahead of the port register.
@@ -136,6 +166,15 @@ The ports are placed as follows. Miss and fill ports are on the west edge and th
 M6, so that they cross the slices on M6, which is free there. ``pass_in`` is on the south edge and ``pass_out`` on the
 north edge, both inside the spine's width on M5 and M7. The ring, clock, reset, test and scan ports are on the north
 edge inside the spine's width.
+
+Global routing derates every layer by 25%, except M6 at the top, which it does not derate. Over a slice, where M1
+to M5 are blocked, the router counts only about 40% of M6's tracks (3.7 of 8.9 in a 0.57 um cell), and the 1,472
+west port wires need about 5.6 tracks a micron of the west edge. With the derate, the west slices could not hold
+them even if the pins were spread evenly.
+
+Repair at the top works to a slew margin of 20%. Without it, ``repair_design`` took the return register's drivers
+of the line data to be within the 320 ps limit and left them, while timing with the placement's parasitics read up
+to 355 ps. With the margin it buffers or resizes them.
 
 Power grid
 ----------
@@ -241,7 +280,7 @@ by the top Makefile.
      - timing- and routability-driven global placement
      - ``4_global_place.odb``
    * - ``place-slice``, ``place-top``
-     - scan flops and chains, port buffers, repair, detailed placement
+     - scan flops and chains, port pins and buffers, repair, detailed placement
      - ``5_place.odb``, ``reports/scan_chains.txt``
    * - ``timing-slice``, ``timing-top``
      - placed timing, congestion and pictures

@@ -786,36 +786,33 @@ Die
      - miss and fill port buffers
    * - ``u_slice_nw`` (R0), ``u_slice_sw`` (MX)
      - west slices, pins on their east edge
-   * - Spine, 49.68 um
+   * - Spine, 55.512 um
      - port and fill registers, arbiter, leaf cache and fill router at mid
-       height, the three leaf arrays on the spine's east side just above mid
-       height with their pins facing west, intake queues, read FIFOs and
-       completion FIFOs beside each slice, return register at mid height,
-       fault record, ring node at the north end, pass-through stages at one
-       third and two thirds of the height
+       height, the three leaf arrays at the spine's north end above the
+       slices' pins, intake queues, read FIFOs and completion FIFOs beside
+       each slice, return register at mid height, fault record, ring node at
+       the north end, pass-through stages at one third and two thirds of the
+       height
    * - ``u_slice_ne`` (MY), ``u_slice_se`` (R180)
      - east slices, pins on their west edge
    * - East strip, 6.048 um
      - L2 port buffers
 
-The width is 6.048 + 112.968 + 49.68 + 112.968 + 6.048 = 287.712 um. The
+The width is 6.048 + 112.968 + 55.512 + 112.968 + 6.048 = 293.544 um. The
 height is 2.16 + 125.28 + 10.8 + 125.28 + 2.16 = 265.68 um, with a 10.8 um
 channel between the north and south slices that holds no cells.
 
 Spine width
 ~~~~~~~~~~~
 
-The spine's width comes from its vertical tracks at mid height, where the
-three leaf arrays block M1 to M4. Two buses run along the spine there: the
-pass-through (544 wires, the full height) and the line data from the return
-register to the slices' line-data pins (512 wires). That is 1,056 wires at
-any cut near mid height. M5 and M7 give 1/0.048 + 1/0.064 = 36.5 tracks a
-micron, and the planned straps take 20%, which leaves 29.2. The plan let the
-buses use 60% of those tracks, which asked for 60 um. The spine is built at
-49.68 um, where the buses take 1,056 / (49.68 x 29.2) = 73% of the tracks.
-The top's global-route congestion map, which comes with the routing pass, must
-show that this fits. The port buses do not run along the spine, because they
-cross the slices on M6 to the registers at mid height.
+The spine's width comes from its vertical tracks at mid height. About 2,100
+nets of the placed spine cross it there: the line data from the return
+register to the four slices (512), the pass-through between its two stages
+(544) and the spine's own logic. M3, M5 and M7 give 44.6 tracks a micron
+beside the straps and after global routing's 25% derate. At 85% of those
+tracks the nets need 55.4 um, which is rounded up to 55.512 um on the 0.216 um
+grid. The port buses do not run along the spine, because they cross the
+slices on M6 to the registers at mid height.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -13,3 +13,23 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 
 # Hang the arrays on the register tree next to them
 attach_clock_pins $array_clocks
+
+# Give each array its own buffer at its pin
+# The arrays stand at the spine's north end, about 80 um from the leaf-cache registers whose leaves they join, and
+# that wire on a leaf slowed its registers and put the arrays' edge 450 ps after theirs.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach pair $array_clocks {
+  set iterm [lindex $pair 0]
+  set leaf [$iterm getNet]
+  set name "[[$iterm getInst] getName]_clock"
+  set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ${name}_buffer]
+  set local [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $local setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $local
+  $iterm connect $local
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}

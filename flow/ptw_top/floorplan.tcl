@@ -1,11 +1,17 @@
 # Top floorplan
 
+# Size the spine from the vertical tracks that its mid height needs
+# About 2,100 nets cross it there: the line data, the pass-through and the spine's own logic. M3, M5 and M7 give 44.6
+# tracks a micron beside their straps and after the router's derate, and the nets may take 85% of them.
+set mid_height_nets 2100
+set vertical_tracks 44.6
+set spine_width [expr {ceil($mid_height_nets / ($vertical_tracks * 0.85) / 0.216) * 0.216}]
+
 # Size the die from the slices, the spine, the port strips and the channel
 set slice_master [[ord::get_db] findMaster ptw_slice]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set strip_width 6.048
-set spine_width 49.68
 set channel_height 10.8
 set margin 2.16
 set die_width [expr {2 * $strip_width + 2 * $slice_width + $spine_width}]
@@ -26,11 +32,27 @@ place_macro -macro_name u_slice_sw -location [list $west_x $south_y] -orientatio
 place_macro -macro_name u_slice_ne -location [list $east_x $north_y] -orientation MY
 place_macro -macro_name u_slice_se -location [list $east_x $south_y] -orientation R180
 
-# Stand the leaf-cache arrays on the spine's east side above the return register, pins facing west
+# Stand the leaf-cache arrays at the spine's north end, above the slices' pins
+# The slices' pins take 89 um of each spine edge from the channel outward, and an array in front of them would leave
+# their wires only M6 over it.
 set spine_x [expr {$strip_width + $slice_width}]
-set leaf_x [expr {round(($spine_x + $spine_width - 16.72 - 1.08) / 0.054) * 0.054}]
-set leaf_top [expr {$die_height / 2 + 3 * 21.6 + 2 * 2.16 + 8.64}]
-stack_macros [instances_of fakeram7_128x64] $leaf_x $leaf_top R0 2.16 2.16
+set spine_end [expr {$spine_x + $spine_width}]
+set halo 1.08
+set leaf_master [[ord::get_db] findMaster fakeram7_128x64]
+set leaf_width [ord::dbu_to_microns [$leaf_master getWidth]]
+set leaf_height [ord::dbu_to_microns [$leaf_master getHeight]]
+set leaf_y [expr {floor(($die_height - $margin - $leaf_height) / 2.16 + 1e-6) * 2.16}]
+set leaf_west_x [expr {ceil(($spine_x + $halo) / 0.054 - 1e-6) * 0.054}]
+set leaf_east_x [expr {floor(($spine_end - $halo - $leaf_width) / 0.054 + 1e-6) * 0.054}]
+place_macro -macro_name u_leaf.u_entry0_ram.g_128x64.u_ram -location [list $leaf_west_x $leaf_y] -orientation MY
+place_macro -macro_name u_leaf.u_entry1_ram.g_128x64.u_ram -location [list $leaf_east_x $leaf_y] -orientation R0
+
+# Stand the tag array below the east entry array, clear of the slice's edge
+# It faces the top 10 um of the north-east slice's pins, which leave through the corridor beside it.
+set tag_corridor 4.32
+set tag_x [expr {floor(($leaf_east_x - $tag_corridor) / 0.054 + 1e-6) * 0.054}]
+set tag_y [expr {$leaf_y - 2.16 - $leaf_height}]
+place_macro -macro_name u_leaf.u_tag_ram.g_128x64.u_ram -location [list $tag_x $tag_y] -orientation R0
 
 # Keep placement out of the port strips, which take only the port buffers added later
 # Without this the placer pulls the port registers into the narrow strips and fails to converge.
@@ -43,7 +65,6 @@ cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 # Cut the rows of the channels between slices, which hold no cells, keeping their spine and strip parts
 # A placement blockage alone still lets taps into the channel, and they then fail the row check.
 set block [ord::get_db_block]
-set halo 1.08
 set channel_y [expr {$margin + $slice_height}]
 set channel_bottom [ord::microns_to_dbu $channel_y]
 set channel_top [ord::microns_to_dbu [expr {$channel_y + $channel_height}]]

@@ -24,8 +24,9 @@ set core_box [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core_box xMin]]
 set core_y [ord::dbu_to_microns [$core_box yMin]]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {25 - 0.8 - $core_y}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {25 - 0.8 - $core_x}]
+# The offset is to a strap's centre line, and each pair starts with its VDD strap.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {25 - $core_y}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {25 - $core_x}] -starts_with POWER
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules, so their cut pitch is widened.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}

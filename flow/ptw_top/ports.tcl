@@ -8,6 +8,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Place the pins again, level with the registers that global placement put in the spine
+# At the floorplan no cell is placed, and the west pins fell up to 95 um above and below their registers. Those
+# wires then ran along the spine and took most of its vertical tracks at mid height. The floorplan's pin
+# constraints are kept in the database.
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
 # Buffer every port at its pin
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
@@ -24,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # Carry each west and east port across its slice on one unbuffered wire
-# A second buffer stands at the spine's edge level with the pin, or west of a leaf-cache array where one stands there.
+# A second buffer stands at the spine's edge level with the pin, or beside a leaf-cache array where one stands there.
 # The wire between the two buffers is kept from repair, which would otherwise buffer it over the slice, where there are no rows.
 set crossing_nets {}
 foreach bterm [$block getBTerms] {
@@ -37,12 +43,18 @@ foreach bterm [$block getBTerms] {
     set port_buffer [[$iterm getInst] getName]
   }
   set y [lindex [[$block findInst $port_buffer] getLocation] 1]
-  set x $west_edge
   if {[string match l2_* $name]} {
     set x $east_edge
     foreach box $spine_arrays {
-      if {$y > [$box yMin] - $halo - $clearance && $y < [$box yMax] + $halo && $x > [$box xMin] - $halo} {
+      if {$y > [$box yMin] - $halo - $clearance && $y < [$box yMax] + $halo && $x > [$box xMin] - $halo && $x < [$box xMax] + $halo} {
         set x [expr {[$box xMin] - $halo - 2 * $clearance}]
+      }
+    }
+  } else {
+    set x $west_edge
+    foreach box $spine_arrays {
+      if {$y > [$box yMin] - $halo - $clearance && $y < [$box yMax] + $halo && $x > [$box xMin] - $halo && $x < [$box xMax] + $halo} {
+        set x [expr {[$box xMax] + $halo + $clearance}]
       }
     }
   }

@@ -15,11 +15,15 @@ set max_route_layer M7
 set place_density 0.45
 # The ports stand beyond the slices, so global placement ignores them, or it crowds the port logic against the slices and diverges.
 set place_options {-skip_io}
-set repair_design_options {}
+# Repair reads the return data's driver slews below the limit that timing reports (355 ps against 320 ps) and leaves
+# them, so it repairs to a fifth below the limit.
+set repair_design_options {-slew_margin 20}
 set legalize_options {}
 
 # Scan chains on each clock, by scan_in index
 set scan_chains {core_clk {36 37 38 39 40 41 42 43 44 45 46} ring_clk {47}}
 
 # Global route capacity left to the router's detailed work, by layer
-set route_adjustments {M2-M7 0.25}
+# Global routing counts only about 40% of M6's tracks over a slice, where the port wires cross on M6, so M6 takes
+# no further derate.
+set route_adjustments {M2-M7 0.25 M6 0.0}

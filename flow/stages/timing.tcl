@@ -37,7 +37,9 @@ save_image -area $picture_area -resolution 0.17 $report_dir/placed.png
 
 # Route globally and draw the routing congestion
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/placed_congestion.rpt
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/placed_congestion.rpt
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 save_image -area $picture_area -resolution 0.17 $report_dir/placed_congestion.png
