@@ -30,13 +30,13 @@ ci-layout:
 	$(MAKE) ci-flow early-slice early-top
 	$(MAKE) check-floorplan-slice
 
-# Pictures for the documents, drawn from the placed databases and scaled to 700 pixels across
+# Pictures for the documents, drawn from the routed databases and scaled to 700 pixels across
 .PHONY: pictures
-pictures: $(TOP)/5_place.odb $(SLICE)/5_place.odb
+pictures: $(TOP)/final.odb $(SLICE)/final.odb
 	mkdir -p doc/images
 	for level in ptw_top ptw_slice; do \
-	  env LEVEL=$$level DATABASE=5_place.odb PICTURE=build/$$level/reports/document.png $(FLOW_GUI) flow/stages/picture.tcl || exit 1; \
-	  convert build/$$level/reports/document.png -resize 700x doc/images/$${level}_placed.png || exit 1; \
+	  env LEVEL=$$level DATABASE=final.odb PICTURE=build/$$level/reports/routed.png $(FLOW_GUI) flow/stages/picture.tcl || exit 1; \
+	  convert build/$$level/reports/routed.png -resize 700x doc/images/$${level}_routed.png || exit 1; \
 	done
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own scripts

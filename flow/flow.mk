@@ -81,19 +81,36 @@ build/%/reports/placed_wns.txt: build/%/timing.stamp
 	@/usr/bin/time -f "flow: $* timing took %e s" env LEVEL=$* $(FLOW_GUI) flow/stages/timing.tcl > build/$*/logs/timing.log 2>&1 || (tail -20 build/$*/logs/timing.log; false)
 	@grep "^placed:" build/$*/logs/timing.log
 
-# Slice abstract and timing views, one session a corner, from constraints without the boundary driver
-$(SLICE)/model.sdc: constraints/ptw_slice.func.sdc
+# Abstract and timing views, one session a corner, from constraints without the boundary driver
+build/%/model.sdc: constraints/%.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(SLICE)/abstract.stamp: $(SLICE)/final.odb $(SLICE)/model.sdc flow/stages/abstract.tcl flow/ptw_slice/setup.tcl $(FLOW_LIB) FORCE
+build/%/abstract.stamp: build/%/final.odb build/%/model.sdc flow/stages/abstract.tcl flow/%/setup.tcl $(FLOW_LIB) FORCE
 	$(flow_stamp)
 
+define flow_views
+@mkdir -p build/$(1)/logs
+@for corner in SS TT FF; do \
+  echo "flow: $(1) abstract $$corner"; \
+  env LEVEL=$(1) CORNER=$$corner $(FLOW_OPENROAD) flow/stages/abstract.tcl > build/$(1)/logs/abstract_$$corner.log 2>&1 || { tail -20 build/$(1)/logs/abstract_$$corner.log; exit 1; }; \
+done
+endef
+
 $(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_SS.lib $(SLICE)/ptw_slice_TT.lib $(SLICE)/ptw_slice_FF.lib &: $(SLICE)/abstract.stamp
-	@mkdir -p $(SLICE)/logs
-	@for corner in SS TT FF; do \
-	  echo "flow: ptw_slice abstract $$corner"; \
-	  env LEVEL=ptw_slice CORNER=$$corner $(FLOW_OPENROAD) flow/stages/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE)/logs/abstract_$$corner.log; exit 1; }; \
-	done
+	$(call flow_views,ptw_slice)
+
+$(TOP)/ptw_top.lef $(TOP)/ptw_top_SS.lib $(TOP)/ptw_top_TT.lib $(TOP)/ptw_top_FF.lib &: $(TOP)/abstract.stamp
+	$(call flow_views,ptw_top)
+
+.PRECIOUS: build/%/abstract.stamp build/%/model.sdc
+
+# Hand-off views of a level: layout, abstract, timing views, netlist, parasitics and constraints
+.PHONY: handoff-slice handoff-top
+handoff-slice: $(SLICE)/final.gds $(SLICE)/ptw_slice.lef
+	ls -l $(SLICE)/final.gds $(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_*.lib $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc
+
+handoff-top: $(TOP)/final.gds $(TOP)/ptw_top.lef
+	ls -l $(TOP)/final.gds $(TOP)/ptw_top.lef $(TOP)/ptw_top_*.lib $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc
 
 # Continuous integration: the slice through global placement, then the flow's own checks
 build/%/ci.txt: build/%/4_global_place.odb flow/stages/ci_checks.tcl constraints/%.func.sdc

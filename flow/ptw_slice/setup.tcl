@@ -13,7 +13,9 @@ set max_route_layer M5
 # Placement
 set place_density 0.45
 set place_options {}
-set repair_design_options {}
+# Repair reads some slews below the limit that timing reports (357 ps against 320 ps after routing) and leaves them,
+# so it repairs to a fifth below the limit.
+set repair_design_options {-slew_margin 20}
 set legalize_options {}
 
 # Scan chains on each clock, by scan_in index

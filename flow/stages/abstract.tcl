@@ -1,4 +1,4 @@
-# Slice abstract and timing views
+# Abstract and timing views
 
 source flow/lib/views.tcl
 source flow/$::env(LEVEL)/setup.tcl

@@ -32,7 +32,7 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Repair setup, then hold at both corners with a margin for the top's flat timing
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0 -repair_tns 50
 free_delay_cells
 repair_timing -hold -hold_margin 10

@@ -10,8 +10,8 @@ set_thread_count 4
 read_db $build_dir/9_eco.odb
 read_libraries SS
 
-# Fill the rows
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the rows with fillers of every threshold flavour, which the placer matches to its neighbours
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 global_connect
 
@@ -24,5 +24,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build_dir/final.spef
 file copy -force $sdc_file $build_dir/final.sdc
-report_design_area > $report_dir/final_area.txt
-puts "finish: [exec cat $report_dir/final_area.txt]"
+report_design_area

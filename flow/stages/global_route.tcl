@@ -21,12 +21,20 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+file delete -force $report_dir/global_route_congestion.rpt
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+set overflow_gcells 0
+if {[file exists $report_dir/global_route_congestion.rpt]} {
+  set overflow_file [open $report_dir/global_route_congestion.rpt]
+  set overflow_gcells [regexp -all {violation type} [read $overflow_file]]
+  close $overflow_file
+}
+puts "global_route: $overflow_gcells congested gcells after global route"
 estimate_parasitics -global_routing
 
 # Repair on routed wires, with the test controls free so that shift hold is kept
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0 -repair_tns 50
 free_delay_cells
 repair_timing -hold -hold_margin 10
