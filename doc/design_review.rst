@@ -135,9 +135,10 @@ Findings on the plan
      - serious
      - The arrays stand in columns with their pins facing the logic, and the
        slice's shape is derived from their pin edges. The placement was
-       revised for case 6 below.
-     - the floorplan check (macro orientation, pin sides) and the placed
-       slice's picture, both available
+       revised for case 6 below, and the walk-state tables now stand back to
+       back (:doc:`/runs/2026-12-20-slice-route`).
+     - the floorplan check (macro orientation, pin sides) and the routed
+       slice's picture (``doc/images/ptw_slice_routed.png``)
    * - D10
      - 54% of the core less the macros reads 65.6% as sign-off counts it, and
        69 to 75% after routing.
@@ -145,8 +146,8 @@ Findings on the plan
      - Utilization has one definition, the area of standard cells with taps,
        hold and clock buffers, and macros over the core area of the routed
        slice. The project's script measures it at every stage.
-     - the floorplan check at each stage (the placed slice is at about
-       50%), final on the routed slice
+     - the floorplan check at each stage, 55.4% on the routed slice, and the
+       outline at 54% in :doc:`/runs/2026-12-20-rtl-freeze`
    * - D11
      - The pass-through (544 wires) and the line return (512) need 1,056 long
        vertical wires in a 40 um spine that has about 1,300 tracks after
@@ -154,10 +155,9 @@ Findings on the plan
      - serious
      - The return register stands at mid height with the slices' line-data
        pins near the centreline, the pass-through uses M7 and M5, and the
-       spine width comes from a track count (60 um planned, 49.68 um
-       built).
-     - the top's global-route congestion map, which comes with the routing
-       pass and does not exist yet
+       spine width comes from a track count (55.512 um built).
+     - the top's global-route congestion maps in
+       :doc:`/runs/2026-12-20-top-congestion` and :doc:`/runs/2026-12-20-top-route`
    * - D12
      - Fed over whole M5 strap pins, the slice's IR run sees no drop along
        them, while the top's run stops at the vias. About 1.2% along M5
@@ -165,8 +165,8 @@ Findings on the plan
      - serious
      - The slice's IR run is fed where the top's M6 straps cross its M5
        pins, and the M6 pitch over the slices is fixed in the plan.
-     - the IR runs of both levels, which come with the routing pass and do
-       not exist yet
+     - the IR runs of both levels, :doc:`/runs/2026-12-20-ir-and-flat-timing`
+       and :doc:`/runs/2026-12-20-first-signoff`
 
 .. list-table:: Minor findings
    :header-rows: 1

@@ -171,11 +171,12 @@ build/%/route.stamp: build/%/7_global_route.odb flow/stages/route.tcl flow/%/set
 build/%/8_route.odb: build/%/route.stamp
 	$(call flow_stage,route)
 
-build/%/eco.stamp: build/%/8_route.odb flow/stages/eco.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+build/%/eco.stamp: build/%/8_route.odb flow/stages/eco.tcl flow/stages/eco_apply.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
 	$(flow_stamp)
 
 build/%/9_eco.odb: build/%/eco.stamp
 	$(call flow_stage,eco)
+	$(call flow_stage,eco_apply)
 
 build/%/finish.stamp: build/%/9_eco.odb flow/stages/finish.tcl FORCE
 	$(flow_stamp)

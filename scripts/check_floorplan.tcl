@@ -163,10 +163,13 @@ if {$design eq "ptw_slice"} {
   }
 }
 
-# Check the share of SLVT cells
+# Check the share of SLVT cells, fill, decap and taps aside
 set flavours {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master_name]} {
+    continue
+  }
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> flavour]} {
     dict incr flavours $flavour
   }
@@ -281,7 +284,7 @@ proc scan_successor {net visited} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }

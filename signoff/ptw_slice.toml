@@ -58,3 +58,14 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; its reset register is a scanned flop fed by the top's synchronizer, which test_mode already bypasses"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the placement stage swaps every flop for its scan twin and stitches the chains, which the RTL leaves tied off"

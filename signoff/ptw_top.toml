@@ -75,3 +75,9 @@ load_ff = 10
 module = "ptw_ring_node"
 text = ["default: begin"]
 reason = "state is loaded only with the six codes of state_t, so codes 6 and 7 never occur"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the placement stage swaps every flop for its scan twin and stitches the chains, which the RTL leaves tied off"

@@ -7,144 +7,103 @@ set report_dir $build_dir/reports
 set_thread_count $::env(ROUTE_THREADS)
 
 # Read the routed design at both corners with extracted parasitics
+# Extraction drops the router's patches from the wires, so this session writes only the list of changes, and
+# eco_apply.tcl applies it to the routed database.
 read_db $build_dir/8_route.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_dont_use $dont_use_cells
-proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build_dir/8_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/8_route.spef
 }
-extract_routed $build_dir/8_route.spef
 
 # Find what is left to repair, with the test controls free as in every repair
 unset_case_analysis [get_ports {scan_en test_mode}]
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
-  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $electrical_before]
-
-# Destroy the wires of an instance's signal nets, so that the router routes them again
-proc unroute_instance {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Route the touched nets in detail
-proc route_eco {report} {
-  detailed_route -output_drc $report -verbose 1
-}
-
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 
-# Swap the cells of failing setup paths to SLVT first, which keeps every footprint and pin, so no wire changes
+# Swap the cells of failing setup paths to SLVT, which keeps every footprint and pin, so no wire changes
 # repair_timing with only its threshold move crashes here, so the swap is done path by path.
-set swapped 0
+set changes {}
 for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 0} {incr round} {
-  set changed 0
+  set swaps {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0] {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
-      if {$inst eq "NULL" || $inst eq ""} {
+      if {$inst eq "" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> base]} {
         continue
       }
-      set master [get_property $inst ref_name]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base]} {
-        continue
-      }
-      set faster [get_lib_cells -quiet */${base}SL]
-      if {[llength $faster] > 0} {
-        replace_cell $inst [lindex $faster 0]
-        incr changed
+      if {[llength [get_lib_cells -quiet */${base}SL]] > 0} {
+        dict set swaps [get_full_name $inst] ${base}SL
       }
     }
   }
-  incr swapped $changed
-  if {$changed == 0} {
+
+  # Swap once the paths are read, because a swap invalidates the paths found
+  if {[dict size $swaps] == 0} {
+    break
+  }
+  dict for {name master} $swaps {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    dict set changes $name $master
+  }
+}
+puts [format "eco: %d cells swapped to SLVT, setup %.1f ps" [dict size $changes] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# Slow the drivers of hold paths within 15 ps of failing by one threshold flavour, where setup keeps 50 ps
+# Sign-off extracts its own parasitics and also checks the typical corner, where such paths failed by up to 7 ps.
+set slower {SL L L R}
+set candidates {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -slack_max 15] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output" || [$pin instance] eq ""} {
+      continue
+    }
+    set inst [$pin instance]
+    if {[string match clk* [get_full_name $inst]] ||
+        ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $inst ref_name] -> base flavour]} {
+      continue
+    }
+    lappend candidates [list [get_full_name $inst] ${base}[dict get $slower $flavour] [get_full_name $pin]]
     break
   }
 }
-set setup_swapped [sta::worst_slack_cmd max]
-puts "eco: $swapped cells swapped to SLVT"
-puts [format "eco: after threshold swaps, setup %.1f ps" [expr {$setup_swapped * 1e12}]]
 
-# Repair what is left with new and resized cells, and reroute only their nets
-# Repair of slew and capacitance keeps the case analysis, so the constant scan enable tree is left as routed.
-if {$setup_swapped < 0 || $hold_before < 0 || $electrical_before > 0} {
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Read the setup slack only once the paths are read, because a timing update invalidates them
+set swaps {}
+foreach candidate $candidates {
+  lassign $candidate name master pin
+  if {[llength [get_lib_cells -quiet */$master]] > 0 && [get_property [get_pins $pin] slack_max] >= 50} {
+    dict set swaps $name $master
   }
-  global_route -start_incremental
-  read_sdc $sdc_file
-  repair_design {*}$repair_design_options
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  free_delay_cells
-  repair_timing -hold -hold_margin 5
-  # Keep a site free beside each new or resized cell, so that it takes no pin access from a neighbour
-  set locked {}
-  set placed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend placed $inst
-    }
-  }
-  if {[llength $placed] > 0} {
-    set_placement_padding -instances [get_cells -quiet [lmap inst $placed {$inst getName}]] -left 1 -right 1
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      unroute_instance $inst
-      incr changed
-    }
-  }
-  global_route -end_incremental
-  route_eco $report_dir/eco_drc.rpt
-  for {set round 0} {$round < 3 && [check_antennas -report_file $report_dir/eco_antennas.txt]} {incr round} {
-    repair_antennas
-    route_eco $report_dir/eco_drc.rpt
-  }
-  global_connect
-  puts "eco: $changed cells added, resized or moved"
-  extract_routed $build_dir/9_eco.spef
-} else {
-  puts "eco: no cell left to add or resize"
 }
+dict for {name master} $swaps {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  dict set changes $name $master
+}
+set slowed [dict size $swaps]
+puts [format "eco: %d hold path drivers slowed, setup %.1f ps, hold %.1f ps" $slowed \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# Report the result
+# Write the changes and report what is left
+# The incremental router loses pin access points on this design (DRT-1231), so what swaps cannot mend stays for
+# the next placement.
+set stream [open $build_dir/eco_changes.txt w]
+dict for {name master} $changes {
+  puts $stream "$name $master"
+}
+close $stream
 read_sdc $sdc_file
 report_wns -digits 1 > $report_dir/eco_wns.txt
 report_tns -digits 1 >> $report_dir/eco_wns.txt
 report_worst_slack -max -digits 1 >> $report_dir/eco_wns.txt
 report_worst_slack -min -digits 1 >> $report_dir/eco_wns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
-puts "eco: [exec cat $report_dir/eco_wns.txt]"
-
-# Save the repaired design
-write_db $build_dir/9_eco.odb
+puts "eco: [dict size $changes] changes written, [exec cat $report_dir/eco_wns.txt]"
