@@ -56,10 +56,22 @@ set_output_delay {*}$core_reference -max 5000 [get_ports {pass_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {pass_out[*]}]
 
 # Scan ports
-set_input_delay {*}$core_reference -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+set core_chains {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$core_reference -max 5000 $core_scan_in
+set_input_delay {*}$core_reference -min 0 $core_scan_in
+set_output_delay {*}$core_reference -max 5000 $core_scan_out
+set_output_delay {*}$core_reference -min 0 $core_scan_out
+
+# The ring chain's ports, bit 47, belong to ring_clk
+set_input_delay {*}$ring_reference -max 5000 [get_ports {scan_in[47]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$ring_reference -max 5000 [get_ports {scan_out[47]}]
+set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[47]}]
 
 # Register ring
 set_input_delay {*}$ring_reference -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]

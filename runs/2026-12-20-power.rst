@@ -240,3 +240,25 @@ parts have not run on a routed netlist, nor on any netlist of the top after
 placement, and the top's enable counts wait for the bench to pass on the
 top's netlist. The idle slices under partial load are counted at the slice's
 idle power in the block's partial-load figure, which is an estimate.
+
+Results on the routed slice
+---------------------------
+
+``make power-slice`` ran the three workloads on the routed slice (``build/power/ptw_slice-*``) and
+the enable simulations. The first report failed, because the script read each check's figures as
+bare numbers while the command writes them as ``{value: ...}`` records; the script now reads the
+value. With that:
+
+.. code-block:: text
+
+   ptw_slice  standard-cell power, full_load (mW)        6.9311 (clock 2.5823)
+   ptw_slice  standard-cell power, idle (mW)             0.2246 (clock 0.1745)
+   ptw_slice  idle against full load (%)                 3.2                    <= 15   pass
+   ptw_slice  flops behind clock gates (%)               99.96 (5554 of 5556)   >= 90   pass
+   ptw_slice  SLVT cells (%)                             0.66 (195 of 29601)    <= 32   pass
+   ptw_slice  SRAM enables in idle cycles (4000 cycles)  0                      0       pass
+   ptw_slice  SRAM enables in idle slices under partial load (5000 cycles)  0   0       pass
+
+The partial-load bound is judged for the whole walker, which needs the top's runs; the slice
+measured here (``u_slice_nw``) carries all of the partial load's traffic (101.6% of its full-load
+cell power). The top's power runs were not made in this pass.

@@ -5,8 +5,8 @@ Placement runs at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV 
 uncertainty, on the placement's wire estimate. The top reads the slices' placed timing views.
 Overflow is the global router's sum over its congested gcells, from the timing stage. Area counts
 standard cells with taps and buffers, and utilization adds the macros (at the top, the slices too)
-over the core, as ``scripts/check_floorplan.tcl`` counts it. No run is routed yet, so no DRC has been
-counted.
+over the core, as ``scripts/check_floorplan.tcl`` counts it. Routed runs give sign-off's slack, from its own
+extraction at SS, TT and FF, and the router's violation count and sign-off's DRC verdict.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,30 @@ counted.
      - 47,002 in the 20,000 gcells reported
      - not run
      - 5,398 um2, 84.2%
+   * - :doc:`2026-12-20-top-congestion`, top run 4
+     - placed
+     - 0.00 (worst +1.10)
+     - 0.00
+     - 32.11
+     - 905 in 802 gcells
+     - not run
+     - 5,476 um2, 82.6%
+   * - :doc:`2026-12-20-slice-route`, slice with back-to-back tables
+     - global route
+     - -1.4
+     - -3.5
+     - 9.9
+     - 0
+     - not run
+     - not measured
+   * - :doc:`2026-12-20-first-signoff`, slice
+     - routed, GDS, whole sign-off
+     - +0.1 (sign-off)
+     - 0.0
+     - +4.2 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,625 um2, 55.4%
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -74,3 +98,8 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-20-check-demonstrations`: the floorplan and CI flow checks failing on bad inputs.
 - :doc:`2026-12-20-first-mutants`: the synthesised view that failed the bench, and the mutant draws before and
   after the survivor tests.
+- :doc:`2026-12-20-coverage`: coverage at both levels and the tests that raised the top's.
+- :doc:`2026-12-20-scan-and-four-state`: the scan shift and four-state checks and their failing inputs.
+- :doc:`2026-12-20-power`: the power targets' script and its failing inputs.
+- :doc:`2026-12-20-ir-and-flat-timing`: the IR feed points, the slice's IR runs and the flat timing script.
+- :doc:`2026-12-20-rtl-freeze`: the freeze, and the outline that 54% utilization gives.

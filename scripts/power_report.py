@@ -396,7 +396,8 @@ def read_run(folder, workload):
         raise Failure(f"{path}: power is {check.get('status', 'missing').upper()}, not PASS"
                       + (f" (items {', '.join(failed)})" if failed else ""))
     figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    for key, figure in check.get("figures", {}).items():
+        figures[key] = figure.get("value") if isinstance(figure, dict) else figure
     missing = [key for key in ("power_mw",) + POWER_GROUPS if not isinstance(figures.get(key), (int, float))]
     if missing:
         raise Failure(f"{path}: no figure {', '.join(missing)}")

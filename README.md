@@ -8,83 +8,108 @@ cache, the L2 read port, the fault record, the register ring node and a neighbou
 The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed top level: four slices around the spine](doc/images/ptw_top_placed.png)
+![Routed slice](doc/images/ptw_slice_routed.png)
 
-The design is **not signed off**. It has been placed at both levels; clock trees, routing, GDS and the full sign-off
-run come next.
+The design is **not signed off**. Both levels have been taken through scan, clock trees and routing in a first full
+pass. The slice is routed to GDS with no routing violation and passes 25 of the sign-off command's checks; its IR
+drop and one clock leaf's slew fail. The top has been placed, given its clock tree and routed globally on the routed
+slice's views; its detailed routing, GDS and whole sign-off run have not been reached yet. The RTL is frozen at
+commit `87dfb1d`.
 
 ## Targets and results
 
-Figures come from commit `b38aeae` (the RTL and flow are those of the placement runs at `aab5e2e`) and the runs named in the last column, which are recorded in
-[runs/](runs/index.rst). Placement figures are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
-35 ps of setup uncertainty, on the placement's wire estimate; the SRAM views are typical only, so paths through them
-are estimates.
+Figures come from commit `e1f8ead` (the slice's flow and sign-off run) and the runs named in the last column, which are recorded in
+[runs/](runs/index.rst). Sign-off figures are from `signoff run` on the routed slice
+([first sign-off](runs/2026-12-20-first-signoff.rst)), at SS, TT and FF with its own extraction; the SRAM views are
+typical only, so paths through them are estimates.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Throughput at full load | at least 400 translations per kilocycle | 313.4 at 48 walks a slice (369.9 at 64) | bench `+test=full_load` |
 | Round trip, uncontended, upper levels hitting | 640 cycles from miss acceptance to fill | 640, of which 27 are the walker's own | bench `+test=idle` |
-| Large-page leaf hit, uncontended | at most 6 cycles | 5 cycles from the acceptance edge to `fill_valid` | bench `+test=idle` |
-| Cells per slice | about 24,000 (estimate) | 25,540 at synthesis | `make synth-slice`, [first synthesis](runs/2026-12-20-first-synthesis.rst) |
-| Cells at the top | about 15,000 (estimate) | 21,678 at synthesis, slices as black boxes | `make synth-top` |
-| Slice utilization | 54% | 53.4% placed (the plan's definition) | `make check-floorplan-slice` |
-| Placed setup slack, slice | within 5% of the period (-55 ps) | worst +9.8 ps, WNS 0 | `make timing-slice`, [scan placement](runs/2026-12-20-scan-placement.rst) |
-| Placed setup slack, top | within 5% of the period (-55 ps) | worst +1.4 ps, WNS 0 | `make timing-top`, [top legalization](runs/2026-12-20-top-legalization.rst) |
-| Placed hold slack | not negative | slice +5.0 ps, top +33.5 ps | the same two runs |
+| Large-page leaf hit, uncontended | at most 6 cycles | 5 cycles from the acceptance edge to `fill_valid` (the bench's figure, 6, counts the acceptance cycle too) | bench `+test=idle` |
+| Cells per slice | about 24,000 (estimate) | 25,533 at synthesis | `signoff run`, slice |
+| Slice utilization | 54% | 55.4% routed (the plan's definition); the outline at 54% is in [RTL freeze](runs/2026-12-20-rtl-freeze.rst) | `make check-floorplan-slice` |
+| Slice setup and hold slack | not negative, every mode and corner | setup +0.1 ps, hold +4.2 ps | `signoff run`, slice |
+| Slice routing, DRC and LVS | clean | 0 router violations, DRC and LVS pass | `signoff run`, slice |
+| Slice clock slew | at most 60 ps | 119.8 ps at TT on one leaf (67 pins) | `signoff run`, slice |
+| Slice IR drop | at most 0.6% | 1.41% on VDD, 1.35% on VSS | `signoff run`, slice |
+| Slice power, full load | reported | 48.1 mW at TT (27.7 mW of it the arrays) | `signoff run`, slice |
+| SLVT cells | at most 32% | slice 0.7% | `make check-floorplan-slice` |
+| Scan chains | near 600 flops, one clock each | slice 9 chains of 617 or 618; top 11 core chains and 1 ring chain | `make check-scan-slice` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 and 14, top 26 and 16 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.81% and 99.48% | `signoff run --only coverage` |
+| Slice idle power against full load (cells) | at most 15% | 3.2% (0.22 mW against 6.93 mW) | `make power-slice` |
+| Flops behind clock gates | at least 90% a level | slice 99.96%; top 91.4% at synthesis (not yet measured on its routed netlist) | `make power-slice` |
+| SRAM enables in idle cycles and idle slices | none | slice 0 and 0 (top run as RTL) | `make power-slice` |
+| Top placed setup slack, ideal clocks | within 5% of the period (-55 ps) | worst +1.1 ps, WNS 0 | `make timing-top`, [top congestion](runs/2026-12-20-top-congestion.rst) |
+| Top global route | no overflow | 905 placed; 2,236 after the clock tree, mostly M6 over the west slices | [top route](runs/2026-12-20-top-route.rst) |
+| Top setup slack after the clock tree | not negative | -150.8 ps after the tree, -65.7 ps after repair on the routed guides | [top route](runs/2026-12-20-top-route.rst) |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
-| SLVT cells | at most 32% | slice 0.0%, top 0.9% | `make check-floorplan-slice`, `check-floorplan-top` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20 | `signoff run --only mutants` |
-| Top global route | no overflow | 47,002 in 20,000 gcells | `make timing-top` |
-| Flops behind clock gates | at least 90% a level | not measured yet | |
-| Idle and partial-load power | at most 15% and 40% of full load | not measured yet (needs the routed netlists) | |
-| SRAM enables in idle cycles | none | not measured yet | |
-| Static IR drop | at most 3% a rail (top 1.8%, slice 0.6%) | not measured yet | |
+| Partial-load power, idle slices' IR and top IR, flat timing | see the specification | not measured yet (need the routed top) | |
 
 ## What is closed and what is open
 
 Closed:
-- The specification ([doc/spec.rst](doc/spec.rst)), the interface ([doc/interface.rst](doc/interface.rst)) and the
-  review table ([doc/design_review.rst](doc/design_review.rst)).
-- The two Murphi models of the walker's memory protocol (`make model`), whose counterexamples are bench tests.
-- The full-size RTL of both levels, the reference model and the self-checking testbench. `signoff run --only
-  lock,design,bench,mutants` passes at both levels.
-- `WALKS` set to 48 from the first synthesis, the count nearest the 24,000-cell estimate.
-- Constraints for `func` and `shift`, and the Tcl flow through placement at both levels with scan flops swapped in.
-  Both levels place on their designed floorplans with no negative setup or hold slack at the slow corner.
+- The specification, the interface and the review table; the two Murphi models of the walker's memory protocol
+  (`make model`), whose counterexamples are bench tests.
+- The full-size RTL of both levels, the reference model and the self-checking testbench, with mutants and coverage
+  in CI at both levels. The RTL is frozen ([RTL freeze](runs/2026-12-20-rtl-freeze.rst)).
+- Scan: nine chains a slice and twelve at the top, stitched by location, reordered by clock leaf after the tree, and
+  checked by a shift simulation through every chain of the final netlist (`make check-scan-slice`).
+- The slice's flow to GDS: clock tree with the arrays on the register tree, global and detailed route with no
+  violation, an ECO stage on the routed database, fill, stream out, and hand-off views (`make handoff-slice`).
+- The project's own checks: scan shift, four-state reset simulation (Icarus), flat timing, IR feed points, and the
+  power targets, each seen failing on a bad input ([scan and four-state](runs/2026-12-20-scan-and-four-state.rst),
+  [power](runs/2026-12-20-power.rst), [IR and flat timing](runs/2026-12-20-ir-and-flat-timing.rst)).
 
 Open:
 - Throughput: 313.4 translations per kilocycle against 400. Hash steering of 256 tags over four slices of 48
   walks leaves walks idle while misses wait for a full slice.
-- The top's global route overflows near the die's centre, where the return data fans out to all four slices, and
-  182 return-data nets exceed the slew limit. The floorplan needs work before the clock tree.
-- Clock trees, scan stitching, routing, GDS, the hand-off views, power, IR, flat timing, the four-state and scan
-  shift simulations, coverage and a whole sign-off run have not been done. The top's IR run must also carry each
-  slice's load (second review, case 4), which is specified but not built.
-- RTL freeze has not been declared.
+- Slice IR drop (1.41% against 0.6%) at the tag arrays, fed at the top's M6 crossings; the feed pitch over the west
+  column must shrink. Wider M5 straps were tried and overflowed global routing.
+- Slice clock slew on the one leaf that carries two arrays' clock pins; each array is to get its own buffer.
+- The top: its global route overflows by 2,236 after the clock tree and its setup slack is -65.7 ps on the routed
+  guides. Detailed routing, the top's GDS and hand-off views, its whole sign-off run, flat timing, the top's power
+  and IR runs, and the top's scan and four-state simulations have not been reached in this pass.
+- `make signoff` has not been run whole from a clean checkout.
+- The incremental router loses a pin's access point (DRT-1231) on these databases, so the ECO stage only swaps
+  threshold flavours, which needs no new wire.
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Building and testing
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command, which judges
-every level and is the only sign-off), OpenROAD, Yosys with `read_slang`, Verilator, and the ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package `rumur`.
+every level and is the only sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout and
+the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package `rumur`.
 
 The test command is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the slice's flow through placement with the
-flow's own checks (`make ci-flow`), `signoff run --early` on the placed slice and on the top's synthesized netlist,
-and `scripts/check_floorplan.tcl` on the placed slice. `.ci/run` installs what it needs and calls it.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice's flow through global
+placement with the flow's own checks (`make ci-flow`), `signoff run --early` on the placed slice and on the top's
+synthesized netlist, and `scripts/check_floorplan.tcl` on the slice. `.ci/run` installs what it needs and calls it.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts.
+It takes hours and runs outside CI. It has not yet been run whole from a clean checkout; the figures above come from
+its steps run one at a time.
 
 | Target | What it does |
 |---|---|
 | `make -f tb/bench.mk bench` | builds the testbench in Verilator and runs its eleven runs |
 | `make model` | runs the two Murphi protocol models (outside CI) |
-| `make synth-slice`, `place-slice`, `timing-slice`, `abstract-slice` | the slice's flow stages |
-| `make synth-top`, `place-top`, `timing-top` | the top's flow stages, on the slice's abstract |
+| `make gds-slice`, `gds-top` | a level's flow from synthesis to GDS, one stage a session |
+| `make abstract-slice`, `handoff-slice`, `handoff-top` | abstract LEF and one timing view a corner, and the hand-off views |
+| `make signoff-slice`, `signoff-top`, `signoff` | the sign-off command at each level, and the whole sign-off |
 | `make check-floorplan-slice`, `check-floorplan-top` | the floorplan and scan check on the latest database |
+| `make check-scan-slice`, `check-scan-top` | shift through every chain of the final netlist |
+| `make check-four-state-slice`, `check-four-state-top` | four-state reset simulation of the final netlist |
+| `make power-slice`, `power-top` | the three workloads and the power targets |
+| `make flat-timing` | both levels timed flat at SS and FF from the sign-off runs' netlists and parasitics |
+| `make ir-sources`, `check-ir-sources` | the IR feed points, written from the databases and compared |
+| `make pictures` | the routed layout pictures in `doc/images` |
 
 A stage reruns only when the content of its inputs changes. Results go to `build/`, which is not part of the
 repository.
@@ -101,7 +126,7 @@ repository.
 | `tests/cases/` | the protocol models' counterexamples, each naming the bench run that covers it |
 | `constraints/` | SDC for `func` and `shift` at each level |
 | `flow/` | the Tcl flow: a library, per-level setup, floorplan and clock files, and one script a stage |
-| `scripts/` | the project's own floorplan and scan check |
-| `signoff/`, `designs/` | the sign-off configurations, the locked limits and the design descriptions |
+| `scripts/` | the project's own checks: floorplan and scan, scan shift, four-state, power, IR feeds, flat timing |
+| `signoff/`, `designs/` | the sign-off configurations, the locked limits, the IR feed points and the design descriptions |
 | `doc/` | specification, interface, design review, protocol models, floorplan and budgets |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
