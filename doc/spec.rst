@@ -748,15 +748,17 @@ logic that an array talks to must sit on its pin side.
      - 24.0
 
 The 160.4 um of pin edge does not fit on one slice edge, so the arrays stand
-along the two outer edges of the slice master, all placed MY with their pins
-facing east toward the logic:
+along the two outer edges of the slice master, with their pins facing the
+logic:
 
-* The west column holds the data array at its north end, the four tag arrays
-  below it and the line buffer at its south end. Array heights are rounded up
+* The west column, placed MY with its pins facing east, holds the data array
+  at its north end, the four tag arrays below it and the line buffer at its
+  south end. Array heights are rounded up
   to the 2.16 um grid with 2.16 um between arrays, and the column is
   120.96 um tall, which sets the slice's height.
-* The two walk-state tables stand on the north edge, each with a 14 um pin
-  channel on its east side.
+* The two walk-state tables stand back to back on the north edge, 2.16 um
+  apart. The first is placed R0 with its pins facing west into the data
+  array's channel, the second MY with its pins facing east.
 
 The step pipeline, scheduler and batch compare fill the area between the
 arrays and the east edge. Every signal pin is on the east edge on M4. The line
