@@ -34,7 +34,22 @@ M6 over the west slices, where the router counts about 40% of M6's tracks, and o
 the spine. Setup repair on the routed guides left -65.7 ps (``RSZ-0062``), and hold repair then
 had 1,153 endpoints to mend.
 
-Hold repair on the routed guides runs on one thread and had not finished after 20 minutes, so
-detailed routing, the top's GDS and its whole sign-off run had not been reached when this record
-was written. Not run either: flat timing, the top's power and IR runs, and its scan shift and
-four-state simulations, which all need the routed top.
+Hold repair on the routed guides ran on one thread and took most of the stage's 62 minutes, and
+then legalization failed:
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO DPL-0035]  wire12147
+   [INFO DPL-0035]  wire12143
+   [ERROR DPL-0036] Detailed placement failed.
+
+Repair had buffered two long port wires with buffers that stand over a slice, farther from a row
+than the legalizer searches. The top now legalizes with a displacement of up to 120 um
+(``legalize_options``), which reaches a row from anywhere over a slice, and leaves hold to the
+clock stage and the ECO (``route_hold_repair``), because repair on its congested guides was so
+slow. The top was started again from synthesis with both changes. Detailed routing, the top's
+GDS and its whole sign-off run had not been reached when this record was written. Not run either:
+flat timing, the top's power and IR runs, and its scan shift and four-state simulations, which
+all need the routed top.

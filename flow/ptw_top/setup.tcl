@@ -18,7 +18,8 @@ set place_options {-skip_io}
 # Repair reads the return data's driver slews below the limit that timing reports (355 ps against 320 ps) and leaves
 # them, so it repairs to a fifth below the limit.
 set repair_design_options {-slew_margin 20}
-set legalize_options {}
+# Repair buffers on the port wires stand over the slices, up to 60 um from a row
+set legalize_options {-max_displacement {120 120}}
 
 # Scan chains on each clock, by scan_in index
 set scan_chains {core_clk {36 37 38 39 40 41 42 43 44 45 46} ring_clk {47}}
@@ -27,3 +28,7 @@ set scan_chains {core_clk {36 37 38 39 40 41 42 43 44 45 46} ring_clk {47}}
 # Global routing counts only about 40% of M6's tracks over a slice, where the port wires cross on M6, so M6 takes
 # no further derate.
 set route_adjustments {M2-M7 0.25 M6 0.0}
+
+# Hold is repaired at the clock stage and by the ECO, because hold repair on the congested top's routed guides took
+# an hour on one thread
+set route_hold_repair 0

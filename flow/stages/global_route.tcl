@@ -36,10 +36,13 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0 -repair_tns 50
-free_delay_cells
-repair_timing -hold -hold_margin 10
+# A level may leave hold to the clock stage and the ECO, where repair on congested guides runs for an hour on one thread
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  free_delay_cells
+  repair_timing -hold -hold_margin 10
+}
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 
 # Insert diodes where the routed guides break the antenna ratio
