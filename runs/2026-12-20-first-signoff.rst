@@ -62,5 +62,10 @@ which are farthest along M5 from a crossing: about 6.8 mV falls along the 0.12 u
 overflow by 393, so they were taken back. The drop needs a denser feed over the west column,
 from the top's M6 pitch there, which is the next change to the grid.
 
-Both failures stand in ``signoff/pending``. Not run in this pass: the slice's whole run again with
-those rows, which would read SIGNOFF OPEN.
+Both failures stand in ``signoff/pending``. The whole run was made again with those rows
+(``signoff run signoff/ptw_slice.toml -j 6``), on the same GDS:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ptw_slice (not signed off): 26 passed; open: ir, clocks; not applicable: frozen,
+   antenna, rebuilt, levels, goals, faults

@@ -11,8 +11,8 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
 The design is **not signed off**. Both levels have been taken through scan, clock trees and routing in a first full
-pass. The slice is routed to GDS with no routing violation and passes 25 of the sign-off command's checks; its IR
-drop and one clock leaf's slew fail. The top has been placed, given its clock tree and routed globally on the routed
+pass. The slice is routed to GDS with no routing violation, and its whole sign-off run reads SIGNOFF OPEN: 26 checks
+pass, and its IR drop and one clock leaf's slew fail and stand in the pending list. The top has been placed, given its clock tree and routed globally on the routed
 slice's views, where legalization after repair failed on two buffers over a slice; it is being built again with
 that mended, and its detailed routing, GDS and whole sign-off run have not been reached yet. The RTL is frozen at
 commit `87dfb1d`.
@@ -21,7 +21,7 @@ commit `87dfb1d`.
 
 Figures come from commit `e1f8ead` (the slice's flow and sign-off run) and the runs named in the last column, which are recorded in
 [runs/](runs/index.rst). Sign-off figures are from `signoff run` on the routed slice
-([first sign-off](runs/2026-12-20-first-signoff.rst)), at SS, TT and FF with its own extraction; the SRAM views are
+([first sign-off](runs/2026-12-20-first-signoff.rst), whose figures are in [runs/signoff.csv](runs/signoff.csv)), at SS, TT and FF with its own extraction; the SRAM views are
 typical only, so paths through them are estimates.
 
 | Target | Bound | Measured | Run |
