@@ -167,3 +167,21 @@ treat an unknown enable as off, so an unknown array enable is not seen by the
 four-state check. The four-state check covers one reset length and idle
 inputs only. The clock named in the sixth field of the record is not
 compared with the clock of the flops.
+
+On the routed slice
+-------------------
+
+Both checks ran on the routed slice's netlist (``build/ptw_slice/final.v``), whose chains were
+reordered by clock leaf after the tree and carry hold buffers and delay cells:
+
+.. code-block:: text
+
+   $ make check-scan-slice
+   scan-shift: total measured 5556, scan flops in the netlists 5556
+   scan-shift: PASS: 9 chains, 5556 flops, every length as recorded
+   $ make check-four-state-slice
+   four-state: checked 406 core edges and 42 ring edges, 0 unknown samples
+   four-state: PASS: 7 outputs known at each of 406 core edges after reset
+
+The top's netlist was not routed in this pass, so ``check-scan-top`` and
+``check-four-state-top`` were not run on it.
