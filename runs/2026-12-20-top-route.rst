@@ -49,7 +49,9 @@ Repair had buffered two long port wires with buffers that stand over a slice, fa
 than the legalizer searches. The top now legalizes with a displacement of up to 120 um
 (``legalize_options``), which reaches a row from anywhere over a slice, and leaves hold to the
 clock stage and the ECO (``route_hold_repair``), because repair on its congested guides was so
-slow. The top was started again from synthesis with both changes. Detailed routing, the top's
-GDS and its whole sign-off run had not been reached when this record was written. Not run either:
+slow. The top was started again from synthesis with both changes; that build's global route left 1,901
+congested gcells after ten rounds, and its setup repair again could not close
+(``RSZ-0062``). It had not left the global-route stage when this pass ended, so detailed routing,
+the top's GDS and its whole sign-off run were not reached. Not run either:
 flat timing, the top's power and IR runs, and its scan shift and four-state simulations, which
 all need the routed top.

@@ -13,8 +13,9 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 The design is **not signed off**. Both levels have been taken through scan, clock trees and routing in a first full
 pass. The slice is routed to GDS with no routing violation, and its whole sign-off run reads SIGNOFF OPEN: 26 checks
 pass, and its IR drop and one clock leaf's slew fail and stand in the pending list. The top has been placed, given its clock tree and routed globally on the routed
-slice's views, where legalization after repair failed on two buffers over a slice; it is being built again with
-that mended, and its detailed routing, GDS and whole sign-off run have not been reached yet. The RTL is frozen at
+slice's views, where legalization after repair failed on two buffers over a slice; a second build with that mended
+had not left global routing when this pass ended, so its detailed routing, GDS and whole sign-off run have not
+been reached. The RTL is frozen at
 commit `87dfb1d`.
 
 ## Targets and results
