@@ -54,21 +54,26 @@ set_output_delay {*}$core_reference -max 500 [get_ports {pass_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {pass_out[*]}]
 
 # Scan ports
+# The requirements budget no scan port (PUMICE-PTW architecture, section Top ports). In functional mode scan_en holds
+# every chain, so these budgets only keep the chain wires buffered. The slices' 36 chains run straight from the north
+# edge to the slices, up to 250 um, which missed a 600 ps budget at 900 MHz by over 100 ps after the clock tree; shift
+# mode times the chains at their real 100 MHz.
+set scan_port_max 300
 set core_chains {}
 for {set chain 0} {$chain < 47} {incr chain} {
   lappend core_chains $chain
 }
 set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
-set_input_delay {*}$core_reference -max 600 $core_scan_in
+set_input_delay {*}$core_reference -max $scan_port_max $core_scan_in
 set_input_delay {*}$core_reference -min 0 $core_scan_in
-set_output_delay {*}$core_reference -max 600 $core_scan_out
+set_output_delay {*}$core_reference -max $scan_port_max $core_scan_out
 set_output_delay {*}$core_reference -min 0 $core_scan_out
 
 # The ring chain's ports, bit 47, belong to ring_clk
-set_input_delay {*}$ring_reference -max 600 [get_ports {scan_in[47]}]
+set_input_delay {*}$ring_reference -max $scan_port_max [get_ports {scan_in[47]}]
 set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[47]}]
-set_output_delay {*}$ring_reference -max 600 [get_ports {scan_out[47]}]
+set_output_delay {*}$ring_reference -max $scan_port_max [get_ports {scan_out[47]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[47]}]
 
 # Register ring

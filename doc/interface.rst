@@ -68,14 +68,14 @@ of the port's clock.
      - in
      - 48
      - ``core_clk``, ``ring_clk``
-     - not budgeted
+     - not budgeted by the requirements; 300 ps in ``func``, 5 ns in ``shift``
      - Chain inputs. Bits ``9s+8:9s`` go to slice ``s``, bits 46:36 to the
        top's ``core_clk`` chains and bit 47 to its ``ring_clk`` chain.
    * - ``scan_out``
      - out
      - 48
      - ``core_clk``, ``ring_clk``
-     - not budgeted
+     - not budgeted by the requirements; 300 ps in ``func``, 5 ns in ``shift``
      - Chain outputs, numbered as ``scan_in``.
 
 .. list-table:: Miss ports (west edge)

@@ -83,3 +83,25 @@ proc attach_clock_pins {detached} {
       [$best getName] [expr {$best_distance eq "inf" ? -1 : [ord::dbu_to_microns $best_distance]}]]
   }
 }
+
+# Give each reattached clock pin a buffer of its own, placed at the pin
+# An array's clock pin and the wire to it then load their leaf only with one buffer input.
+proc buffer_clock_pins {detached master} {
+  set buffer_master [[ord::get_db] findMaster $master]
+  set block [ord::get_db_block]
+  foreach pair $detached {
+    set iterm [lindex $pair 0]
+    set leaf [$iterm getNet]
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set local [odb::dbNet_create $block ${name}_net]
+    $local setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $local
+    $iterm connect $local
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}

@@ -12,3 +12,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 
 # Hang the arrays on the register tree next to them
 attach_clock_pins $array_clocks
+
+# Give each array its own buffer at its pin
+# Hung straight on a leaf, the tag array's and the line buffer's clock pins took one leaf's slew to 119.8 ps at TT
+# against the 60 ps limit (first sign-off run).
+buffer_clock_pins $array_clocks BUFx4_ASAP7_75t_L

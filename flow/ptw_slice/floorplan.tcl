@@ -1,9 +1,10 @@
 # Slice floorplan
 
 # Size the core from the planned utilization
-# Taps, scan flops, the clock tree and repair buffers add about a fifth to the synthesized cell area.
+# Taps, scan flops, the clock tree and repair buffers added a quarter to the synthesized cell area on the first routed
+# slice (RTL freeze record), which gives the planned 54%.
 lassign [cell_and_macro_area] cell_area macro_area
-set cell_growth 1.20
+set cell_growth 1.25
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / 0.54}]
 puts [format "slice: cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
 

@@ -1,0 +1,72 @@
+Top clock tree and port wires
+=============================
+
+Three faults in the top's clock stage were read from its timing paths. All figures in this record
+come from trial sessions of ``flow/stages/cts.tcl`` on the top's placed database of the second
+build in :doc:`2026-12-20-top-route` (the first slice's views), at SS with placement parasitics,
+written to a scratch folder. The committed flow carries each fix.
+
+Uncommon clock paths
+--------------------
+
+The tree builder puts the slices' clock pins and every clock gate on its macro tree and the free
+registers on a register tree, each with its own chain of about 400 ps of delay buffers, so that the
+top's registers line up with the slices' insertion delay (about 650 ps). A path between a gated and
+a free register then shares nothing below the clock port, and the 5% derate on both chains costs
+about 60 ps of setup and as much of hold. The leaf cache's lookup into its read registers missed by
+128 ps, of which 72 ps came from the derate on the two chains and 124 ps from a hold delay cell at
+its start.
+
+The clock stage now puts every top sink behind one root buffer (``core_clk_top_root``), so that only
+the four slices' pins and that buffer stand on the port's net. The builder then delays that one
+branch, which the top's registers share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold buffers
+   * - second build's clock stage
+     - -150.9
+     - -7,703.8
+     - 2,700
+   * - one root buffer for the top's sinks
+     - -129.8
+     - -2,788.9
+     - 1,408
+   * - and arrays one level up on a BUFx12f
+     - -118.1
+     - see below
+     - 1,725
+
+Leaf-cache arrays
+-----------------
+
+With the root buffer, the worst paths were the tag array's write data. The arrays stand about
+80 um from the register leaves that they join, and a BUFx4 at each array's pin drove its 25 fF
+clock pin in 98 ps (SS). At FF their edge came 145 ps after the gated registers that write them, so
+hold repair strung six HB4xp67 cells (680 ps at SS) into the write data, which then missed setup by
+130 ps. Each array now hangs one level above its leaf, on a BUFx12f at its pin: the tag array's
+write data then missed by 75 ps.
+
+Scan ports in functional mode
+-----------------------------
+
+The slices' chains run from the north edge straight to the slices' ``scan_in`` pins, up to 250 um.
+Against the 600 ps budget that the functional constraints gave every scan port, the south-east
+slice's chain 5 missed by 112 ps. The requirements budget no scan port, and ``scan_en`` holds every
+chain in functional mode, so the functional budget is now 300 ps; shift mode times the chains at
+100 MHz with 5 ns budgets.
+
+Port wires at global route
+--------------------------
+
+A global route of the second build's clock database (13 minutes, same settings as the flow) left
+2,178 of overflow and a worst setup slack of -578 ps. That path entered at ``miss_vpn[12]``: its
+wire across the north-west slice, which the flow keeps unbuffered between the strip's port buffer
+and the spine's, took 755 ps. Its guides held 197 um of M2 and 170 um of M3 and ran to x = 171 um
+and back to the spine's edge at 121.6 um, against a straight 121 um on M6. The router counts about
+4.9 of M6's 8.9 tracks in a 0.57 um gcell over the die, and 1,068 of the overflow was on M6, so the
+crossing wires that lose the M6 race detour through the spine's low layers.
