@@ -67,6 +67,29 @@ A global route of the second build's clock database (13 minutes, same settings a
 2,178 of overflow and a worst setup slack of -578 ps. That path entered at ``miss_vpn[12]``: its
 wire across the north-west slice, which the flow keeps unbuffered between the strip's port buffer
 and the spine's, took 755 ps. Its guides held 197 um of M2 and 170 um of M3 and ran to x = 171 um
-and back to the spine's edge at 121.6 um, against a straight 121 um on M6. The router counts about
-4.9 of M6's 8.9 tracks in a 0.57 um gcell over the die, and 1,068 of the overflow was on M6, so the
-crossing wires that lose the M6 race detour through the spine's low layers.
+and back to the spine's edge at 121.6 um, against a straight 121 um on M6. Of the 2,050 crossing
+wires, 238 had guides over twice their straight length.
+
+The router counted 1,190,940 M6 resources against 1,934,120 on M7, and removing the M6 straps from a
+copy added only 70,801. The cause is the router's model of fat vias: where a macro obstructs the
+layer below, it halves a layer whose default via is wider than 0.8 of its track pitch. The default
+via from M6 up (VIA67) is 0.054 um wide on M6, and the platform's M6 pitch is 0.064 um (0.84), so
+over the slices, where the port wires cross on M6 without a via, it counted about 4 of 8.9 tracks
+in a 0.57 um gcell. The top's floorplan now spaces M6's tracks 0.068 um apart (0.79), which gives up
+6% of M6's tracks and lets the router count them all over the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top build (this session)
+     - M6 resources
+     - overflow after global route
+     - setup WNS before and after repair on the guides (ps)
+   * - on the 54% slice, M6 at 0.064 um
+     - 1,209,036
+     - 3,069 (M6 1,589)
+     - -522.9, -378.2 (29 endpoints)
+   * - as above, M6 at 0.068 um
+     - 1,920,265
+     - 43 (M6 8)
+     - see :doc:`2026-12-20-top-signoff`

@@ -5,15 +5,15 @@ ptw_slice,bench_power_end_ns,14350.2
 ptw_slice,bench_power_start_ns,5462.2
 ptw_slice,bench_round_trip_cycles,640
 ptw_slice,bench_translations_per_kcycle,313.4
-ptw_slice,cell_area_um2,4576.75
-ptw_slice,core_area_um2,13142.1
-ptw_slice,die_area_um2,14152.6
+ptw_slice,cell_area_um2,4598.55
+ptw_slice,core_area_um2,13507.8
+ptw_slice,die_area_um2,14531.5
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,2
-ptw_slice,hold_slack_ns,0.00423
+ptw_slice,hold_slack_ns,0.00608
 ptw_slice,period_ns,1.111
-ptw_slice,power_mw,48.1103
-ptw_slice,setup_slack_ns,0.000105
+ptw_slice,power_mw,48.1305
+ptw_slice,setup_slack_ns,0.00397
 ptw_slice,synth_cells,25533
 ptw_slice,timed_endpoints,23892
-ptw_slice,wire_length_um,310654
+ptw_slice,wire_length_um,310278

@@ -22,6 +22,16 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list 0.432 $margin [expr {$die_width - 0.432}] [expr {$die_height - $margin}]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
+# Space M6's tracks 0.068 um apart
+# Global routing halves a layer's capacity over a macro when the layer's default via (VIA67, 0.054 um wide on M6)
+# is wider than 0.8 of its track pitch, for the fat vias that would drop into the macro. At the platform's 0.064 um
+# it counted 4 of M6's 8.9 tracks in a gcell over the slices, where the west and east port wires cross on M6 without
+# a via, and sent about 240 of them round through the spine on M2 and M3 (one took 755 ps). At 0.068 um the ratio is
+# 0.79, M6 keeps 94% of its tracks, and global routing counts all of them over the slices.
+set m6 [[ord::get_db_tech] findLayer M6]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.068
+
 # Place the slices around the spine, pins toward it
 set west_x $strip_width
 set east_x [expr {$strip_width + $slice_width + $spine_width}]

@@ -92,6 +92,63 @@ set slowed [dict size $swaps]
 puts [format "eco: %d hold path drivers slowed, setup %.1f ps, hold %.1f ps" $slowed \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# Speed up the delay buffers ahead of port registers whose clock comes late
+# Sign-off bounds the spread of the port registers' clock arrivals at the slow corner (5% of the period about their
+# mean). The tree builder delays the few free registers by a chain of delay buffers to line them up with the gated
+# ones, and on the slice that chain put two port registers 59 ps after the mean. Each late register's delay buffers
+# go to SLVT, nearest the register first, until its arrival is within 40 ps of the mean.
+# Each search's paths are read before the next search, which frees them; a path lists its pins from the endpoint.
+set port_registers {}
+foreach {side option ports} [list end -from [all_inputs -no_clocks] start -to [all_outputs]] {
+  foreach path_end [find_timing_paths $option $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pins [[$path_end path] pins]
+    set inst [[lindex $pins [expr {$side eq "end" ? 0 : "end"}]] instance]
+    if {$inst ne "" && [regexp {^S?DF} [get_property $inst ref_name]]} {
+      dict set port_registers [get_full_name $inst] 1
+    }
+  }
+}
+set arrivals {}
+foreach name [dict keys $port_registers] {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin ne ""} {
+    dict set arrivals $name [get_property $clock_pin arrival_max_rise]
+  }
+}
+set sped 0
+if {[dict size $arrivals] > 0} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  dict for {name arrival} $arrivals {
+    if {$arrival <= $mean + 40} {
+      continue
+    }
+    set buffers {}
+    set net [get_nets -of_objects [get_pins $name/CLK]]
+    while {[llength $net] == 1} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} {
+        break
+      }
+      if {[string match delaybuf_* [get_full_name [$driver instance]]]} {
+        lappend buffers [$driver instance]
+      }
+      set net [get_nets -quiet -of_objects [get_pins [get_full_name [$driver instance]]/A]]
+    }
+    foreach buffer $buffers {
+      if {[get_property [get_pins $name/CLK] arrival_max_rise] <= $mean + 40} {
+        break
+      }
+      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $buffer ref_name] -> base]} {
+        replace_cell $buffer [lindex [get_lib_cells */${base}SL] 0]
+        dict set changes [get_full_name $buffer] ${base}SL
+        incr sped
+      }
+    }
+  }
+  puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d delay buffers sped up" \
+    [dict size $arrivals] $mean $sped]
+}
+
 # Write the changes and report what is left
 # The incremental router loses pin access points on this design (DRT-1231), so what swaps cannot mend stays for
 # the next placement.
