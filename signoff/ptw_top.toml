@@ -48,11 +48,13 @@ sdc = ["constraints/ptw_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ptw_top.shift.sdc"]
 
+# The requirements budget no scan port; in func scan_en holds the chains, and 300 ps keeps their wires buffered
+# (constraints/ptw_top.func.sdc, section Scan ports)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "ring_*"

@@ -32,3 +32,8 @@ set route_adjustments {M2-M7 0.25 M6 0.0}
 # Hold is repaired at the clock stage and by the ECO, because hold repair on the congested top's routed guides took
 # an hour on one thread
 set route_hold_repair 0
+
+# Route globally again after repair and legalization, rather than mending the touched routes
+# On the top the incremental route after legalization ran for over 35 minutes in its maze stage without an end,
+# where a full route with ten congestion rounds takes about 12.
+set route_after_repair full

@@ -41,9 +41,15 @@ if {![info exists route_hold_repair] || $route_hold_repair} {
   free_delay_cells
   repair_timing -hold -hold_margin 10
 }
-global_route -start_incremental
-detailed_placement {*}$legalize_options
-global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+# Legalize the repair, then mend the routes that it touched, or route the level again where setup.tcl says so
+if {[info exists route_after_repair] && $route_after_repair eq "full"} {
+  detailed_placement {*}$legalize_options
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+} else {
+  global_route -start_incremental
+  detailed_placement {*}$legalize_options
+  global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+}
 
 # Insert diodes where the routed guides break the antenna ratio
 repair_antennas -iterations 5 -ratio_margin 20
