@@ -51,11 +51,6 @@ if {[info exists route_after_repair] && $route_after_repair eq "full"} {
   global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 }
 
-# Insert diodes where the routed guides break the antenna ratio
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
-global_connect
-
 # Report slack on the routed guides
 read_sdc $sdc_file
 estimate_parasitics -global_routing
@@ -65,6 +60,12 @@ report_worst_slack -max -digits 1 >> $report_dir/global_route_wns.txt
 report_worst_slack -min -digits 1 >> $report_dir/global_route_wns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.txt
 puts "global_route: [exec cat $report_dir/global_route_wns.txt]"
+
+# Insert diodes where the routed guides break the antenna ratio
+# After it, estimate_parasitics refuses routes that ended congested, so the slack is reported first.
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
 
 # Save the routed guides
 write_db $build_dir/7_global_route.odb
