@@ -1,10 +1,12 @@
 Top clock tree and port wires
 =============================
 
-Three faults in the top's clock stage were read from its timing paths. All figures in this record
-come from trial sessions of ``flow/stages/cts.tcl`` on the top's placed database of the second
-build in :doc:`2026-12-20-top-route` (the first slice's views), at SS with placement parasitics,
-written to a scratch folder. The committed flow carries each fix.
+Three faults in the top's clock stage and one in its global route were read from their timing
+paths. The figures of the first three sections come from trial sessions of
+``flow/stages/cts.tcl`` on the top's placed database of the second build in
+:doc:`2026-12-20-top-route` (the first slice's views), at SS with placement parasitics, written to
+a scratch folder; the last section's come from a trial global route and from the top's builds on
+the slice of :doc:`2026-12-20-slice-54`. The committed flow carries each fix.
 
 Uncommon clock paths
 --------------------

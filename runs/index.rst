@@ -91,6 +91,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 0
      - 0 router violations, DRC and LVS pass
      - 4,625 um2, 55.4%
+   * - :doc:`2026-12-20-slice-54`, slice at the 54% outline
+     - routed, GDS, whole sign-off
+     - +4.0 (sign-off)
+     - 0.0
+     - +6.1 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,650 um2, 54.1%
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -103,3 +111,5 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-20-power`: the power targets' script and its failing inputs.
 - :doc:`2026-12-20-ir-and-flat-timing`: the IR feed points, the slice's IR runs and the flat timing script.
 - :doc:`2026-12-20-rtl-freeze`: the freeze, and the outline that 54% utilization gives.
+- :doc:`2026-12-20-top-clock-tree`: the top's clock tree, its arrays' clocks, the scan ports' budget and the M6
+  tracks that global routing counts over the slices.
