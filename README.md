@@ -10,20 +10,18 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The design is **not signed off**. Both levels have been taken through scan, clock trees and routing in a first full
-pass. The slice is routed to GDS with no routing violation, and its whole sign-off run reads SIGNOFF OPEN: 26 checks
-pass, and its IR drop and one clock leaf's slew fail and stand in the pending list. The top has been placed, given its clock tree and routed globally on the routed
-slice's views, where legalization after repair failed on two buffers over a slice; a second build with that mended
-had not left global routing when this pass ended, so its detailed routing, GDS and whole sign-off run have not
-been reached. The RTL is frozen at
-commit `87dfb1d`.
+The design is **not signed off**. The slice is routed to GDS at the 54% outline of the RTL freeze, and its whole
+sign-off run reads SIGNOFF OPEN: 26 checks pass, and only its IR drop fails, which stands in the pending list. The
+top has been taken through its clock tree and global routing on the slice's views, with 43 of global-route
+overflow; its detailed routing was running when this README was written, so its GDS, hand-off views and whole
+sign-off run are not reached yet. The RTL is frozen at commit `87dfb1d`.
 
 ## Targets and results
 
-Figures come from commit `e1f8ead` (the slice's flow and sign-off run) and the runs named in the last column, which are recorded in
-[runs/](runs/index.rst). Sign-off figures are from `signoff run` on the routed slice
-([first sign-off](runs/2026-12-20-first-signoff.rst), whose figures are in [runs/signoff.csv](runs/signoff.csv)), at SS, TT and FF with its own extraction; the SRAM views are
-typical only, so paths through them are estimates.
+Slice figures come from commit `fa74ebe` and the `signoff run --record` on its routed slice
+([slice at 54%](runs/2026-12-20-slice-54.rst), figures in [runs/signoff.csv](runs/signoff.csv)), at SS, TT and FF
+with sign-off's own extraction; the SRAM views are typical only, so paths through them are estimates. Top figures
+come from commit `356fcb8` and the runs named in the last column, which are recorded in [runs/](runs/index.rst).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -31,24 +29,23 @@ typical only, so paths through them are estimates.
 | Round trip, uncontended, upper levels hitting | 640 cycles from miss acceptance to fill | 640, of which 27 are the walker's own | bench `+test=idle` |
 | Large-page leaf hit, uncontended | at most 6 cycles | 5 cycles from the acceptance edge to `fill_valid` (the bench's figure, 6, counts the acceptance cycle too) | bench `+test=idle` |
 | Cells per slice | about 24,000 (estimate) | 25,533 at synthesis | `signoff run`, slice |
-| Slice utilization | 54% | 55.4% routed (the plan's definition); the outline at 54% is in [RTL freeze](runs/2026-12-20-rtl-freeze.rst) | `make check-floorplan-slice` |
-| Slice setup and hold slack | not negative, every mode and corner | setup +0.1 ps, hold +4.2 ps | `signoff run`, slice |
+| Slice utilization | 54% | 54.1% routed (the plan's definition), outline 115.992 x 125.280 um | `scripts/check_floorplan.tcl` on `final.odb` |
+| Slice setup and hold slack | not negative, every mode and corner | setup +4.0 ps, hold +6.1 ps | `signoff run`, slice |
 | Slice routing, DRC and LVS | clean | 0 router violations, DRC and LVS pass | `signoff run`, slice |
-| Slice clock slew | at most 60 ps | 119.8 ps at TT on one leaf (67 pins) | `signoff run`, slice |
+| Slice clock slew and port-register skew | at most 60 ps; 5% of the period | both pass | `signoff run`, slice |
 | Slice IR drop | at most 0.6% | 1.41% on VDD, 1.35% on VSS | `signoff run`, slice |
-| Slice power, full load | reported | 48.1 mW at TT (27.7 mW of it the arrays) | `signoff run`, slice |
-| SLVT cells | at most 32% | slice 0.7% | `make check-floorplan-slice` |
-| Scan chains | near 600 flops, one clock each | slice 9 chains of 617 or 618; top 11 core chains and 1 ring chain | `make check-scan-slice` |
+| Slice power, full load | reported | 48.1 mW at TT | `signoff run`, slice |
+| SLVT cells | at most 32% | slice 0.9% | `make power-slice` |
+| Scan chains | near 600 flops, one clock each | slice 9 chains of 617 or 618 (shift simulation passes); top 11 core chains and 1 ring chain | `make check-scan-slice` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 and 14, top 26 and 16 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.81% and 99.48% | `signoff run --only coverage` |
-| Slice idle power against full load (cells) | at most 15% | 3.2% (0.22 mW against 6.93 mW) | `make power-slice` |
+| Slice idle power against full load (cells) | at most 15% | 3.5% (0.24 mW against 6.95 mW) | `make power-slice` |
 | Flops behind clock gates | at least 90% a level | slice 99.96%; top 91.4% at synthesis (not yet measured on its routed netlist) | `make power-slice` |
 | SRAM enables in idle cycles and idle slices | none | slice 0 and 0 (top run as RTL) | `make power-slice` |
-| Top placed setup slack, ideal clocks | within 5% of the period (-55 ps) | worst +1.1 ps, WNS 0 | `make timing-top`, [top congestion](runs/2026-12-20-top-congestion.rst) |
-| Top global route | no overflow | 905 placed; 2,236 after the clock tree, mostly M6 over the west slices | [top route](runs/2026-12-20-top-route.rst) |
-| Top setup slack after the clock tree | not negative | -150.8 ps after the tree, -65.7 ps after repair on the routed guides | [top route](runs/2026-12-20-top-route.rst) |
+| Top global route | no overflow | 43 (3,069 before M6's tracks were respaced) | [top clock tree](runs/2026-12-20-top-clock-tree.rst) |
+| Top setup slack after the clock tree | not negative | -6.1 ps after the tree (placement estimate); -62.6 ps after repair on the first global route | [top clock tree](runs/2026-12-20-top-clock-tree.rst) |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
-| Partial-load power, idle slices' IR and top IR, flat timing | see the specification | not measured yet (need the routed top) | |
+| Partial-load power, top IR, flat timing, top scan and four-state | see the specification | not measured yet (need the routed top) | |
 
 ## What is closed and what is open
 
@@ -59,8 +56,11 @@ Closed:
   in CI at both levels. The RTL is frozen ([RTL freeze](runs/2026-12-20-rtl-freeze.rst)).
 - Scan: nine chains a slice and twelve at the top, stitched by location, reordered by clock leaf after the tree, and
   checked by a shift simulation through every chain of the final netlist (`make check-scan-slice`).
-- The slice's flow to GDS: clock tree with the arrays on the register tree, global and detailed route with no
-  violation, an ECO stage on the routed database, fill, stream out, and hand-off views (`make handoff-slice`).
+- The slice to GDS at the 54% outline, with each array's clock on its own buffer, an ECO stage on the routed
+  database (threshold swaps for setup and hold, delay buffers sped up for late port registers), fill, stream out and
+  hand-off views (`make handoff-slice`); its whole sign-off run passes every check but IR.
+- The top's clock tree with its registers behind one root buffer, and global routing that counts M6 fully over the
+  slices ([top clock tree](runs/2026-12-20-top-clock-tree.rst)).
 - The project's own checks: scan shift, four-state reset simulation (Icarus), flat timing, IR feed points, and the
   power targets, each seen failing on a bad input ([scan and four-state](runs/2026-12-20-scan-and-four-state.rst),
   [power](runs/2026-12-20-power.rst), [IR and flat timing](runs/2026-12-20-ir-and-flat-timing.rst)).
@@ -70,13 +70,12 @@ Open:
   walks leaves walks idle while misses wait for a full slice.
 - Slice IR drop (1.41% against 0.6%) at the tag arrays, fed at the top's M6 crossings; the feed pitch over the west
   column must shrink. Wider M5 straps were tried and overflowed global routing.
-- Slice clock slew on the one leaf that carries two arrays' clock pins; each array is to get its own buffer.
-- The top: its global route overflows by 2,236 after the clock tree and its setup slack is -65.7 ps on the routed
-  guides. Detailed routing, the top's GDS and hand-off views, its whole sign-off run, flat timing, the top's power
-  and IR runs, and the top's scan and four-state simulations have not been reached in this pass.
+- The top: detailed routing, GDS, hand-off views, its whole sign-off run, flat timing, the top's power and IR runs,
+  and its scan and four-state simulations.
 - `make signoff` has not been run whole from a clean checkout.
 - The incremental router loses a pin's access point (DRT-1231) on these databases, so the ECO stage only swaps
-  threshold flavours, which needs no new wire.
+  threshold flavours, which needs no new wire. The incremental global route after the top's repair did not end in
+  35 minutes, so the top routes again in full.
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
