@@ -11,7 +11,11 @@ set count 0
 set stream [open $build_dir/eco_changes.txt]
 while {[gets $stream line] >= 0} {
   lassign [split $line " "] name master_name
+  # Timing names a cell inside a generate block as g[0].u; the database keeps the brackets escaped.
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "eco_apply: cannot swap $name to $master_name"
