@@ -99,6 +99,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 0
      - 0 router violations, DRC and LVS pass
      - 4,650 um2, 54.1%
+   * - :doc:`2026-12-20-top-signoff`, top
+     - routed, GDS, whole sign-off
+     - -153.0 (sign-off)
+     - see the record
+     - -86.1 (sign-off, SS)
+     - 43
+     - 1 router marker, LVS passes
+     - not measured
 
 Synthesis and function runs are recorded apart from the placement table:
 

@@ -10,18 +10,21 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The design is **not signed off**. The slice is routed to GDS at the 54% outline of the RTL freeze, and its whole
-sign-off run reads SIGNOFF OPEN: 26 checks pass, and only its IR drop fails, which stands in the pending list. The
-top has been taken through its clock tree and global routing on the slice's views, with 43 of global-route
-overflow; its detailed routing was running when this README was written, so its GDS, hand-off views and whole
-sign-off run are not reached yet. The RTL is frozen at commit `87dfb1d`.
+The design is **not signed off**. Both levels are routed to GDS. The slice, at the 54% outline of the RTL freeze,
+reads SIGNOFF OPEN in its whole sign-off run: 26 checks pass and only its IR drop fails. The top's first whole run
+fails setup and hold (-153 ps and -86 ps at SS), data and clock slew, port-register skew, IR drop (6.2%) and one
+routing marker; its crossings failed for want of entries, which are now listed and pass on their own. Every miss
+stands in the pending list. The RTL is frozen at commit `87dfb1d`.
+
+![Routed top](doc/images/ptw_top_routed.png)
 
 ## Targets and results
 
 Slice figures come from commit `fa74ebe` and the `signoff run --record` on its routed slice
 ([slice at 54%](runs/2026-12-20-slice-54.rst), figures in [runs/signoff.csv](runs/signoff.csv)), at SS, TT and FF
 with sign-off's own extraction; the SRAM views are typical only, so paths through them are estimates. Top figures
-come from commit `356fcb8` and the runs named in the last column, which are recorded in [runs/](runs/index.rst).
+come from commit `0b9478b` ([top sign-off](runs/2026-12-20-top-signoff.rst)) and the runs named in the last column, which
+are recorded in [runs/](runs/index.rst).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -40,12 +43,17 @@ come from commit `356fcb8` and the runs named in the last column, which are reco
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 and 14, top 26 and 16 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.81% and 99.48% | `signoff run --only coverage` |
 | Slice idle power against full load (cells) | at most 15% | 3.5% (0.24 mW against 6.95 mW) | `make power-slice` |
-| Flops behind clock gates | at least 90% a level | slice 99.96%; top 91.4% at synthesis (not yet measured on its routed netlist) | `make power-slice` |
-| SRAM enables in idle cycles and idle slices | none | slice 0 and 0 (top run as RTL) | `make power-slice` |
+| Flops behind clock gates | at least 90% a level | slice 99.96%, top 91.41% (routed) | `make power-slice`, `power-top` |
+| SRAM enables in idle cycles and idle slices | none | slice 0 and 0 with the top as RTL; with both final netlists the script's simulation failed the bench, so not counted | `make power-slice`, `power-top` |
 | Top global route | no overflow | 43 (3,069 before M6's tracks were respaced) | [top clock tree](runs/2026-12-20-top-clock-tree.rst) |
-| Top setup slack after the clock tree | not negative | -6.1 ps after the tree (placement estimate); -62.6 ps after repair on the first global route | [top clock tree](runs/2026-12-20-top-clock-tree.rst) |
+| Top setup and hold slack | not negative, every mode and corner | setup -153.0 ps (SS), output setup -64.3 ps, hold -86.1 ps (SS) and -71.4 ps (FF) | `signoff run`, top |
+| Top routing, DRC and LVS | clean | 1 router marker (M2 spacing); LVS passes; DRC see the run record | `signoff run`, top |
+| Top IR drop | at most 1.8% | 6.24% on VDD, 3.66% on VSS | `signoff run`, top |
+| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 96.6 ps (TT); 82.5 ps (SS) | `signoff run`, top |
+| Top power, cells | idle at most 15%, partial at most 40% of full load | top 20.6% and 21.8%; block (top and slices) 11.4% and 25.2% | `make power-top` |
+| Flat timing, SS | compared with each level's own | whole -126.6 / -129.9 ps, across the slices' boundary +46.7 / -45.2 ps, inside the slices as their own | `make flat-timing` |
+| Top scan shift and four-state | every chain as stitched; no unknown control output | 48 chains, 29,171 flops; 11 outputs known after reset | `make check-scan-top`, `check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
-| Partial-load power, top IR, flat timing, top scan and four-state | see the specification | not measured yet (need the routed top) | |
 
 ## What is closed and what is open
 
@@ -59,8 +67,12 @@ Closed:
 - The slice to GDS at the 54% outline, with each array's clock on its own buffer, an ECO stage on the routed
   database (threshold swaps for setup and hold, delay buffers sped up for late port registers), fill, stream out and
   hand-off views (`make handoff-slice`); its whole sign-off run passes every check but IR.
-- The top's clock tree with its registers behind one root buffer, and global routing that counts M6 fully over the
-  slices ([top clock tree](runs/2026-12-20-top-clock-tree.rst)).
+- The top to GDS: its clock tree with its registers behind one root buffer, global routing that counts M6 fully over
+  the slices ([top clock tree](runs/2026-12-20-top-clock-tree.rst)), detailed routing, the ECO, fill, stream out
+  and hand-off views (`make handoff-top`), and its first whole sign-off run, with every miss listed
+  ([top sign-off](runs/2026-12-20-top-signoff.rst)).
+- Scan shift and four-state simulations on the top's final netlist with the slices', flat timing at SS and FF, and
+  the top's power runs.
 - The project's own checks: scan shift, four-state reset simulation (Icarus), flat timing, IR feed points, and the
   power targets, each seen failing on a bad input ([scan and four-state](runs/2026-12-20-scan-and-four-state.rst),
   [power](runs/2026-12-20-power.rst), [IR and flat timing](runs/2026-12-20-ir-and-flat-timing.rst)).
@@ -70,8 +82,13 @@ Open:
   walks leaves walks idle while misses wait for a full slice.
 - Slice IR drop (1.41% against 0.6%) at the tag arrays, fed at the top's M6 crossings; the feed pitch over the west
   column must shrink. Wider M5 straps were tried and overflowed global routing.
-- The top: detailed routing, GDS, hand-off views, its whole sign-off run, flat timing, the top's power and IR runs,
-  and its scan and four-state simulations.
+- The top's timing (setup -153 ps, hold -86 ps at SS), data and clock slew, port-register skew and its one router
+  marker: hold was mended only on placement estimates, and repair ran on the first global route's guides, not on the
+  full route after legalization. Hold repair on routed guides and an ECO that inserts buffers come next.
+- The top's IR drop (6.24% against 1.8%) by the north edge, 40 um from the nearest VDD bump row.
+- The top's idle power against full load (20.6% against 15%; the block as a whole is at 11.4%), and the SRAM
+  enables with both final netlists, whose simulation failed the bench.
+- The top's whole sign-off run again with its crossings listed, and with `--record`.
 - `make signoff` has not been run whole from a clean checkout.
 - The incremental router loses a pin's access point (DRT-1231) on these databases, so the ECO stage only swaps
   threshold flavours, which needs no new wire. The incremental global route after the top's repair did not end in
