@@ -42,8 +42,7 @@ netlist. The top's GDS, abstract and Liberty for SS, TT and FF (one session each
 Whole sign-off
 --------------
 
-``signoff run signoff/ptw_top.toml -j 8`` on this build, func and shift, SS, TT and FF. Results as
-the run printed them (drc, rtl and mutants had not finished when this record was written):
+``signoff run signoff/ptw_top.toml -j 8`` on this build, func and shift, SS, TT and FF:
 
 .. code-block:: text
 
@@ -55,11 +54,20 @@ the run printed them (drc, rtl and mutants had not finished when this record was
    FAIL ir           6.24% on VDD, 3.66% on VSS (at most 1.8%), at output3043 by the north edge
    FAIL routing      1 M2 spacing marker at u_leaf.u_entry1_ram
    FAIL clocks       port skew 82.5 ps (SS), clock slew 96.6 ps (TT), 21 pins
+   FAIL drc          281 of V6.S.1-2-3 (V6 spacing 45 nm) where the M6 and M7 straps cross
+   PASS rtl mutants
+   FAIL levels       the slice's GDS had been streamed again after its own run judged it
+   ERROR record      runs/signoff.csv had no row for ptw_top (first run)
+   OPEN goals        throughput 313.4 against 400, as pending
+   SIGNOFF FAIL ptw_top (not signed off): 20 passed; failed: crossings, routing, ir, drc, slack,
+   clocks, electrical, levels, record; open: goals
 
 The crossings are the register handshake of the specification; ``signoff/ptw_top.toml`` now lists
 its two synchronisers, both resets, and the held data as ``qualified`` (the data registers by the
-names that the run printed). ``signoff run --only crossings`` then passed, 5 of 5 items. Every other
-failure stands in ``signoff/pending`` with its figure.
+names that the run printed). ``signoff run --only crossings`` then passed, 5 of 5 items. The slice's
+GDS had been streamed again, byte for byte a new file, when the finish stage's inputs were touched,
+so the slice's whole run was repeated on it. Every other failure stands in ``signoff/pending`` with
+its figure.
 
 The project's own checks on the top's final netlist, with the slices' final netlists:
 
@@ -84,8 +92,10 @@ Power (``make power-top``, one run a workload, TT):
    SRAM enables in idle cycles and idle slices            cannot compute    FAIL
 
 The SRAM enables could not be counted: the script's netlist simulation of both final netlists failed
-the bench (``fill_valid`` during core reset), though sign-off's gate-level simulation of the same
-top passed. That simulation needs a closer look; the figure is not claimed.
+the bench (``fill_valid`` during core reset, and ``ring_out_valid`` while the ring node is in
+reset), though sign-off's gate-level simulation of the same top passed. The script's cell models
+have no delay, and the top's netlist puts a clock tree in front of every register; a race behind
+that tree is the first suspect, but it was not examined, and the figure is not claimed.
 
 Flat timing (``make flat-timing``, both netlists and sign-off's parasitics, one session a corner):
 

@@ -12,8 +12,8 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 The design is **not signed off**. Both levels are routed to GDS. The slice, at the 54% outline of the RTL freeze,
 reads SIGNOFF OPEN in its whole sign-off run: 26 checks pass and only its IR drop fails. The top's first whole run
-fails setup and hold (-153 ps and -86 ps at SS), data and clock slew, port-register skew, IR drop (6.2%) and one
-routing marker; its crossings failed for want of entries, which are now listed and pass on their own. Every miss
+fails setup and hold (-153 ps and -86 ps at SS), data and clock slew, port-register skew, IR drop (6.2%), one
+routing marker and V6 spacing in its power grid (DRC); its crossings failed for want of entries, which are now listed and pass on their own. Every miss
 stands in the pending list. The RTL is frozen at commit `87dfb1d`.
 
 ![Routed top](doc/images/ptw_top_routed.png)
@@ -47,7 +47,7 @@ are recorded in [runs/](runs/index.rst).
 | SRAM enables in idle cycles and idle slices | none | slice 0 and 0 with the top as RTL; with both final netlists the script's simulation failed the bench, so not counted | `make power-slice`, `power-top` |
 | Top global route | no overflow | 43 (3,069 before M6's tracks were respaced) | [top clock tree](runs/2026-12-20-top-clock-tree.rst) |
 | Top setup and hold slack | not negative, every mode and corner | setup -153.0 ps (SS), output setup -64.3 ps, hold -86.1 ps (SS) and -71.4 ps (FF) | `signoff run`, top |
-| Top routing, DRC and LVS | clean | 1 router marker (M2 spacing); LVS passes; DRC see the run record | `signoff run`, top |
+| Top routing, DRC and LVS | clean | 1 router marker (M2 spacing); DRC: 281 V6 spacing markers in the power grid's via arrays between M6 and M7; LVS passes | `signoff run`, top |
 | Top IR drop | at most 1.8% | 6.24% on VDD, 3.66% on VSS | `signoff run`, top |
 | Top clock slew and port-register skew | at most 60 ps; 5% of the period | 96.6 ps (TT); 82.5 ps (SS) | `signoff run`, top |
 | Top power, cells | idle at most 15%, partial at most 40% of full load | top 20.6% and 21.8%; block (top and slices) 11.4% and 25.2% | `make power-top` |
@@ -85,7 +85,8 @@ Open:
 - The top's timing (setup -153 ps, hold -86 ps at SS), data and clock slew, port-register skew and its one router
   marker: hold was mended only on placement estimates, and repair ran on the first global route's guides, not on the
   full route after legalization. Hold repair on routed guides and an ECO that inserts buffers come next.
-- The top's IR drop (6.24% against 1.8%) by the north edge, 40 um from the nearest VDD bump row.
+- The top's IR drop (6.24% against 1.8%) by the north edge, 40 um from the nearest VDD bump row, and the V6 spacing
+  markers (281) where its M6 and M7 straps cross.
 - The top's idle power against full load (20.6% against 15%; the block as a whole is at 11.4%), and the SRAM
   enables with both final netlists, whose simulation failed the bench.
 - The top's whole sign-off run again with its crossings listed, and with `--record`.
