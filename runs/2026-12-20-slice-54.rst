@@ -50,3 +50,12 @@ Whole sign-off
 
 The IR drop is unchanged and stays in ``signoff/pending``. ``runs/signoff.csv`` holds the run's
 figures: setup +4.0 ps, hold +6.1 ps, 48.1 mW at TT, die 14,531.5 um2.
+
+The slice's GDS was streamed again when the finish stage's inputs were touched after a flow change
+that left its database as it was, and the top's run then found that no run of the slice's own had
+judged that file. ``signoff run signoff/ptw_slice.toml -j 6`` was repeated on it:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ptw_slice (not signed off): 27 passed; open: ir; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults

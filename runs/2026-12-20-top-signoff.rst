@@ -97,7 +97,8 @@ reset), though sign-off's gate-level simulation of the same top passed. The scri
 have no delay, and the top's netlist puts a clock tree in front of every register; a race behind
 that tree is the first suspect, but it was not examined, and the figure is not claimed.
 
-Flat timing (``make flat-timing``, both netlists and sign-off's parasitics, one session a corner):
+Flat timing (``make flat-timing``, both netlists and sign-off's parasitics, one session a corner), run
+after the second whole run below, so that it compares with the top's own report:
 
 .. code-block:: text
 
@@ -106,7 +107,25 @@ Flat timing (``make flat-timing``, both netlists and sign-off's parasitics, one 
    flat, across slices        46.7    -45.2        flat, across slices       349.0    -45.8
    flat, inside slices         4.0     16.4        flat, inside slices       418.2      6.1
    ptw_slice own               4.0     16.4        ptw_slice own             207.2      6.1
+   ptw_top own              -153.0    -86.1        ptw_top own                41.1    -71.4
 
-The script failed its comparison with the top's own slack, because the top's sign-off run had not
-written its report yet. Inside the slices the flat figures equal the slice's own; across the
-slices' boundary hold misses by about 45 ps at both corners.
+The script fails, as it must, on the negative slack. Inside the slices the flat figures equal the
+slice's own. Flat hold on the whole design is 44 ps worse than the top's own at SS, and across the
+slices' boundary it misses by about 45 ps at both corners, which the top's own run, timing the slices
+by their views, does not show.
+
+Second whole run
+----------------
+
+``signoff run signoff/ptw_top.toml --record -j 8``, with the crossings listed and the pending rows
+above, beside the slice's repeated run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ptw_top (not signed off): 21 passed; failed: levels; open: routing, ir, drc, slack,
+   clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The two runs started together, and the top's levels check found no report of the slice's, which its
+own run was rewriting. ``signoff run --only levels`` afterwards read the slice's finished run and
+gave OPEN (the slice's IR row), so no check of the top is left failing that is not listed.
+``runs/signoff.csv`` now holds the top's figures.

@@ -11,10 +11,11 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The slice, at the 54% outline of the RTL freeze,
-reads SIGNOFF OPEN in its whole sign-off run: 26 checks pass and only its IR drop fails. The top's first whole run
+reads SIGNOFF OPEN in its whole sign-off run: 27 checks pass and only its IR drop fails. The top's first whole run
 fails setup and hold (-153 ps and -86 ps at SS), data and clock slew, port-register skew, IR drop (6.2%), one
-routing marker and V6 spacing in its power grid (DRC); its crossings failed for want of entries, which are now listed and pass on their own. Every miss
-stands in the pending list. The RTL is frozen at commit `87dfb1d`.
+routing marker and V6 spacing in its power grid (DRC); its crossings, failed in the first run for want of
+entries, pass in the second. In the second run every miss reads open against its pending row, and the one check
+that fails is levels, which ran while the slice's own run was being repeated (run alone afterwards it reads OPEN). The RTL is frozen at commit `87dfb1d`.
 
 ![Routed top](doc/images/ptw_top_routed.png)
 
@@ -51,7 +52,7 @@ are recorded in [runs/](runs/index.rst).
 | Top IR drop | at most 1.8% | 6.24% on VDD, 3.66% on VSS | `signoff run`, top |
 | Top clock slew and port-register skew | at most 60 ps; 5% of the period | 96.6 ps (TT); 82.5 ps (SS) | `signoff run`, top |
 | Top power, cells | idle at most 15%, partial at most 40% of full load | top 20.6% and 21.8%; block (top and slices) 11.4% and 25.2% | `make power-top` |
-| Flat timing, SS | compared with each level's own | whole -126.6 / -129.9 ps, across the slices' boundary +46.7 / -45.2 ps, inside the slices as their own | `make flat-timing` |
+| Flat timing, SS (setup / hold) | compared with each level's own | whole -126.6 / -129.9 ps against the top's own -153.0 / -86.1; across the slices' boundary +46.7 / -45.2; inside the slices as their own | `make flat-timing` |
 | Top scan shift and four-state | every chain as stitched; no unknown control output | 48 chains, 29,171 flops; 11 outputs known after reset | `make check-scan-top`, `check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 
@@ -89,7 +90,7 @@ Open:
   markers (281) where its M6 and M7 straps cross.
 - The top's idle power against full load (20.6% against 15%; the block as a whole is at 11.4%), and the SRAM
   enables with both final netlists, whose simulation failed the bench.
-- The top's whole sign-off run again with its crossings listed, and with `--record`.
+- A whole top run after the slice's, so that its levels check reads the slice's finished report (alone it reads OPEN).
 - `make signoff` has not been run whole from a clean checkout.
 - The incremental router loses a pin's access point (DRT-1231) on these databases, so the ECO stage only swaps
   threshold flavours, which needs no new wire. The incremental global route after the top's repair did not end in
