@@ -67,5 +67,112 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
 
+# Straighten the clock nets that global routing sent round congestion
+# Congestion rounds on the top sent tree trunks and the clock ports' wires up to 75 um round the spine (95 ps on one
+# trunk at the fast corner), which the tree's balance does not allow for. A clock net of up to 16 pins whose guides
+# reach over 10 um beyond its pins gets new guides: a stack over each pin, a trunk on the top vertical layer in the
+# driver's column, and branches on the horizontal layer below it to the pins' rows.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+lappend grid_x [[$block getDieArea] xMax]
+lappend grid_y [[$block getDieArea] yMax]
+set top_level [[$tech findLayer $max_route_layer] getRoutingLevel]
+set route_layers {}
+for {set level 1} {$level <= $top_level} {incr level} {
+  lappend route_layers [$tech findRoutingLayer $level]
+}
+foreach level [list $top_level [expr {$top_level - 1}]] {
+  set layer [$tech findRoutingLayer $level]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set trunk_layer $layer
+  } else {
+    set branch_layer $layer
+  }
+}
+set straightened {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+
+  # Collect the pins' gcells, with the driver first
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1]
+    if {[$iterm isOutputSignal]} {
+      set pins [linsert $pins 0 $pin]
+    } else {
+      lappend pins $pin
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set level [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getRoutingLevel]
+    set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $level]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set pins [linsert $pins 0 $pin]
+    } else {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] < 2 || [llength $pins] > 16} {
+    continue
+  }
+
+  # Measure how far the guides reach beyond the pins
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set reach 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set reach [expr {max($reach, [tcl::mathfunc::min {*}$xs] - [$box xMin], [$box xMax] - [tcl::mathfunc::max {*}$xs],
+                         [tcl::mathfunc::min {*}$ys] - [$box yMin], [$box yMax] - [tcl::mathfunc::max {*}$ys])}]
+  }
+  if {$reach <= [ord::microns_to_dbu 10]} {
+    continue
+  }
+
+  # Replace the guides: pin stacks, the trunk and the branches
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set cells {}
+  foreach pin $pins {
+    lassign $pin x y level
+    lappend cells [list [lsearch -integer -bisect $grid_x $x] [lsearch -integer -bisect $grid_y $y] $level]
+  }
+  set driver_column [lindex $cells 0 0]
+  set rows [lmap cell $cells {lindex $cell 1}]
+  set guide_boxes {}
+  foreach cell $cells {
+    lassign $cell column row level
+    for {} {$level <= $top_level} {incr level} {
+      set layer [lindex $route_layers [expr {$level - 1}]]
+      set via_layer [lindex $route_layers [expr {min($level, $top_level - 1)}]]
+      lappend guide_boxes [list $layer $via_layer $column $row $column $row [expr {$level == [lindex $cell 2]}]]
+    }
+    if {$column != $driver_column} {
+      lappend guide_boxes [list $branch_layer $branch_layer [expr {min($column, $driver_column)}] $row \
+        [expr {max($column, $driver_column)}] $row 0]
+      lappend guide_boxes [list $branch_layer $trunk_layer $driver_column $row $driver_column $row 0]
+    }
+  }
+  lappend guide_boxes [list $trunk_layer $trunk_layer $driver_column [tcl::mathfunc::min {*}$rows] \
+    $driver_column [tcl::mathfunc::max {*}$rows] 0]
+  foreach guide_box $guide_boxes {
+    lassign $guide_box layer via_layer column_low row_low column_high row_high to_pin
+    set rect [odb::Rect]
+    $rect init [lindex $grid_x $column_low] [lindex $grid_y $row_low] \
+      [lindex $grid_x [expr {$column_high + 1}]] [lindex $grid_y [expr {$row_high + 1}]]
+    set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+    $guide setIsConnectedToTerm $to_pin
+  }
+  lappend straightened [format "%s (%.0f um)" [$net getName] [ord::dbu_to_microns $reach]]
+}
+puts "global_route: [llength $straightened] clock nets straightened: [join $straightened {, }]"
+
 # Save the routed guides
 write_db $build_dir/7_global_route.odb
