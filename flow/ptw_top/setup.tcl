@@ -29,6 +29,9 @@ set scan_chains {core_clk {36 37 38 39 40 41 42 43 44 45 46} ring_clk {47}}
 # no further derate.
 set route_adjustments {M2-M7 0.25 M6 0.0}
 
+# Lay clock nets straight whose global routes reach over 10 um beyond their pins
+set route_clock_reach 10
+
 # Keep V6 cuts 45 nm apart in detailed routing
 # The technology file allows 34 nm between V6 cuts, while the rule deck asks for 45. On the platform's M6 tracks the
 # router rarely met that, but at the top's 0.068 um pitch it dropped V6 cuts on neighbouring M6 tracks 36 nm apart

@@ -67,11 +67,14 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
 
-# Straighten the clock nets that global routing sent round congestion
+# Straighten the clock nets that global routing sent round congestion, where setup.tcl sets how far is too far
 # Congestion rounds on the top sent tree trunks and the clock ports' wires up to 75 um round the spine (95 ps on one
 # trunk at the fast corner), which the tree's balance does not allow for. A clock net of up to 16 pins whose guides
-# reach over 10 um beyond its pins gets new guides: a stack over each pin, a trunk on the top vertical layer in the
-# driver's column, and branches on the horizontal layer below it to the pins' rows.
+# reach beyond its pins by more than the level's limit gets new guides: a stack over each pin, a trunk on the top
+# vertical layer in the driver's column, and branches on the horizontal layer below it to the pins' rows.
+if {![info exists route_clock_reach]} {
+  set route_clock_reach 1e6
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set grid_x [[$block getGCellGrid] getGridX]
@@ -131,7 +134,7 @@ foreach net [$block getNets] {
     set reach [expr {max($reach, [tcl::mathfunc::min {*}$xs] - [$box xMin], [$box xMax] - [tcl::mathfunc::max {*}$xs],
                          [tcl::mathfunc::min {*}$ys] - [$box yMin], [$box yMax] - [tcl::mathfunc::max {*}$ys])}]
   }
-  if {$reach <= [ord::microns_to_dbu 10]} {
+  if {$reach <= [ord::microns_to_dbu $route_clock_reach]} {
     continue
   }
 
