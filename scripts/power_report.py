@@ -482,6 +482,34 @@ def modules_in(path):
     return set(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
 
 
+ASYNC_BLOCK = re.compile(r"^(\s*always\s*@\()((?:pos|neg)edge\s+\w+)((?:\s*,\s*(?:pos|neg)edge\s+\w+)+)\)", re.M)
+
+
+def power_on_controls(text, path):
+    """Cell models whose asynchronous set and clear also act at time zero."""
+    # Verilator sees no edge on a set or clear pin that is held from time zero, so a flop such as the reset
+    # synchronizer's keeps its initial state until its first clock. Each control is gated with a bit that rises
+    # at time zero, which gives the edge a four-state simulator would see.
+    def gated(match):
+        controls = []
+        for item in match.group(3).split(",")[1:]:
+            edge, net = item.split()
+            controls.append(f"posedge ({net} & power_on)" if edge == "posedge" else f"negedge ({net} | ~power_on)")
+        return f"{match.group(1)}{match.group(2)}, {', '.join(controls)})"
+
+    modules, changed = [], []
+    for module in re.split(r"(?m)^(?=module\s)", text):
+        if ASYNC_BLOCK.search(module):
+            header, body = module.split(";", 1)
+            module = f"{header};\n  bit power_on = 1'b0;\n  initial power_on = 1'b1;{ASYNC_BLOCK.sub(gated, body)}"
+            changed.append(header.split()[1].split("(")[0])
+        modules.append(module)
+    if not any(name.startswith("DFFASRHQNx1_ASAP7_75t_") for name in changed):
+        raise Failure(f"{path}: no flop with asynchronous set and clear found to start at power-on")
+    say(f"asynchronous set and clear act from time zero in {len(changed)} cell models")
+    return "".join(modules)
+
+
 def cell_models(folder, liberty_dir, root):
     """Functional models of the kit's cells, written by Yosys from Liberty."""
     target = folder / "cells.v"
@@ -494,9 +522,13 @@ def cell_models(folder, liberty_dir, root):
         libraries += found
     script = f"read_liberty -ignore_miss_func {' '.join(libraries)}; write_verilog -noattr {target}"
     command = ["yosys", "-q", "-p", script]
-    result = subprocess.run(command, capture_output=True, text=True)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        raise Failure(f"yosys cannot be started ({error})")
     if result.returncode != 0 or not target.is_file():
         raise Failure(f"yosys could not write cell models: {result.stderr.strip()[-400:]}")
+    target.write_text(power_on_controls(target.read_text(), target))
 
     # Add the clock gates, which read_liberty leaves out
     written = modules_in(target)
@@ -553,7 +585,10 @@ def simulate(args):
                    "--output-groups", str(args.threads), "--output-split-cfuncs", "1000", "-CFLAGS", "-O1",
                    "--top-module", design["bench"]["top"], "-Mdir", str(build), "-o", "power_sim", *map(str, sources)]
         with open(folder / "build.log", "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+            try:
+                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+            except OSError as error:
+                raise Failure(f"Verilator cannot be started ({error})")
         if result.returncode != 0 or not program.is_file():
             raise Failure(f"Verilator failed; see {folder / 'build.log'}")
         stamp.write_text(digest.hexdigest())
