@@ -33,6 +33,9 @@ module ptw_tb_l2 (
   longint returned_line [logic [45:0]];
   int read_count [logic [45:0]];
   int ready_percent = 100;
+  // The power workloads hold the response bus between responses, as an L2 would; the other tests drive random
+  // data there, so that a walker that reads it without l2_rsp_valid fails
+  bit quiet_gaps = 1'b0;
   longint cycle = 0;
   longint slice_reads [4] = '{default: 0};
   longint reads_total = 0;
@@ -71,7 +74,7 @@ module ptw_tb_l2 (
       if (presenting) begin
         l2_rsp_id = reads[0].id;
         l2_rsp_data = reads[0].data;
-      end else begin
+      end else if (!quiet_gaps) begin
         l2_rsp_id = random_word();
         l2_rsp_data = {8{random_word()}};
       end
