@@ -119,6 +119,35 @@ The project's own checks on this build's final netlists:
    scan-shift: PASS: 48 chains, 29171 flops, every length as recorded
    four-state: PASS: 11 outputs known at each of 406 core and 42 ring edges after reset
 
+Clean build
+-----------
+
+``make signoff`` ran in a fresh clone under ``/var/cache``, with an empty ``HOME`` and an empty
+``build/``. It was started at commit ``ac4d54d``; ``37be555``, which touched only the global route
+stage and the top's setup, was pulled while the slice's clock tree was being built, before either
+file was read. ``e3c0ab2`` (the bench) was pulled while the slice's sign-off run was under way, after
+that run had built its bench, so the slice's run reads the earlier bench's figures (313.4
+translations per kilocycle); the power steps and the top's run used the new bench. ``813b54f``
+(this run's ``runs/signoff.csv`` and the pending rows) was pulled during the top's sign-off run, which
+had read the pending rows already and so still failed DRC on the V6 row, but compared its figures
+with the new ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ptw_slice (not signed off): 26 passed; open: ir
+   SIGNOFF FAIL ptw_top (not signed off): 21 passed; failed: drc; open: routing, ir, slack, clocks,
+   electrical, levels, goals
+   drc:    fail pending/rule/V6.S.1-2-3: nothing fails under the pending row ... remove the row
+   record: PASS 21 of 21 items (the clean top's figures within 2% of the working build's)
+   scan-shift: PASS: 48 chains, 29171 flops, every length as recorded
+   four-state: PASS: 11 outputs known at each of 406 core and 42 ring edges after reset
+
+The top built from the clean checkout matched the working build: the clock-tree databases and the
+slice's views are identical byte for byte, and every recorded figure agrees.
+
+The slice's whole run was repeated in the working build with the new bench and ``--record``:
+SIGNOFF OPEN, 26 passed, IR open; 331.9 translations per kilocycle, mutants 27 of 30 and 14 of 20.
+
 What is left
 ------------
 

@@ -107,6 +107,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 43
      - 1 router marker, LVS passes
      - not measured
+   * - :doc:`2026-12-21-top-second-pass`, top
+     - routed, GDS, whole sign-off, ``make signoff`` from a clean checkout
+     - -92.0 (sign-off)
+     - -806.4 (sign-off, 28 endpoints)
+     - -49.3 (sign-off, SS)
+     - 74
+     - 1 router marker, DRC and LVS pass
+     - not measured
 
 Synthesis and function runs are recorded apart from the placement table:
 

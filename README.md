@@ -11,25 +11,26 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The slice, at the 54% outline of the RTL freeze,
-reads SIGNOFF OPEN in its whole sign-off run: 27 checks pass and only its IR drop fails. The top's first whole run
-fails setup and hold (-153 ps and -86 ps at SS), data and clock slew, port-register skew, IR drop (6.2%), one
-routing marker and V6 spacing in its power grid (DRC); its crossings, failed in the first run for want of
-entries, pass in the second. In the second run every miss reads open against its pending row, and the one check
-that fails is levels, which ran while the slice's own run was being repeated (run alone afterwards it reads OPEN). The RTL is frozen at commit `87dfb1d`.
+reads SIGNOFF OPEN in its whole sign-off run: 26 checks pass and only its IR drop is open. The top's second pass
+(straight clock trunks, a V6 cut spacing rule in routing, an M8 mesh) passes 21 checks, and its DRC finds no
+marker; the run failed DRC only on the V6 pending row, which is now removed. Setup (-92 ps at SS), hold (-49 ps
+at SS), data and clock slew, port-register skew, IR drop (3.67%) and one router marker are open against their
+pending rows. The RTL is frozen at commit `87dfb1d`.
 
 ![Routed top](doc/images/ptw_top_routed.png)
 
 ## Targets and results
 
-Slice figures come from commit `fa74ebe` and the `signoff run --record` on its routed slice
-([slice at 54%](runs/2026-12-20-slice-54.rst), figures in [runs/signoff.csv](runs/signoff.csv)), at SS, TT and FF
-with sign-off's own extraction; the SRAM views are typical only, so paths through them are estimates. Top figures
-come from commit `0b9478b` ([top sign-off](runs/2026-12-20-top-signoff.rst)) and the runs named in the last column, which
-are recorded in [runs/](runs/index.rst).
+The figures come from `make signoff` run in a clean checkout, started at commit `ac4d54d` and brought to
+`e3c0ab2` while it ran, as [top second pass](runs/2026-12-21-top-second-pass.rst) describes. It built both levels
+from synthesis to GDS, ran `signoff run` at each level and then the project's scripts, at SS, TT and FF with
+sign-off's own extraction. The slice's bench figures and mutants come from its repeated run with the new bench. The
+SRAM views are typical only, so paths through them are estimates. The recorded figures are in
+[runs/signoff.csv](runs/signoff.csv).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput at full load | at least 400 translations per kilocycle | 313.4 at 48 walks a slice (369.9 at 64) | bench `+test=full_load` |
+| Throughput at full load | at least 400 translations per kilocycle | 331.9 at 48 walks a slice | bench `+test=full_load` |
 | Round trip, uncontended, upper levels hitting | 640 cycles from miss acceptance to fill | 640, of which 27 are the walker's own | bench `+test=idle` |
 | Large-page leaf hit, uncontended | at most 6 cycles | 5 cycles from the acceptance edge to `fill_valid` (the bench's figure, 6, counts the acceptance cycle too) | bench `+test=idle` |
 | Cells per slice | about 24,000 (estimate) | 25,533 at synthesis | `signoff run`, slice |
@@ -38,22 +39,23 @@ are recorded in [runs/](runs/index.rst).
 | Slice routing, DRC and LVS | clean | 0 router violations, DRC and LVS pass | `signoff run`, slice |
 | Slice clock slew and port-register skew | at most 60 ps; 5% of the period | both pass | `signoff run`, slice |
 | Slice IR drop | at most 0.6% | 1.41% on VDD, 1.35% on VSS | `signoff run`, slice |
-| Slice power, full load | reported | 48.1 mW at TT | `signoff run`, slice |
-| SLVT cells | at most 32% | slice 0.9% | `make power-slice` |
-| Scan chains | near 600 flops, one clock each | slice 9 chains of 617 or 618 (shift simulation passes); top 11 core chains and 1 ring chain | `make check-scan-slice` |
+| Power, full load | reported | slice 48.1 mW, top with four slices 226.2 mW (TT) | `signoff run` |
+| SLVT cells | at most 32% | slice 0.9%, top 4.3% | `make power-slice`, `power-top` |
+| Scan chains | near 600 flops, one clock each | slice 9 chains of 617 or 618; top 11 core chains and 1 ring chain, 48 with the slices, 29,171 flops, every shift simulation passes | `make check-scan-slice`, `check-scan-top` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 and 14, top 26 and 16 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.81% and 99.48% | `signoff run --only coverage` |
-| Slice idle power against full load (cells) | at most 15% | 3.5% (0.24 mW against 6.95 mW) | `make power-slice` |
+| Idle power against full load (cells) | at most 15% | slice 3.5%, top 11.1%, block 6.8% | `make power-slice`, `power-top` |
+| Partial load against full load (cells) | at most 40% | top 13.2%, block 21.5% (idle slices estimated) | `make power-top` |
 | Flops behind clock gates | at least 90% a level | slice 99.96%, top 91.41% (routed) | `make power-slice`, `power-top` |
-| SRAM enables in idle cycles and idle slices | none | slice 0 and 0 with the top as RTL; with both final netlists the script's simulation failed the bench, so not counted | `make power-slice`, `power-top` |
-| Top global route | no overflow | 43 (3,069 before M6's tracks were respaced) | [top clock tree](runs/2026-12-20-top-clock-tree.rst) |
-| Top setup and hold slack | not negative, every mode and corner | setup -153.0 ps (SS), output setup -64.3 ps, hold -86.1 ps (SS) and -71.4 ps (FF) | `signoff run`, top |
-| Top routing, DRC and LVS | clean | 1 router marker (M2 spacing); DRC: 281 V6 spacing markers in the power grid's via arrays between M6 and M7; LVS passes | `signoff run`, top |
-| Top IR drop | at most 1.8% | 6.24% on VDD, 3.66% on VSS | `signoff run`, top |
-| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 96.6 ps (TT); 82.5 ps (SS) | `signoff run`, top |
-| Top power, cells | idle at most 15%, partial at most 40% of full load | top 20.6% and 21.8%; block (top and slices) 11.4% and 25.2% | `make power-top` |
-| Flat timing, SS (setup / hold) | compared with each level's own | whole -126.6 / -129.9 ps against the top's own -153.0 / -86.1; across the slices' boundary +46.7 / -45.2; inside the slices as their own | `make flat-timing` |
-| Top scan shift and four-state | every chain as stitched; no unknown control output | 48 chains, 29,171 flops; 11 outputs known after reset | `make check-scan-top`, `check-four-state-top` |
+| SRAM enables in idle cycles and idle slices | none | 0 in idle cycles at both levels and 0 in idle slices under partial load, both final netlists | `make power-top` |
+| Top global route | no overflow | 74 (44 gcells) | [top second pass](runs/2026-12-21-top-second-pass.rst) |
+| Top setup and hold slack | not negative, every mode and corner | setup -92.0 ps (SS), output setup -46.6 ps (SS), hold -49.3 ps (SS), -31.5 ps (TT), -21.6 ps (FF); TT and FF setup pass | `signoff run`, top |
+| Top routing, DRC and LVS | clean | 1 router marker (M2, at a leaf-cache array's pins); DRC and LVS pass | `signoff run`, top |
+| Top IR drop | at most 1.8% | 3.67% on VDD, 2.77% on VSS | `signoff run`, top |
+| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 96.0 ps (TT, 24 pins); 66.1 ps (SS, 1 of 3,240 registers) | `signoff run`, top |
+| Top data slew | at most 320 ps | 325 pins over at SS, worst 533.3 ps | `signoff run`, top |
+| Flat timing, SS (setup / hold) | compared with each level's own | whole -98.1 / -100.1 ps against the top's own -92.0 / -49.3; across the slices' boundary +31.1 / +0.7; inside the slices as their own | `make flat-timing` |
+| Top four-state | no unknown control output | 11 outputs known after reset | `make check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 
 ## What is closed and what is open
@@ -64,37 +66,36 @@ Closed:
 - The full-size RTL of both levels, the reference model and the self-checking testbench, with mutants and coverage
   in CI at both levels. The RTL is frozen ([RTL freeze](runs/2026-12-20-rtl-freeze.rst)).
 - Scan: nine chains a slice and twelve at the top, stitched by location, reordered by clock leaf after the tree, and
-  checked by a shift simulation through every chain of the final netlist (`make check-scan-slice`).
+  checked by a shift simulation through every chain of the final netlist.
 - The slice to GDS at the 54% outline, with each array's clock on its own buffer, an ECO stage on the routed
-  database (threshold swaps for setup and hold, delay buffers sped up for late port registers), fill, stream out and
-  hand-off views (`make handoff-slice`); its whole sign-off run passes every check but IR.
-- The top to GDS: its clock tree with its registers behind one root buffer, global routing that counts M6 fully over
-  the slices ([top clock tree](runs/2026-12-20-top-clock-tree.rst)), detailed routing, the ECO, fill, stream out
-  and hand-off views (`make handoff-top`), and its first whole sign-off run, with every miss listed
-  ([top sign-off](runs/2026-12-20-top-signoff.rst)).
-- Scan shift and four-state simulations on the top's final netlist with the slices', flat timing at SS and FF, and
-  the top's power runs.
+  database, fill, stream out and hand-off views (`make handoff-slice`); its whole sign-off run passes every check
+  but IR.
+- The top to GDS with its hand-off views (`make handoff-top`), in a second pass that lays detoured clock nets
+  straight, keeps V6 cuts 45 nm apart in routing (DRC now passes) and feeds the grid through an M8 mesh
+  ([top second pass](runs/2026-12-21-top-second-pass.rst)).
+- Power: idle and partial load against full load, clock gating, SLVT share and the SRAM enables counted in
+  netlist simulation of both final netlists all meet their bounds at both levels.
+- `make signoff` from a clean checkout, which rebuilds both levels and runs the command and the project's scripts.
 - The project's own checks: scan shift, four-state reset simulation (Icarus), flat timing, IR feed points, and the
   power targets, each seen failing on a bad input ([scan and four-state](runs/2026-12-20-scan-and-four-state.rst),
   [power](runs/2026-12-20-power.rst), [IR and flat timing](runs/2026-12-20-ir-and-flat-timing.rst)).
 
 Open:
-- Throughput: 313.4 translations per kilocycle against 400. Hash steering of 256 tags over four slices of 48
+- Throughput: 331.9 translations per kilocycle against 400. Hash steering of 256 tags over four slices of 48
   walks leaves walks idle while misses wait for a full slice.
 - Slice IR drop (1.41% against 0.6%) at the tag arrays, fed at the top's M6 crossings; the feed pitch over the west
   column must shrink. Wider M5 straps were tried and overflowed global routing.
-- The top's timing (setup -153 ps, hold -86 ps at SS), data and clock slew, port-register skew and its one router
-  marker: hold was mended only on placement estimates, and repair ran on the first global route's guides, not on the
-  full route after legalization. Hold repair on routed guides and an ECO that inserts buffers come next.
-- The top's IR drop (6.24% against 1.8%) by the north edge, 40 um from the nearest VDD bump row, and the V6 spacing
-  markers (281) where its M6 and M7 straps cross.
-- The top's idle power against full load (20.6% against 15%; the block as a whole is at 11.4%), and the SRAM
-  enables with both final netlists, whose simulation failed the bench.
-- A whole top run after the slice's, so that its levels check reads the slice's finished report (alone it reads OPEN).
-- `make signoff` has not been run whole from a clean checkout.
-- The incremental router loses a pin's access point (DRT-1231) on these databases, so the ECO stage only swaps
-  threshold flavours, which needs no new wire. The incremental global route after the top's repair did not end in
-  35 minutes, so the top routes again in full.
+- The top's timing: setup -92 ps at SS on the miss ports, whose pins stand up to 64 um north or south of their port
+  registers, and hold -49 ps at SS (-22 ps at FF) on input ports. The ECO swaps thresholds only, since the
+  incremental router loses pin access points (DRT-1231) on these databases, and data slew is still repaired only on
+  the first global route's guides.
+- The top's clock slew (96 ps at TT on 24 clock pins) and one port register 66 ps early against the 55.6 ps bound.
+- The top's IR drop (3.67% against 1.8%) among the 544 `pass_out` output buffers at the north edge between the two
+  entry arrays.
+- The top's router marker at `u_leaf.u_entry1_ram`'s pins, left after 64 rounds.
+- Flat timing shows hold 51 ps worse on the whole design than the top's own run at SS, on an input port path: the
+  flat session's mean clock arrival, which counts the slices' registers too, is 485 ps against the top's 576 ps,
+  and the port budgets follow it.
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -113,8 +114,8 @@ placement with the flow's own checks (`make ci-flow`), `signoff run --early` on 
 synthesized netlist, and `scripts/check_floorplan.tcl` on the slice. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts.
-It takes hours and runs outside CI. It has not yet been run whole from a clean checkout; the figures above come from
-its steps run one at a time.
+It runs outside CI and took about five and a half hours on this machine beside a second build of the top, most of it in the top's detailed routing and
+sign-off DRC.
 
 | Target | What it does |
 |---|---|
