@@ -165,8 +165,9 @@ Findings on the plan
      - serious
      - The slice's IR run is fed where the top's M6 straps cross its M5
        pins, and the M6 pitch over the slices is fixed in the plan.
-     - the IR runs of both levels, :doc:`/runs/2026-12-20-ir-and-flat-timing`
-       and :doc:`/runs/2026-12-20-first-signoff`
+     - the IR runs of both levels, :doc:`/runs/2026-12-20-ir-and-flat-timing`,
+       :doc:`/runs/2026-12-20-first-signoff` and the top's with its M8 mesh
+       in :doc:`/runs/2026-12-21-top-second-pass`
 
 .. list-table:: Minor findings
    :header-rows: 1

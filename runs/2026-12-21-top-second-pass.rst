@@ -142,6 +142,22 @@ with the new ``runs/signoff.csv``:
    scan-shift: PASS: 48 chains, 29171 flops, every length as recorded
    four-state: PASS: 11 outputs known at each of 406 core and 42 ring edges after reset
 
+The script steps that followed:
+
+.. code-block:: text
+
+   flat-timing: FAIL SS: negative slack, setup -98.1 ps, hold -100.1 ps (across the slices +31.1 / +0.7)
+   flat-timing: FAIL FF: negative slack, setup 110.6 ps, hold -43.2 ps (across the slices +351.8 / -1.1)
+   ptw_top    idle against full load (%)                  11.1     <= 15    pass
+   ptw_top    partial load against full load (%)          13.2     <= 40    pass
+   block      idle against full load (%)                   6.8     <= 15    pass
+   block      partial load, idle slices estimated (%)     21.5     <= 40    pass
+   ptw_top    SLVT cells (%)                               4.32    <= 32    pass
+   SRAM enables in idle cycles, both levels, and in idle slices under partial load: 0, 0 and 0
+   power_report: every figure within its bound
+   signoff: failed: signoff-top flat-timing
+   make signoff took 17876.36 s
+
 The top built from the clean checkout matched the working build: the clock-tree databases and the
 slice's views are identical byte for byte, and every recorded figure agrees.
 
@@ -157,3 +173,11 @@ so after crossing the slice its wire runs down the spine. The worst IR point is 
 output buffers of ``pass_out`` at the north edge between the two entry arrays (25.7 mV at
 ``output2664``), where 544 buffers switch every cycle under full load. Data slew is still repaired
 only on the first global route's guides. None of these was worked on in this pass.
+
+One trial, not part of the flow, read the routed top with sign-off's SS and FF parasitics and ran
+``repair_timing -hold`` with the test controls free: hold went from -69.2 to -34.8 ps with 1,152
+cells added (RSZ-0064 left some endpoints), and the incremental global route then ended congested
+(GRT-0116). With congestion allowed, the detailed route that followed started over the whole top
+(26,213 violations at 80% of its first round after 11 minutes) and was stopped. Hold repair on the
+routed top needs another way in, such as delay cells at the failing inputs' first registers before
+global routing.

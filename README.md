@@ -114,8 +114,8 @@ placement with the flow's own checks (`make ci-flow`), `signoff run --early` on 
 synthesized netlist, and `scripts/check_floorplan.tcl` on the slice. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts.
-It runs outside CI and took about five and a half hours on this machine beside a second build of the top, most of it in the top's detailed routing and
-sign-off DRC.
+It runs outside CI and took 17,876 s (about five hours) on this machine beside a second build of the top, most of
+it in the top's detailed routing and sign-off DRC. It fails while the top's sign-off and flat timing do.
 
 | Target | What it does |
 |---|---|
