@@ -18,12 +18,13 @@ and ``protocol/ptw_step.m`` (the slice's step pipeline, cycle by cycle), run
 by ``make model``. Each of their counterexamples is replayed by a bench run,
 as the Counterexamples table of :doc:`protocol_model` lists.
 
-The layout checks exist in part. The floorplan check
+The layout checks run on both routed levels: the floorplan check
 (``scripts/check_floorplan.tcl``, run by ``make check-floorplan-slice`` and
-``make check-floorplan-top``), the pictures and congestion map of the placed
-slice, and the top's floorplan picture exist now. The top's global-route
-congestion map and the IR runs of both levels come with the routing pass and
-do not exist yet, so the rows that rest on them stay open.
+``make check-floorplan-top``), the global-route congestion maps, the pictures
+of the routed levels, the IR runs inside each level's sign-off run, flat
+timing (``make flat-timing``), and the scan shift and four-state simulations
+of the final netlists. The misses that these runs still show are cases L4
+to L10 of the last table.
 
 Findings on the plan
 --------------------
@@ -53,11 +54,12 @@ Findings on the plan
      - serious
      - The 640-cycle round trip runs from miss acceptance to fill. The
        testbench's L2 latency is 640 less the walker's own cycles from the
-       latency table. The throughput follows the walk count, and the goal of
-       400 a kilocycle stands and is still open at 48 walks.
-     - ``+test=full_load``, its ``translations_per_kcycle`` figure (313.4 at
-       48 walks) and its mean round trip, and ``+test=idle``, which measures
-       the 640-cycle round trip and the walker's 27 cycles
+       latency table. The throughput follows the walk count, and its target
+       and status at 48 walks are given in :doc:`spec`, section Throughput.
+     - ``+test=full_load``, its ``translations_per_kcycle`` figure (331.9 at
+       48 walks in :doc:`/runs/2026-12-21-top-second-pass`) and its mean
+       round trip, and ``+test=idle``, which measures the 640-cycle round trip
+       and the walker's 27 cycles
    * - D3
      - Head H's line is accepted in cycle c while walk J, in its check,
        matches H's pending line and records the join at c+1. J is never
@@ -146,8 +148,9 @@ Findings on the plan
      - Utilization has one definition, the area of standard cells with taps,
        hold and clock buffers, and macros over the core area of the routed
        slice. The project's script measures it at every stage.
-     - the floorplan check at each stage, 55.4% on the routed slice, and the
-       outline at 54% in :doc:`/runs/2026-12-20-rtl-freeze`
+     - the floorplan check at each stage, 54.1% on the slice routed at the
+       outline that :doc:`/runs/2026-12-20-rtl-freeze` derives
+       (:doc:`/runs/2026-12-20-slice-54`)
    * - D11
      - The pass-through (544 wires) and the line return (512) need 1,056 long
        vertical wires in a 40 um spine that has about 1,300 tracks after
@@ -167,7 +170,8 @@ Findings on the plan
        pins, and the M6 pitch over the slices is fixed in the plan.
      - the IR runs of both levels, :doc:`/runs/2026-12-20-ir-and-flat-timing`,
        :doc:`/runs/2026-12-20-first-signoff` and the top's with its M8 mesh
-       in :doc:`/runs/2026-12-21-top-second-pass`
+       in :doc:`/runs/2026-12-21-top-second-pass`. The slice's drop along M5
+       between the crossings now shows, and is case L4.
 
 .. list-table:: Minor findings
    :header-rows: 1
@@ -215,8 +219,9 @@ Findings on the plan
        lock-up latch.
      - minor
      - Each chain holds flops of one clock.
-     - the scan shift simulation through every chain, which comes when the
-       chains are stitched and does not exist yet
+     - the scan shift simulation through every chain of the final netlists
+       (``make check-scan-slice``, ``make check-scan-top``: 48 chains,
+       29,171 flops)
    * - A read queue that filled could make ``l2_rsp_ready`` depend on
        ``l2_req_ready``.
      - minor
@@ -226,7 +231,9 @@ Findings on the plan
        cells.
      - minor
      - They count in the size estimate and in utilization.
-     - the slice's synthesis cell count (25,540) and the floorplan check
+     - the slice's synthesis cell count (25,533 in sign-off), its clock
+       stage (270 hold buffers in :doc:`/runs/2026-12-20-slice-54`) and the
+       floorplan check
    * - The 544 pass-through pins on the spine's north and south edges do not
        fit on one layer at a usable pin pitch.
      - minor
@@ -236,7 +243,8 @@ Findings on the plan
        against the 90% gating target.
      - minor
      - Every register group of the top has its own gate.
-     - the gated-flop count of the top's netlist
+     - the gated-flop count of the top's final netlist (91.41% in
+       ``make power-top``)
 
 Cases on the revised plan
 -------------------------
@@ -282,10 +290,13 @@ Cases on the revised plan
      - The top's IR run had no load for the slices, so the current they draw
        through the top's grid was missing from the top's 1.8%.
      - serious
-     - The top's IR run loads each slice with its measured full-load cell
-       power plus 13.5 mW of SRAM, drawn at the M6 crossings of its M5 pins.
-     - the top's IR run, which comes with the routing pass and does not
-       exist yet
+     - The top's IR run loads each slice with the power of the slice's own
+       sign-off run at full load, drawn at the M6 crossings of its M5 pins.
+       That power (48.1 mW) counts the cells, the arrays by their Liberty
+       views and the 13.5 mW of SRAM that the requirements add.
+     - the top's IR run in its sign-off
+       (:doc:`/runs/2026-12-20-ir-and-flat-timing`, section How the top
+       loads the slices, and :doc:`/runs/2026-12-21-top-second-pass`)
    * - 5
      - With an epoch of a few bits, flushes that follow each other faster
        than walks finish bring the counter back to the stamp of a walk from
@@ -301,12 +312,13 @@ Cases on the revised plan
        faced the logic from the north and south edges. R90 is not a legal
        orientation for these arrays in ASAP7.
      - serious
-     - Only R0, MX, MY and R180 are used. The arrays stand along the
-       slice's west and north edges, all placed MY with their pins facing
-       east toward the logic, and the slice's shape (112.968 x 125.280 um
-       built) is derived from the west column.
-     - the floorplan check (macro orientation) and the placed slice's
-       picture, both available
+     - Only R0, MX, MY and R180 are used. The west column is placed MY with
+       its pins facing east toward the logic, and the two walk-state tables
+       stand back to back on the north edge (D9). The slice's height is
+       derived from the west column and its width from the 54% utilization
+       (115.992 x 125.280 um built).
+     - the floorplan check (macro orientation and pin sides) and the routed
+       slice's picture (``doc/images/ptw_slice_routed.png``)
 
 Cases found later
 -----------------
@@ -358,3 +370,112 @@ Cases found later
        run passes completions across the pulse but cannot fail without the
        fix, because a completion waits in the top for fewer cycles than a
        FLUSH read takes on the ring.
+   * - L4
+     - IR drop at both levels. Fed where the top's M6 straps cross its M5
+       pins, the slice drops 1.41% on VDD and 1.35% on VSS against its 0.6%,
+       at the tag array ``g_tag[3]`` (:doc:`/runs/2026-12-20-slice-54`). The
+       top drops 3.67% and 2.77% against its 1.8%, among the 544 ``pass_out``
+       output buffers at the north edge between the two entry arrays
+       (:doc:`/runs/2026-12-21-top-second-pass`). The plan fixed the 10.8 um
+       M6 pitch and the 0.12 um M5 straps without the drop along M5 between
+       crossings, 6.8 mV at a tag array. With its M8 straps every 50 um, the
+       leaf arrays' current ran up to 40 um along the 0.544 um M7 straps,
+       and the top dropped 6.24% (:doc:`/runs/2026-12-20-top-signoff`).
+     - serious
+     - At the top, M8 straps every 12.5 um (2 um wide) and 4 um M9 straps
+       took the drop from 6.24% to 3.67%. Both levels are still open.
+       Wider M5 straps in the slice (0.312 um) overflowed global routing by
+       393 and were taken back, so the slice needs a denser M6 feed over its
+       west column. Pending rows ``ptw_slice:ir:drop/*`` and
+       ``ptw_top:ir:drop/*``.
+     - the ``ir`` check of each level's sign-off run
+   * - L5
+     - Top setup on the miss and fill ports. Setup misses by 92.0 ps at SS
+       from ``miss_valid[6]`` to the enable of ``u_ports.u_status_gate``'s
+       clock gate (28 endpoints), and output setup by 46.6 ps to
+       ``fill_ppn[170]`` (12 outputs), in
+       :doc:`/runs/2026-12-21-top-second-pass`. A port drives a clock-gate
+       enable, which is checked against the gate's own clock pin, higher in
+       the tree than the registers it gates, while the 600 ps budget counts
+       from the registers' mean arrival. The miss pins stand up to 64 um
+       north or south of their port
+       registers, so their wires cross the slice and then run along the
+       spine. The fill port registers are clocked after the port registers'
+       mean, which comes off the output budget.
+     - serious
+     - Open. Pending rows ``ptw_top:slack:setup/*`` and
+       ``ptw_top:slack:output_setup/*``. Setup was repaired only on the first
+       global route's guides (L7).
+     - the ``slack`` check of the top's sign-off run
+   * - L6
+     - Top hold. Hold misses by 49.3 ps at SS, 31.5 ps at TT and 21.6 ps at
+       FF from ``l2_rsp_id[7]`` to ``_34940_/D``, 39 endpoints at FF, mostly
+       from input ports, whose external hold is 0 ps
+       (:doc:`/runs/2026-12-21-top-second-pass`). The top's flow repairs hold
+       only at the clock stage, on placement estimates, because hold repair
+       on its congested routed guides took an hour on one thread, and the
+       ECO swaps thresholds but inserts no delay cell.
+     - serious
+     - Open. Pending row ``ptw_top:slack:hold/*``. A trial of hold repair on
+       the routed top with sign-off's parasitics took hold from -69.2 to
+       -34.8 ps with 1,152 cells, and the detailed route that followed
+       started over the whole top. The run record names delay cells at the
+       failing inputs' first registers, before global routing, as the way
+       to try next. :doc:`integration` gives the external hold that would
+       cover the input paths meanwhile.
+     - the ``slack`` check of the top's sign-off run
+   * - L7
+     - Top slew and skew. 325 pins exceed the 320 ps slew limit at SS, worst
+       533.3 ps at ``_33064_/D``. The clock slew is 96.0 ps at TT against
+       60 ps on 24 clock pins, and the port register ``_31978_`` (the last
+       flop of scan chain 36, which drives ``scan_out[36]``) takes its clock
+       at 509.9 ps against a mean of 576.0 ps, 66.1 ps against 55.6 ps
+       (:doc:`/runs/2026-12-21-top-second-pass`). The top is repaired on its
+       first global route's guides and then routed globally again in full
+       after legalization, so the wires that detailed routing lays are
+       never repaired. The ECO only swaps thresholds, because the
+       incremental router loses pin access points (DRT-1231) on these
+       databases, and its port-skew step speeds up late port registers only.
+     - serious
+     - Open. Pending rows ``ptw_top:electrical:slew/*``,
+       ``ptw_top:clocks:slew/*`` and ``ptw_top:clocks:port_skew/*``. The
+       cause of the clock slew has not been traced.
+     - the ``electrical`` and ``clocks`` checks of the top's sign-off run
+   * - L8
+     - One M2 spacing marker stays between ``u_leaf.u_entry1_ram`` and
+       ``net3237`` at (159.726, 253.881) um, 6 nm west of the array's pin
+       edge, after 64 rounds of detailed routing, in both passes of the top
+       (:doc:`/runs/2026-12-20-top-signoff`,
+       :doc:`/runs/2026-12-21-top-second-pass`).
+     - minor
+     - Open. Pending row ``ptw_top:routing:rules/*``. The cause has not been
+       traced.
+     - the ``routing`` check of the top's sign-off run
+   * - L9
+     - Flat timing reads hold -100.1 ps at SS on the whole design against
+       the top's own -49.3 ps, on the same ``l2_rsp_id[7]`` path
+       (``make flat-timing`` in :doc:`/runs/2026-12-21-top-second-pass`).
+       The script reads the top's functional constraints in one session
+       over both levels, so the mean clock arrival that the port budgets
+       count from takes in the slices' registers too, 485 ps against the
+       top's 576 ps. Across the slices' boundary, where no port budget
+       enters, hold reads +0.7 ps at SS and -1.1 ps at FF.
+     - serious
+     - Open. The flat session must count the port budgets from the top's own
+       registers, as the top's run does. There is no pending row, because
+       flat timing is the project's own script, and ``make signoff`` fails
+       on it.
+     - ``make flat-timing``
+   * - L10
+     - The top's first whole run found 1,191 crossings with no
+       ``[[crossing]]`` entry (:doc:`/runs/2026-12-20-top-signoff`). Synthesis
+       gives the handshake's registers no names of their own, so the entries
+       in ``signoff/ptw_top.toml`` name them by the generated names of that
+       run's netlist (``_38017_``, ``_38036_`` and 109 held-data registers).
+       A synthesis that renumbers the cells leaves the entries naming other
+       registers or none.
+     - minor
+     - Open. The crossing check passes on the current netlist, so there is
+       no pending row. The handshake's registers need names that survive
+       synthesis.
+     - the ``crossings`` check of the top's sign-off run

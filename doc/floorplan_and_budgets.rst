@@ -40,11 +40,11 @@ The west column is then 120.96 um tall. A 16.2 um channel is left between the da
 table for the page walk cache's merge logic and the first table's pins. The step pipeline, scheduler and batch compare fill the area between
 the arrays and the east edge.
 
-The outline follows the RTL until the RTL is frozen, and the figures below are those of the current netlist. The
-core area is set from the planned 54% utilization. Utilization counts standard cells (taps included, fill and
-decap not), buffers and macros over the core area. Taps, scan flops, the clock tree and repair buffers are expected
-to add 20% to the synthesized cell area, so the core area is (1.20 x cell area + macro area) / 0.54. The width
-follows from that area and the column's height.
+The outline was fixed at the RTL freeze from the planned 54% utilization. Utilization counts standard cells (taps
+included, fill and decap not), buffers and macros over the core area. On the first routed slice, taps, scan flops,
+the clock tree and repair buffers added a quarter to the synthesized cell area, so the core area is
+(1.25 x cell area + macro area) / 0.54. The height is the column's, and the width follows from the area on the
+0.216 um site grid. The figures below are those of the routed slice of :doc:`/runs/2026-12-20-slice-54`.
 
 .. list-table::
    :header-rows: 1
@@ -52,17 +52,19 @@ follows from that area and the column's height.
    * - item
      - value
    * - synthesized cells
-     - 25,540 cells, 3,687 um2
+     - 25,533 cells, 3,700 um2
    * - macros
      - 2,656 um2
+   * - core needed, (1.25 x 3,700 + 2,656) / 0.54
+     - 13,483 um2
    * - core
-     - 108.648 x 120.960 um (13,142 um2)
+     - 111.672 x 120.960 um (517 sites, 13,508 um2)
    * - die (outline)
-     - 112.968 x 125.280 um, 2.16 um margin on every side
+     - 115.992 x 125.280 um, 2.16 um margin on every side
    * - keep-out around arrays
      - 1.08 um (rows are cut)
-   * - placed cells, with scan flops, taps and repair
-     - 4,363 um2, utilization 53.4%
+   * - routed cells, with scan flops, taps, clock tree and repair
+     - 4,650 um2, utilization 54.1%
 
 Every signal pin is on the east edge on M4. The line return (``line_valid``, ``line_walk``, ``line_data``,
 ``line_credit``) and ``rd_credit`` take the southern 45% of that edge, because the master's south edge lies at the
@@ -76,7 +78,9 @@ Top floorplan
 The die is built from the slice's outline. Two slices stand west of a 55.512 um spine and two east of it, with a
 6.048 um port strip on the west and east edges and a 10.8 um channel between the slices on each side. The rows
 of the channels are cut, so they hold no cells and no taps, while the rows of the spine and the strips run through
-at that height. Every slice has its pins on the edge toward the spine.
+at that height. Every slice has its pins on the edge toward the spine. The south slices, placed MX and R180, stand
+at y = 2.184 um instead of 2.160 um to keep their mirrored pins on the M4 tracks, so the built channel is
+10.776 um. The figures below are those of the routed top of :doc:`/runs/2026-12-21-top-second-pass`.
 
 .. list-table::
    :header-rows: 1
@@ -111,13 +115,13 @@ it faces, can leave through the corridor beside it.
      - place
    * - ``u_leaf.u_entry0_ram``
      - MY, pins facing east
-     - spine's west edge, at the top of the core
+     - spine's west edge, at the top of the core, (123.120, 241.920) um
    * - ``u_leaf.u_entry1_ram``
      - R0, pins facing west
-     - spine's east edge, at the top of the core
+     - spine's east edge, at the top of the core, (159.732, 241.920) um
    * - ``u_leaf.u_tag_ram``
      - R0, pins facing west
-     - below ``u_entry1_ram``, 5.4 um clear of ``u_slice_ne``
+     - below ``u_entry1_ram``, 5.4 um clear of ``u_slice_ne``, (155.412, 218.160) um
 
 .. list-table::
    :header-rows: 1
@@ -125,19 +129,22 @@ it faces, can leave through the corridor beside it.
    * - item
      - value
    * - die
-     - 293.544 x 265.680 um (with the slice outline above)
+     - 299.592 x 265.680 um, 2 x 6.048 + 2 x 115.992 + 55.512 wide and 2 x 2.16 + 2 x 125.28 + 10.8 tall
+   * - core
+     - 298.728 x 261.360 um, 0.432 um in from the west and east edges and 2.16 um from the south and north edges
    * - spine
-     - 55.512 um wide, full height
+     - 55.512 um wide (x = 122.040 to 177.552 um), full height
    * - port strips
      - 6.048 um, west and east
    * - channel between slices
-     - 10.8 um
-   * - placed cells, with scan flops, taps, port buffers and repair
-     - 5,476 um2, utilization 82.6% with the slices (33% of the core outside them)
+     - 10.8 um planned, 10.776 um built
+   * - routed cells, with scan flops, taps, port buffers and repair
+     - 5,841 um2, utilization 83.6% with the slices and arrays (34.7% of the core outside the slices)
 
 The spine's width follows from the vertical tracks at its mid height. About 2,100 nets of the placed spine cross
-it there: the line data from the return register to the four slices (512), the pass-through between its two stages
-(544) and the spine's own logic. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks a micron, and 44.6 of them remain
+it there: the line data from the return register to the four slices (512), the pass-through (544, which as built
+crosses it between the second stage and the north edge, because placement put both stages in the south) and the
+spine's own logic. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks a micron, and 44.6 of them remain
 beside the M5 and M7 straps and after global routing's 25% derate. At 85% of those tracks the nets need 55.4 um,
 which is rounded up to the 0.216 um grid. The first floorplan's 49.68 um counted only the two buses, and its mid
 height overflowed in global routing.
@@ -157,7 +164,8 @@ cells instead of 47 um, and 118 of their wires instead of 1,089 run along the sp
 Each miss, fill and L2 port has two buffers. One stands at the pin in the port strip, and the other at the spine's
 edge level with the pin, or beside a leaf-cache array where one stands at that edge. The wire between them
 crosses the slice on M6 without repeaters, since there are no rows over a slice, and it is kept out of repair.
-It is about 113 um long, up to 138 um for a port that passes an array. At the slow corner the two buffers and
+With the built slice it is about 118 um long, and about 136 um for a port that passes an array (the second
+buffer then stands at x = 141.4 um instead of 123.6 um). At the slow corner the two buffers and
 the wire take about 200 ps with the placement's wire estimate, whose resistance is 2.7 times that of M6, against
 the 476 ps that the port budget leaves inside the block. The rest goes to the slice-steering fold (five ``XNOR2``
 levels, about 240 ps) ahead of the port register.
@@ -167,51 +175,99 @@ M6, so that they cross the slices on M6, which is free there. ``pass_in`` is on 
 north edge, both inside the spine's width on M5 and M7. The ring, clock, reset, test and scan ports are on the north
 edge inside the spine's width.
 
-Global routing derates every layer by 25%, except M6 at the top, which it does not derate. Over a slice, where M1
-to M5 are blocked, the router counts only about 40% of M6's tracks (3.7 of 8.9 in a 0.57 um cell), and the 1,472
-west port wires need about 5.6 tracks a micron of the west edge. With the derate, the west slices could not hold
-them even if the pins were spread evenly.
+Global routing derates every layer by 25%, except M6 at the top, which it does not derate. The 1,472 west port
+wires need about 5.6 tracks a micron of the west edge. At the platform's 0.064 um M6 pitch the router counted only
+about 40% of M6's tracks over a slice (3.7 of 8.9 in a 0.57 um cell), because it halves a layer over a macro where
+the layer's default via is wider than 0.8 of its pitch. The top's floorplan therefore spaces M6's tracks 0.068 um
+apart, which gives up 6% of them and lets the router count all of them over the slices, and global routing of
+the top second pass overflows by 74 in 44 gcells (:doc:`/runs/2026-12-20-top-clock-tree`,
+:doc:`/runs/2026-12-21-top-second-pass`).
 
 Repair at the top works to a slew margin of 20%. Without it, ``repair_design`` took the return register's drivers
 of the line data to be within the 320 ps limit and left them, while timing with the placement's parasitics read up
 to 355 ps. With the margin it buffers or resizes them.
 
+The top's global route stage routes the whole top again after repair and legalization (``route_after_repair``),
+because the incremental route did not end, so the wires that detailed routing lays are not the ones that repair
+saw. It then lays straight every clock net of up to 16 pins whose guides reach more than 10 um beyond its pins
+(``route_clock_reach``), because congestion rounds had sent clock trunks up to 75 um round the spine. Detailed
+routing keeps V6 cuts 45 nm apart (``route_cut_spacing``), because the rule deck asks for 45 nm where the
+technology LEF allows 34 nm. Hold is left to the clock stage and the ECO (``route_hold_repair``).
+
 Power grid
 ----------
 
-The slice's grid has M1 and M2 rails on the rows and M5 straps (0.12 um wide, a VDD and VSS pair every 2.16 um)
-across the whole slice, which are the slice's supply pins. The arrays' M4 rails join the straps through V4. The
-pitch is set by the tag arrays, which draw the most current for their area.
+The slice's grid has M1 and M2 rails on the rows and M5 straps (0.12 um wide, 0.072 um apart, a VDD and VSS pair
+every 2.16 um) across the whole slice, which are the slice's supply pins: 52 pairs, VSS at x = 3.240 + 2.16k um
+and VDD at x = 3.432 + 2.16k um. The arrays' M4 rails join the straps through V4. The pitch is set by the tag
+arrays, which draw the most current for their area.
 
-The top repeats the rails and M5 straps in the spine and strips. Above them, the top has:
+The top repeats the rails and M5 straps in the spine and strips. Above them, the top has the straps below, as read
+from its database. Positions are those of the centre lines in die coordinates, with k counting from 0.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - width
-     - pitch of a VDD and VSS pair
+     - VDD
+     - VSS
      - purpose
    * - M6
      - 0.288 um
-     - 10.8 um
+     - y = 5.244 + 10.8k, 24 straps
+     - y = 4.860 + 10.8k, 24 straps
      - crosses the slices' M5 pins and the spine's M5 straps
    * - M7
      - 0.544 um
-     - 12.5 um
+     - x = 4.476 + 12.5k, 24 straps
+     - x = 3.432 + 12.5k, 24 straps
      - joins M6 to M8
    * - M8
-     - 1.6 um
-     - 50 um, VSS 25 um from VDD
-     - runs under the bump rows
+     - 2.0 um
+     - y = 12.5 + 12.5k, 21 straps
+     - y = 18.75 + 12.5k, 20 straps
+     - keeps the current's path along M7 short
    * - M9
-     - 1.6 um
-     - 50 um, VSS 25 um from VDD
-     - runs under the bump columns
+     - 4.0 um
+     - x = 25 + 50k, 6 straps
+     - x = 50 + 50k, 5 straps
+     - runs under the bump columns, and is the block's supply pin
 
 VDD bumps stand on a 50 um grid starting at (25, 25) um, and VSS bumps on the same grid offset by 25 um in x and y,
-so each bump sits over the crossing of an M8 and an M9 strap of its own net. The vias from M6 to M7 are placed at a
-cut pitch of 0.078 um and those from M8 to M9 at 0.114 um, because the default arrays break the cut spacing rules.
+so each bump sits over an M9 strap of its own net. The M8 straps were first laid every 50 um under the bump rows.
+There the three leaf arrays' current ran up to 40 um along the narrow M7 straps to the nearest M8 strap and the
+drop reached 6.24%, so M8 now runs every 12.5 um, which M8 and M9 can afford because they carry no signals
+(:doc:`/runs/2026-12-21-top-second-pass`). The last M6 pair stands at y = 253.3 and 253.6 um, about 10 um below
+the core's top edge. The vias from M6 to M7 are placed at a cut pitch of 0.078 um and those from M8 to M9 at
+0.114 um, because the default arrays break the cut spacing rules.
+
+Each level's IR run uses full-load power. The slice's run is fed where the top's M6 straps cross its M5 pins, 572
+points a net, and the top's run at its bumps, four points 4 um apart along the M9 strap under each pad (120 on VDD,
+100 on VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at full load
+     - VDD
+     - VSS
+     - worst point
+   * - ``ptw_slice``
+     - 0.6%
+     - 1.41%, 9.88 mV
+     - 1.35%, 9.45 mV
+     - tag array ``g_tag[3]``, (9.475, 44.16) um
+   * - ``ptw_top``
+     - 1.8%
+     - 3.67%, 25.7 mV
+     - 2.77%, 19.4 mV
+     - ``pass_out`` output buffers at the north edge, (154.251, 263.25) um
+
+The slice's figures come from its sign-off run on the database of :doc:`/runs/2026-12-20-slice-54` and the top's
+from :doc:`/runs/2026-12-21-top-second-pass`. Both levels miss their share, and both rows stand in
+``signoff/pending``.
 
 Slice port budgets
 ------------------
@@ -252,7 +308,9 @@ estimates at the slow corner.
 
 Inside the slice, an input needs about 150 ps (the wire from the pin to its register and the setup time), and an
 output about 200 ps (clock to output and the wire to the pin), so the slice keeps more than half of its share as
-margin. The top's constraints must give the slices' pins the same split.
+margin. The top's constraints must give the slices' pins the same split. In the routed slice's sign-off at SS,
+paths from its inputs keep 189.9 ps of setup slack and paths to its outputs 56.1 ps
+(:doc:`/runs/2026-12-20-slice-54`).
 
 Running the flow
 ----------------

@@ -96,8 +96,9 @@ Miss intake and leaf cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port registers, the arbiter, the leaf cache, the fill router and the fill
-registers stand together at mid height of the spine. The stages below are
-counted from the edge at which the miss transfers (edge 0).
+registers form one pipeline in the spine (the Die section gives where they
+stand). The stages below are counted from the edge at which the miss
+transfers (edge 0).
 
 .. list-table:: Miss intake and leaf-cache stages
    :header-rows: 1
@@ -194,7 +195,7 @@ so no lookup reaches the arrays between the insert's read and its write.
 Control and ring
 ~~~~~~~~~~~~~~~~
 
-The ring node at the north end of the spine runs on ``ring_clk``. It passes
+The ring node runs on ``ring_clk``. It passes
 each register access to the control unit on ``core_clk`` through a
 four-phase handshake, and the control unit drives the slices' ``root_ppn``,
 ``pwc_enable``, ``flush`` and ``resume`` inputs. The control unit raises every
@@ -204,9 +205,11 @@ Pass-through
 ~~~~~~~~~~~~
 
 The neighbouring L2 block's 544-bit bus enters at the south edge and leaves at
-the north edge after exactly two ``core_clk`` stages, placed at one third and
-two thirds of the height. Bit 543 is the bus's valid bit and gates the clock
-of the data flops of each stage.
+the north edge after exactly two ``core_clk`` stages. Bit 543 is the bus's
+valid bit and gates the clock of the data flops of each stage. The plan put
+the stages at one third and two thirds of the height, but the flow does not
+place them. In the routed top both stand in the spine's southern 61 um, and
+the bus runs from the second stage to the north edge through buffers.
 
 Slice step pipeline
 -------------------
@@ -709,9 +712,11 @@ SRAM enable is asserted in a cycle where the logic has no use for it.
 Floorplan
 ---------
 
-The figures below are those of the slice's placement and the top's floorplan,
-built from the synthesized slice at 48 walks. :doc:`floorplan_and_budgets`
-gives the detail and the flow that builds them.
+The figures below are those of the routed slice of
+:doc:`/runs/2026-12-20-slice-54` and the routed top of
+:doc:`/runs/2026-12-21-top-second-pass`. :doc:`floorplan_and_budgets` gives
+the detail and the flow that builds them, and :doc:`integration` the pins as
+placed.
 
 Slice
 ~~~~~
@@ -766,14 +771,15 @@ return and ``rd_credit`` take the southern 45% of that edge, because the
 master's south edge lies at the die's centreline in every placement of the
 slice.
 
-The cell area sets the slice's area. Synthesis gives 25,540 cells and
-3,687 um², and the eight arrays take 2,656 um². Taps, scan flops, the clock
-tree and repair buffers are expected to add 20% to the cell area, so at 54%
-utilization the core needs (1.2 x 3,687 + 2,656) / 0.54 = 13,112 um². The
-core is 108.648 x 120.960 um (13,142 um²), and the outline adds 2.16 um on
-every side, to 112.968 x 125.280 um. The placed slice reaches about 50%.
-Utilization counts standard cells with taps, hold and clock buffers, and
-macros, over the core area, as sign-off counts it.
+The cell area sets the slice's area. Synthesis gives 3,700 um² of cells, and
+the eight arrays take 2,656 um². On the first routed slice, taps, scan flops,
+the clock tree and repair buffers added a quarter to the synthesized cell
+area, so at 54% utilization the core needs (1.25 x 3,700 + 2,656) / 0.54 =
+13,483 um². The core keeps the west column's height and is 111.672 um wide
+(517 sites, 13,508 um²), and the outline adds 2.16 um on every side, to
+115.992 x 125.280 um. This outline was fixed at the RTL freeze, and the
+routed slice reaches 54.1%. Utilization counts standard cells with taps, hold
+and clock buffers, and macros, over the core area, as sign-off counts it.
 
 Die
 ~~~
@@ -789,32 +795,57 @@ Die
    * - ``u_slice_nw`` (R0), ``u_slice_sw`` (MX)
      - west slices, pins on their east edge
    * - Spine, 55.512 um
-     - port and fill registers, arbiter, leaf cache and fill router at mid
-       height, the three leaf arrays at the spine's north end above the
-       slices' pins, intake queues, read FIFOs and completion FIFOs beside
-       each slice, return register at mid height, fault record, ring node at
-       the north end, pass-through stages at one third and two thirds of the
-       height
+     - port and fill registers, arbiter, leaf cache and fill router, the
+       three leaf arrays at the spine's north end above the slices' pins,
+       intake queues, read FIFOs and completion FIFOs, return register, fault
+       record, ring node, pass-through stages
    * - ``u_slice_ne`` (MY), ``u_slice_se`` (R180)
      - east slices, pins on their west edge
    * - East strip, 6.048 um
      - L2 port buffers
 
-The width is 6.048 + 112.968 + 55.512 + 112.968 + 6.048 = 293.544 um. The
-height is 2.16 + 125.28 + 10.8 + 125.28 + 2.16 = 265.68 um, with a 10.8 um
-channel between the north and south slices that holds no cells.
+The width is 6.048 + 115.992 + 55.512 + 115.992 + 6.048 = 299.592 um. The
+height is 2.16 + 125.28 + 10.8 + 125.28 + 2.16 = 265.68 um, with a channel
+between the north and south slices that holds no cells. The channel is
+10.776 um as built, because the south slices stand 24 nm higher than planned
+to keep their mirrored pins on the M4 tracks.
+
+The floorplan fixes the slices, the leaf arrays, the strips and the pins, and
+global placement places every other cell of the spine. The plan asked for
+the registers at mid height (132.8 um), the ring node at the north end and
+the pass-through stages at one third and two thirds of the height. In the
+routed top they stand as follows (y of the cells, read from the database):
+
+.. list-table:: Spine registers as placed
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Registers
+     - y (um)
+   * - fill registers
+     - 108 to 150
+   * - return register
+     - 90 to 153
+   * - miss port registers
+     - 164 to 187
+   * - ring node output registers
+     - 79 to 88
+   * - both pass-through stages
+     - 9 to 61
 
 Spine width
 ~~~~~~~~~~~
 
 The spine's width comes from its vertical tracks at mid height. About 2,100
 nets of the placed spine cross it there: the line data from the return
-register to the four slices (512), the pass-through between its two stages
-(544) and the spine's own logic. M3, M5 and M7 give 44.6 tracks a micron
+register to the four slices (512), the pass-through (544, which as built
+crosses it between the second stage and the north edge) and the spine's own
+logic. M3, M5 and M7 give 44.6 tracks a micron
 beside the straps and after global routing's 25% derate. At 85% of those
 tracks the nets need 55.4 um, which is rounded up to 55.512 um on the 0.216 um
-grid. The port buses do not run along the spine, because they cross the
-slices on M6 to the registers at mid height.
+grid. The port buses cross the slices on M6 to the spine's edge. The miss
+pins stand up to 64 um north or south of their port registers, so those wires
+then run along the spine (:doc:`design_review`, case L5).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -864,17 +895,43 @@ VDD bumps stand on a 50 um grid from (25, 25) um over the whole die, and VSS
 bumps on the same grid offset by 25 um in x and y. Each bump feeds the M9
 strap points under a 16 um pad. The top's grid runs from M9 through M8, M7
 and M6 to the slices' M5 pins and its own rails. Its M6 straps cross each
-slice at a pitch of 10.8 um a VDD and VSS pair, about 11 pairs over the
-125.28 um slice.
+slice at a pitch of 10.8 um a VDD and VSS pair, 11 or 12 pairs over the
+125.28 um slice. M8 runs every 12.5 um and M9 under the bump columns, and
+:doc:`floorplan_and_budgets` gives every layer of the built grid.
 
 The slice's own IR run is fed at the points where the top's M6 straps cross
 its M5 pins, so the drop along its M5 straps counts in the slice's share. The
-top's IR run loads each slice with its measured full-load cell power plus
-13.5 mW of SRAM (seven arrays at 1.5 mW and the 64x256 at 3 mW), drawn at the
-same M6 crossings. The top's three leaf arrays count 1.5 mW each. The
-``fakeram7_64x28`` tag arrays draw about 1.5 mW over 88 um², or 17 W/mm², so
-they set the pitch of the slice's M5 straps, a VDD and VSS pair every
-2.16 um over the whole slice.
+top's IR run loads each slice with the power of the slice's own sign-off run
+at full load, drawn at the same M6 crossings. That power, 48.1 mW, counts the
+cells (6.9 mW), the arrays by their Liberty views (27.7 mW) and the 13.5 mW of
+SRAM that the requirements add (seven arrays at 1.5 mW and the 64x256 at
+3 mW). The top's three leaf arrays add 1.5 mW each to their Liberty power.
+The ``fakeram7_64x28`` tag arrays draw about 1.5 mW over 88 um², or
+17 W/mm², so they set the pitch of the slice's M5 straps, a VDD and VSS pair
+every 2.16 um over the whole slice.
+
+.. list-table:: IR drop at full load
+   :header-rows: 1
+   :widths: 20 15 15 15 35
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``ptw_slice``
+     - 0.6%
+     - 1.41%
+     - 1.35%
+     - :doc:`/runs/2026-12-20-slice-54`
+   * - ``ptw_top``
+     - 1.8%
+     - 3.67%
+     - 2.77%
+     - :doc:`/runs/2026-12-21-top-second-pass`
+
+Both levels miss their share, and :doc:`design_review` (case L4) gives the
+causes.
 
 Timing budgets
 --------------
@@ -906,7 +963,9 @@ derated.
    * - ``pass_in``, ``pass_out``
      - 500 ps
      - 1111 - 500 - 35 = 576 ps
-     - 92 um from the edge to the nearer stage
+     - 92 um from the edge to the nearer stage as planned. As built, about
+       10 to 60 um to the first stage and 205 to 257 um from the second to
+       the north edge, buffered
    * - ``ring_in_*``, ``ring_out_*``
      - 4 ns
      - 10000 - 4000 - 35 = 5965 ps
@@ -915,13 +974,19 @@ derated.
 The 476 ps of a miss or fill path is before OCV, which takes about 24 ps of
 it. The clock insertion delay at the fill registers also counts against the
 output budget. Between the two pass-through stages the whole cycle, 1076 ps
-after uncertainty, covers 92 um.
+after uncertainty, covers 92 um. In the routed top the ``pass_out`` paths
+keep 146.2 ps of setup slack at SS and the ``pass_in`` paths 71.0 ps, while
+some miss, fill and L2 paths miss setup (:doc:`integration`, section Clocks
+and port budgets).
 
 Every slice output comes from a flop and every slice input goes to a flop, so
 a path between the top and a slice has the full 1076 ps. The top's tree drives
 the slices' clock pins early so that their insertion delay lines up with the
-spine's registers, and flat timing across both levels checks this. In shift
-mode both clocks run at 10 ns.
+spine's registers, and flat timing across both levels checks this. In the
+flat timing of :doc:`/runs/2026-12-21-top-second-pass`, the paths across
+the slices' boundary keep +31.1 ps of setup and +0.7 ps of hold at SS, and at
+FF +351.8 ps of setup and -1.1 ps of hold. In shift mode both clocks run at
+10 ns.
 
 Three single-cycle loops cannot be pipelined: the slice's pick over the 48
 ready bits, its wake-up compare over the 48 walks, and the root gate enable.
@@ -929,8 +994,8 @@ The root gate sits at the top of the slice's clock tree, so its clock arrives
 earlier than the flops' clock by the insertion delay below it, and that delay
 comes off the enable path. The enable is therefore an OR of flops and of small
 compares over flops, the 48 live bits among them, with no other logic. The
-slice meets setup and hold with it after placement and after clock tree
-synthesis.
+routed slice meets setup (+4.0 ps) and hold (+6.1 ps) in every mode and
+corner of its sign-off run (:doc:`/runs/2026-12-20-slice-54`).
 
 Throughput
 ----------
@@ -977,9 +1042,10 @@ Size
 
 The counts below come from synthesis with the project's flow (``make
 synth-slice`` and ``make synth-top``), with the slices as black boxes in the
-top. The slice's eight arrays are its four tag arrays, its data array, its two
-walk-state tables and its line buffer. The top has the three leaf-cache
-arrays, so the block holds 35.
+top, as the sign-off runs of :doc:`/runs/2026-12-21-top-second-pass` count
+them (arrays left out). The slice's eight arrays are its four tag arrays, its
+data array, its two walk-state tables and its line buffer. The top has the
+three leaf-cache arrays, so the block holds 35.
 
 .. list-table:: Cells at synthesis
    :header-rows: 1
@@ -992,25 +1058,25 @@ arrays, so the block holds 35.
      - Arrays
      - Planned cells
    * - ``ptw_slice``
-     - 25,540
+     - 25,533
      - 5,556
      - 50
      - 8
      - 24,000
    * - ``ptw_top``
-     - 21,678
+     - 21,716
      - 6,947
      - 114
      - 3
      - 15,000
    * - Unique
-     - 47,218
+     - 47,249
      -
      -
      - 11
      - 39,000
-   * - Placed, four slices and the top
-     - 123,838
+   * - Four slices and the top
+     - 123,848
      -
      -
      - 35
@@ -1019,10 +1085,13 @@ arrays, so the block holds 35.
 The top's flop count leaves out the four flops of its two reset
 synchronizers. The top was planned at about 5,300 flops and comes out larger
 in both flops and cells, and the slice was planned at about 6,000 flops.
+After scan, the clock tree and repair, the final netlists hold 29,856
+standard cells a slice and 34,096 in the top (taps and fill left out), or
+153,520 in the block.
 
 Most of a slice's size follows ``WALKS``. The first synthesis gave 31,110 cells
 at 64 walks and 25,253 at 48 (run record "First synthesis and the walk
 count"), about 366 cells a walk, and 48 is the value in the accepted range of
 48 to 64 that comes nearest the 24,000 estimate. ``WALKS`` is therefore 48. The state tables stay
-64 deep and the walk index stays 6 bits. The slice's count on the current RTL
-is the 25,540 above. :doc:`floorplan_and_budgets` gives the areas.
+64 deep and the walk index stays 6 bits. The slice's count on the frozen RTL
+is the 25,533 above. :doc:`floorplan_and_budgets` gives the areas.

@@ -25,3 +25,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 54% utilization of the routed slice (115.992 x 125.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 14532

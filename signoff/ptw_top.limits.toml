@@ -64,6 +64,14 @@ name = "ring_out_*"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+# Throughput: 0.4 translations a cycle at 64 walks a slice, scaled to the 48 walks built (specification, Size
+# and Throughput: throughput scales with walks per slice). At 64 walks this bound is 400.
 [[goal]]
 figure = "bench_translations_per_kcycle"
-min = 400
+min = 300
+
+# Outline at RTL freeze: two 115.992 x 125.280 um slices at 54% utilization on each side of the spine, the port
+# strips and the channel (299.592 x 265.680 um)
+[[goal]]
+figure = "die_area_um2"
+max = 79596

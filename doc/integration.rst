@@ -1,0 +1,627 @@
+Integration
+===========
+
+PUMICE-PTW is delivered as one hardened block, ``ptw_top``, which contains
+the four ``ptw_slice`` instances. You place it as a single macro of
+299.592 x 265.680 um in ASAP7. It routes signals on M1 to M7, keeps M8 and M9
+for its power grid, takes its supply from bumps over the whole block, and
+runs on two asynchronous clocks. The ports and their transfer rules are
+specified in :doc:`interface`, and this page gives what you need to place,
+time, power and test the block.
+
+The design is not signed off. The views are those of the best routed
+databases, and every open item is listed at the end of this page with its
+figure. Each figure below names the run that made it:
+
+* "Top second pass" is the top's sign-off run of
+  :doc:`/runs/2026-12-21-top-second-pass` on the working build, whose
+  recorded figures the clean ``make signoff`` build matched within 2%.
+* "Slice at 54%" is the slice's sign-off run on the database of
+  :doc:`/runs/2026-12-20-slice-54`, repeated with the current bench in the
+  top second pass.
+* "Database" figures were read from those two ``final.odb`` files.
+
+Views
+-----
+
+``make handoff`` writes the views of each level into
+``build/handoff/ptw_top`` and ``build/handoff/ptw_slice``. You need only the
+top's views to use the block. The slice's views are for flat timing and for
+a parent that places the slice on its own.
+
+.. list-table:: Hand-off views, each level
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - View
+     - Corners or cases
+     - Notes
+   * - GDS
+     - one
+     - The top's layout contains the slices' layout. The SRAM cells are
+       empty, because the kit's arrays have no layout.
+   * - LEF abstract
+     - one
+     - Pins, obstructions and the M9 supply pins.
+   * - Liberty timing view
+     - SS, TT, FF
+     - Written from the routed design with its extracted parasitics, from
+       constraints without the boundary driver.
+   * - Netlist
+     - one
+     - Verilog, without taps and fill.
+   * - SPEF
+     - SS, TT, FF
+     -
+   * - SDC
+     - ``func``, ``shift``
+     - The port delays resolved against the mean clock arrival at the
+       block's registers (see Clocks and port budgets).
+   * - Timing reports
+     - each mode and corner
+     -
+   * - Power reports
+     - ``full_load``, ``partial_load``, ``idle``
+     - Typical corner, activity from the testbench on the routed netlist.
+   * - IR result
+     - ``full_load``
+     - Static drop on VDD and VSS.
+
+Outline and pins
+----------------
+
+The die is 299.592 x 265.680 um and its core 298.728 x 261.360 um, inset by
+0.432 um at the west and east edges and by 2.16 um at the south and north
+edges. Every signal pin is on a die edge. The placement stage places the
+pins level with their registers inside the regions that the floorplan sets,
+so the bits of a bus are not in index order along the edge. The per-pin
+places are in the LEF.
+
+.. list-table:: Top pins by edge (database)
+   :header-rows: 1
+   :widths: 10 40 10 18 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - West
+     - ``miss_valid``, ``miss_ready``, ``miss_vpn``, ``miss_tag``
+     - 672
+     - M6
+     - y 64.7 to 264.6
+   * - West
+     - ``fill_valid``, ``fill_tag``, ``fill_ppn``, ``fill_size``,
+       ``fill_perm``, ``fill_fault``
+     - 800
+     - M6
+     - y 64.5 to 183.0
+   * - East
+     - ``l2_req_*``, ``l2_rsp_*``
+     - 578
+     - M6
+     - y 78.7 to 157.2
+   * - South
+     - ``pass_in``
+     - 544
+     - M5 (292), M7 (252)
+     - x 128.9 to 171.2
+   * - North
+     - ``pass_out``
+     - 544
+     - M5 (290), M7 (254)
+     - x 129.9 to 171.9
+   * - North
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data``
+     - 36
+     - M5 (20), M7 (16)
+     - x 132.2 to 148.0
+   * - North
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``
+     - 4
+     - M5 (3), M7 (1)
+     - x 163.5 to 169.6
+   * - North
+     - ``scan_in``, ``scan_out``
+     - 96
+     - M5 (74), M7 (22)
+     - x 123.0 to 177.0
+
+Every miss, fill and L2 port has a buffer at its pin, in a 6.048 um strip
+along the west or east edge. A second buffer stands at the spine's edge level
+with the pin, and the wire between the two crosses a slice on M6 without
+repeaters. Both are inserted as ``BUFx4_ASAP7_75t_R`` and may be resized by
+repair (``l2_rsp_id[7]`` has a ``BUFx10_ASAP7_75t_SL`` at its pin). Your routing must stay off the block, because its
+signals use M1 to M7 and its grid M8 and M9 over its whole area.
+
+Clocks and port budgets
+-----------------------
+
+``core_clk`` runs at 1111 ps in ``func`` and at 10 ns in ``shift``.
+``ring_clk`` runs at 10 ns in both modes and is asynchronous to
+``core_clk``. Each port budget below is the delay outside the block, and it
+counts from the mean clock arrival at the block's registers, not from the
+clock pin. Your clock must therefore reach the registers that drive and
+capture these ports at the same time as the block's registers, which means
+that the block's clock pins must be driven earlier than your registers by
+the insertion delay in the table.
+
+.. list-table:: Clock insertion delay, mean arrival at the registers (ps)
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk`` of ``ptw_top``
+     - 576.0
+     - 431.9
+     - 356.9
+     - Top second pass
+   * - ``ring_clk`` of ``ptw_top``
+     - 184.8
+     - 140.8
+     - 118.4
+     - Top second pass
+   * - ``core_clk`` of ``ptw_slice``
+     - 360.4
+     - 265.4
+     - 214.3
+     - Slice at 54%
+
+The port registers stand within 55.6 ps (5% of the period) of the mean,
+except one (66.1 ps at SS, listed below). Inputs are timed with a
+``BUFx4_ASAP7_75t_R`` driving them and outputs with a 10 fF load, so you must
+drive no weaker and load no more. Every input has 0 ps of external hold.
+
+.. list-table:: Port budgets and slack (ps, top second pass)
+   :header-rows: 1
+   :widths: 30 10 12 10 18 20
+
+   * - Ports
+     - Clock
+     - Budget, ``func``
+     - Budget, ``shift``
+     - Worst setup slack, SS
+     - Worst hold slack
+   * - ``miss_valid``, ``miss_vpn``, ``miss_tag`` (in)
+     - core
+     - 600
+     - 5000
+     - -92.0 (``miss_valid``)
+     - -12.4 at SS (``miss_vpn``)
+   * - ``miss_ready`` (out)
+     - core
+     - 600
+     - 5000
+     - +15.2
+     - +96.2 at FF
+   * - ``fill_*`` (out)
+     - core
+     - 600
+     - 5000
+     - -46.6 (``fill_ppn``)
+     - +115.1 at FF
+   * - ``l2_req_ready``, ``l2_rsp_*`` (in)
+     - core
+     - 420
+     - 5000
+     - -11.6 (``l2_req_ready``)
+     - -49.3 at SS (``l2_rsp_id``)
+   * - ``l2_req_valid``, ``l2_req_line``, ``l2_req_id``, ``l2_rsp_ready``
+       (out)
+     - core
+     - 420
+     - 5000
+     - +101.5
+     - +107.5 at FF
+   * - ``pass_in`` (in)
+     - core
+     - 500
+     - 5000
+     - +71.0
+     - +21.8 at FF
+   * - ``pass_out`` (out)
+     - core
+     - 500
+     - 5000
+     - +146.2
+     - +126.5 at FF
+   * - ``ring_in_*`` (in)
+     - ring
+     - 4000
+     - 4000
+     - +5201.5
+     -
+   * - ``ring_out_*`` (out)
+     - ring
+     - 4000
+     - 4000
+     - +5628.9
+     - +138.0 at FF
+   * - ``scan_in``, ``scan_out``
+     - core (bits 46:0), ring (bit 47)
+     - 300
+     - 5000
+     -
+     - -14.6 at SS (``scan_in``)
+
+The slack figures are those of each endpoint's worst path in sign-off's
+timing. The requirements budget no scan port. The 300 ps in ``func`` only
+keeps the chain wires buffered, because ``scan_en`` holds the chains in that
+mode. The resets have no budget. Each is bounded by one period of its own
+clock from the pin, with no hold check.
+
+Until the hold row below is closed, the hold misses on inputs can be covered
+by external hold. A minimum input delay of 50 ps on ``l2_rsp_id``,
+``l2_rsp_data``, ``miss_vpn`` and ``scan_in`` adds 50 ps to every hold path
+from them, which covers each input's miss in the top second pass. Six
+register-to-register hold misses (worst -18.8 ps at SS) stay open.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Assertion
+     - Release
+     - Requirement on you
+   * - ``core_rst_n``
+     - Asynchronous. ``miss_ready`` and ``l2_rsp_ready`` fall at once.
+     - At the second ``core_clk`` edge after the pin rises
+     - ``core_clk`` must run while it is asserted, because every other flop
+       has a synchronous reset. The neighbouring L2 block and the L1 TLBs
+       must be reset with it.
+   * - ``ring_rst_n``
+     - Asynchronous
+     - At the second ``ring_clk`` edge after the pin rises
+     - ``ring_clk`` must run while it is asserted.
+
+You bring the block up in this order, which the testbench uses:
+
+1. Assert both resets with both clocks running.
+2. Release ``ring_rst_n``, then ``core_rst_n``.
+3. Write ROOT over the ring. ``miss_ready`` rises on every port at the edge
+   that sets ``root_valid``, and the block takes no miss before it.
+
+After that, either reset can be applied alone at any time, and
+:doc:`interface` (section Resets) gives the outcome at every port. The bench
+holds the core reset for 25 to 200 ``core_clk`` cycles in ``func``. Shorter
+functional resets have not been simulated.
+
+The L2 must be reset by ``core_rst_n`` so that no return arrives for a read
+issued before the reset. Walk indices are reused after a reset, and an
+older return with the same ``l2_rsp_id`` would be taken as a new walk's line
+(:doc:`design_review`, finding D8). The testbench's L2 model drops its
+reads on a core reset, and the block relies on it.
+
+Pass-through
+------------
+
+The neighbouring L2 block's 544-bit bus enters on ``pass_in`` at the south
+edge and leaves on ``pass_out`` at the north edge exactly two ``core_clk``
+cycles later. A bit sampled at edge n is on ``pass_out`` after edge n+1, so
+your register at the north edge takes it at edge n+2. Both stages run on
+``core_clk`` and have no reset. Bit 543 is the bus's valid bit.
+It is registered every cycle, and it enables the clock of the 543 data flops
+of each stage, so the data bits hold their last value while it is 0, also
+during a core reset. ``pass_out[543]`` is therefore defined two cycles after
+the bus's own block defines ``pass_in[543]``, and not before.
+
+In the routed top both stages stand in the spine's southern 61 um
+(y = 8.6 to 60.5 um, database), and ``pass_out`` is driven from there to the
+north edge through buffers. The 544 output buffers at the north edge are
+where the top's IR drop is worst.
+
+Power and IR
+------------
+
+The block has one supply pair, VDD and VSS, with no power switching. It
+takes them through its M9 straps, which are its supply pins. VDD straps
+stand at x = 25 + 50k um (six) and VSS straps at x = 50 + 50k um (five), each
+4 um wide over the core's height (database). The IR runs feed the block at
+the bumps of this plan, with ideal supplies there.
+
+.. list-table:: Bump plan
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - Net
+     - Centres (um)
+     - Bumps
+     - Pad
+   * - VDD
+     - x = 25 + 50i, y = 25 + 50j (x 25 to 275, y 25 to 225)
+     - 30
+     - 16 um, over a VDD M9 strap
+   * - VSS
+     - x = 50 + 50i, y = 50 + 50j (x 50 to 250, y 50 to 250)
+     - 25
+     - 16 um, over a VSS M9 strap
+
+.. list-table:: Power at TT, 0.7 V
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Run
+   * - Whole block at full load, cells and SRAM
+     - 226.2 mW
+     - Top second pass
+   * - One slice at full load, cells and SRAM
+     - 48.1 mW
+     - Slice at 54%
+   * - Supply current at full load
+     - 323 mA
+     - derived, 226.2 mW / 0.7 V
+   * - Supply current at 1.25 times full load
+     - 404 mA
+     - derived
+   * - Mean current a VDD bump at full load
+     - 10.8 mA
+     - derived, 30 bumps
+
+.. list-table:: Standard-cell power by workload at TT (mW, top second pass)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - ``full_load``
+     - ``partial_load``
+     - ``idle``
+   * - ``ptw_slice``
+     - 6.95
+     - 7.06 (the loaded slice)
+     - 0.24
+   * - ``ptw_top``
+     - 21.56
+     - 2.84
+     - 2.40
+   * - Block, four slices and the top
+     - 49.36
+     - 10.62 (idle slices estimated)
+     - 3.37
+
+The static IR limit is 3% a rail at 1.25 times full-load power, which is
+2.4% at full load. The block's IR runs count it from the bumps and share
+all of it between the two levels, so any drop in your package and bumps
+comes on top and must be held in your own budget.
+
+.. list-table:: IR drop at full load
+   :header-rows: 1
+   :widths: 14 24 12 12 20 18
+
+   * - Level
+     - Share, measured from
+     - VDD
+     - VSS
+     - Worst point
+     - Run
+   * - ``ptw_top``
+     - 1.8%, the bumps to the slice pins and its own cells
+     - 3.67%
+     - 2.77%
+     - ``pass_out`` output buffers, (154.3, 263.3) um
+     - Top second pass
+   * - ``ptw_slice``
+     - 0.6%, the M6 crossings to its cells
+     - 1.41%
+     - 1.35%
+     - tag array ``g_tag[3]``, (9.5, 44.2) um
+     - Slice at 54%
+
+Both levels miss their share and are open. The top's run loads each slice
+with the slice's own full-load power, drawn where the top's M6 straps cross
+the slice's M5 pins.
+
+Scan and test
+-------------
+
+The block has 48 scan chains, each of one clock, so no lock-up latch is
+needed. Shift runs at 100 MHz on both clocks. The four reset synchronizer
+flops are not scanned. ``make check-scan-top`` shifted through every chain
+of the final netlists of the top second pass (48 chains, 29,171 flops).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 30 15 10 25
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Level
+     - Clock
+     - Chains
+     - Flops a chain
+   * - 8:0
+     - ``u_slice_nw``
+     - ``core_clk``
+     - 9
+     - 617 or 618
+   * - 17:9
+     - ``u_slice_sw``
+     - ``core_clk``
+     - 9
+     - 617 or 618
+   * - 26:18
+     - ``u_slice_ne``
+     - ``core_clk``
+     - 9
+     - 617 or 618
+   * - 35:27
+     - ``u_slice_se``
+     - ``core_clk``
+     - 9
+     - 617 or 618
+   * - 46:36
+     - ``ptw_top``
+     - ``core_clk``
+     - 11
+     - 621 or 622
+   * - 47
+     - ``ptw_top``, ring node
+     - ``ring_clk``
+     - 1
+     - 107
+
+.. list-table:: Test controls
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Port
+     - ``func``
+     - ``shift``
+     - Effect at 1
+   * - ``test_mode``
+     - 0
+     - 1
+     - Bypasses both reset synchronizers, so the reset pins reach the flops
+       directly and act at the next edge of each clock.
+   * - ``scan_en``
+     - 0
+     - 1
+     - Selects the scan input of every flop and forces every clock gate on.
+
+Clock-domain crossings
+----------------------
+
+The only crossings are inside the block, between the ring node on
+``ring_clk`` and the control unit on ``core_clk``. Every port is sampled and
+driven on its own clock (the ring ports and ``scan_in[47]``,
+``scan_out[47]`` on ``ring_clk``, every other on ``core_clk``), so you add no
+synchronizer at the boundary. Sign-off found 1,191 crossings in the top, all
+listed, and none in the slice (top second pass).
+
+.. list-table:: Crossings in ``ptw_top``
+   :header-rows: 1
+   :widths: 32 18 22 28
+
+   * - Signal
+     - Direction
+     - Scheme
+     - Constraint
+   * - Request
+     - ring to core
+     - two-flop synchronizer
+     - ``set_max_delay 1111`` with ``-ignore_clock_latency``, no hold check
+   * - Address and write data
+     - ring to core
+     - held until the acknowledge returns
+     - as above
+   * - Acknowledge
+     - core to ring
+     - two-flop synchronizer
+     - as above
+   * - Response data
+     - core to ring
+     - held until the request falls
+     - as above
+   * - ``core_rst_n``, ``ring_rst_n``
+     - pin to each domain
+     - reset synchronizer, asynchronous assertion
+     - one period of the domain's clock, no hold check
+
+Placing the slice on its own
+----------------------------
+
+The top is the slice's parent, and a parent that places ``ptw_slice``
+directly must give it what the top gives it. The slice is 115.992 x
+125.280 um, routes signals on M1 to M5, and has every signal pin on its east
+edge on M4 (database). The line return (``line_valid``, ``line_walk``,
+``line_data``, ``line_credit``) and ``rd_credit`` take y = 6.0 to 55.9 um,
+and every other pin y = 56.0 to 89.2 um. Its supply pins are 52 VDD and 52 VSS
+M5 straps, 0.12 um wide on a 2.16 um pitch over its full height.
+
+* Feed the M5 straps at least as densely as the top, whose M6 straps cross
+  them every 10.8 um a VDD and VSS pair. The slice's 1.41% was measured at
+  those crossings.
+* Drive its ``core_clk`` pin early by the slice's insertion delay in the
+  table above, so that its registers line up with yours.
+* Keep to its port budgets, 500 ps on its inputs and 700 ps on its outputs
+  against its mean clock arrival, with a ``BUFx4_ASAP7_75t_R`` driver and a
+  5 fF load. Every slice input goes to a register, or to its root clock-gate
+  enable, and every output comes from one.
+* Give it the synchronized core reset, as the top does, because the slice has
+  no reset synchronizer.
+
+Typical-only SRAM views
+-----------------------
+
+The kit gives the five SRAM masters a typical Liberty view and an abstract
+only. These figures rest on them and are estimates:
+
+* every setup and hold slack on a path through an SRAM, which takes a 10%
+  derate at every corner, and the SRAMs' minimum period,
+* the slices' timing views, which contain their SRAM paths,
+* SRAM power, which comes from the typical view plus the requirements'
+  1.5 mW an array (3 mW for the 64x256), and with it the total power and
+  both IR results,
+* DRC and LVS, which take the arrays as black boxes by their LEF pins.
+
+The GDS has empty cells for the arrays, so you must merge the real arrays'
+layout, and time and power the block again with their real views.
+
+Open items
+----------
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Item
+     - Figure and run
+     - Pending row
+   * - Top setup on the miss ports
+     - -92.0 ps at SS, ``miss_valid[6]`` to a clock-gate enable, 28
+       endpoints (top second pass)
+     - ``ptw_top:slack:setup/*``
+   * - Top output setup on the fill ports
+     - -46.6 ps at SS, ``fill_ppn[170]``, 12 outputs (top second pass)
+     - ``ptw_top:slack:output_setup/*``
+   * - Top hold on input ports
+     - -49.3 ps at SS, -31.5 ps at TT, -21.6 ps at FF, ``l2_rsp_id[7]``
+       (top second pass)
+     - ``ptw_top:slack:hold/*``
+   * - Top data slew
+     - 325 pins over 320 ps at SS, worst 533.3 ps (top second pass)
+     - ``ptw_top:electrical:slew/*``
+   * - Top clock slew
+     - 96.0 ps at TT against 60 ps, 24 pins (top second pass)
+     - ``ptw_top:clocks:slew/*``
+   * - Top port-register skew
+     - 66.1 ps at SS against 55.6 ps, 1 of 3,240 registers (top second
+       pass)
+     - ``ptw_top:clocks:port_skew/*``
+   * - Top IR drop
+     - 3.67% on VDD, 2.77% on VSS against 1.8% (top second pass)
+     - ``ptw_top:ir:drop/*``
+   * - Top router marker
+     - 1 M2 spacing marker at ``u_leaf.u_entry1_ram``'s pins (top second
+       pass)
+     - ``ptw_top:routing:rules/*``
+   * - Slice IR drop
+     - 1.41% on VDD, 1.35% on VSS against 0.6% (slice at 54%)
+     - ``ptw_slice:ir:drop/*``
+   * - Throughput
+     - 331.9 translations a kilocycle at 48 walks a slice
+       (``+test=full_load``, top second pass), against the target in
+       :doc:`spec`, section Throughput
+     - ``ptw_top:goals:bench_translations_per_kcycle``
+   * - Flat timing
+     - hold -100.1 ps at SS on the whole design and -1.1 ps at FF across
+       the slices' boundary (``make flat-timing``, top second pass)
+     - none, the project's own script
+   * - Crossing entries by generated register names
+     - the entries in ``signoff/ptw_top.toml`` name the netlist's
+       generated registers, which a new synthesis can renumber
+     - none, the check passes on the current netlist
+
+The top's sign-off run also reads the slice's verdict, which is OPEN for the
+slice's IR drop. :doc:`design_review`, section Cases found later, gives the
+cause of each layout, timing and crossing item and the fix where one exists.
