@@ -171,7 +171,7 @@ build/%/route.stamp: build/%/7_global_route.odb flow/stages/route.tcl flow/%/set
 build/%/8_route.odb: build/%/route.stamp
 	$(call flow_stage,route)
 
-build/%/eco.stamp: build/%/8_route.odb flow/stages/eco.tcl flow/stages/eco_apply.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+build/%/eco.stamp: build/%/8_route.odb flow/stages/eco.tcl flow/stages/eco_apply.tcl flow/%/setup.tcl flow/%/eco.tcl flow/lib/eco.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
 	$(flow_stamp)
 
 build/%/9_eco.odb: build/%/eco.stamp

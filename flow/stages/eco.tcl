@@ -1,6 +1,7 @@
 # Timing ECO on the routed design
 
 source flow/lib/views.tcl
+source flow/lib/eco.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set build_dir [level_build_dir $design]
 set report_dir $build_dir/reports
@@ -29,131 +30,15 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and capacitance 
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
   [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 
-# Swap the cells of failing setup paths to SLVT, which keeps every footprint and pin, so no wire changes
-# repair_timing with only its threshold move crashes here, so the swap is done path by path.
-set changes {}
-for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 0} {incr round} {
-  set swaps {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst eq "" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> base]} {
-        continue
-      }
-      if {[llength [get_lib_cells -quiet */${base}SL]] > 0} {
-        dict set swaps [get_full_name $inst] ${base}SL
-      }
-    }
-  }
-
-  # Swap once the paths are read, because a swap invalidates the paths found
-  if {[dict size $swaps] == 0} {
-    break
-  }
-  dict for {name master} $swaps {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-    dict set changes $name $master
-  }
-}
-puts [format "eco: %d cells swapped to SLVT, setup %.1f ps" [dict size $changes] [expr {[sta::worst_slack_cmd max] * 1e12}]]
-
-# Slow the drivers of hold paths within 15 ps of failing by one threshold flavour, where setup keeps 50 ps
-# Sign-off extracts its own parasitics and also checks the typical corner, where such paths failed by up to 7 ps.
-set slower {SL L L R}
-set candidates {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -slack_max 15] {
-  foreach pin [[$path_end path] pins] {
-    if {[get_property $pin direction] ne "output" || [$pin instance] eq ""} {
-      continue
-    }
-    set inst [$pin instance]
-    if {[string match clk* [get_full_name $inst]] ||
-        ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $inst ref_name] -> base flavour]} {
-      continue
-    }
-    lappend candidates [list [get_full_name $inst] ${base}[dict get $slower $flavour] [get_full_name $pin]]
-    break
-  }
-}
-
-# Read the setup slack only once the paths are read, because a timing update invalidates them
-set swaps {}
-foreach candidate $candidates {
-  lassign $candidate name master pin
-  if {[llength [get_lib_cells -quiet */$master]] > 0 && [get_property [get_pins $pin] slack_max] >= 50} {
-    dict set swaps $name $master
-  }
-}
-dict for {name master} $swaps {
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-  dict set changes $name $master
-}
-set slowed [dict size $swaps]
-puts [format "eco: %d hold path drivers slowed, setup %.1f ps, hold %.1f ps" $slowed \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
-# Speed up the delay buffers ahead of port registers whose clock comes late
-# Sign-off bounds the spread of the port registers' clock arrivals at the slow corner (5% of the period about their
-# mean). The tree builder delays the few free registers by a chain of delay buffers to line them up with the gated
-# ones, and on the slice that chain put two port registers 59 ps after the mean. Each late register's delay buffers
-# go to SLVT, nearest the register first, until its arrival is within 40 ps of the mean.
-# Each search's paths are read before the next search, which frees them; a path lists its pins from the endpoint.
-set port_registers {}
-foreach {side option ports} [list end -from [all_inputs -no_clocks] start -to [all_outputs]] {
-  foreach path_end [find_timing_paths $option $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pins [[$path_end path] pins]
-    set inst [[lindex $pins [expr {$side eq "end" ? 0 : "end"}]] instance]
-    if {$inst ne "" && [regexp {^S?DF} [get_property $inst ref_name]]} {
-      dict set port_registers [get_full_name $inst] 1
-    }
-  }
-}
-set arrivals {}
-foreach name [dict keys $port_registers] {
-  set clock_pin [get_pins -quiet $name/CLK]
-  if {$clock_pin ne ""} {
-    dict set arrivals $name [get_property $clock_pin arrival_max_rise]
-  }
-}
-set sped 0
-if {[dict size $arrivals] > 0} {
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  dict for {name arrival} $arrivals {
-    if {$arrival <= $mean + 40} {
-      continue
-    }
-    set buffers {}
-    set net [get_nets -of_objects [get_pins $name/CLK]]
-    while {[llength $net] == 1} {
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} {
-        break
-      }
-      if {[string match delaybuf_* [get_full_name [$driver instance]]]} {
-        lappend buffers [$driver instance]
-      }
-      set net [get_nets -quiet -of_objects [get_pins [get_full_name [$driver instance]]/A]]
-    }
-    foreach buffer $buffers {
-      if {[get_property [get_pins $name/CLK] arrival_max_rise] <= $mean + 40} {
-        break
-      }
-      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $buffer ref_name] -> base]} {
-        replace_cell $buffer [lindex [get_lib_cells */${base}SL] 0]
-        dict set changes [get_full_name $buffer] ${base}SL
-        incr sped
-      }
-    }
-  }
-  puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d delay buffers sped up" \
-    [dict size $arrivals] $mean $sped]
-}
+# Run the level's repair steps, which gather their swaps in eco_changes
+set eco_changes {}
+source flow/$::env(LEVEL)/eco.tcl
 
 # Write the changes and report what is left
 # The incremental router loses pin access points on this design (DRT-1231), so what swaps cannot mend stays for
 # the next placement.
 set stream [open $build_dir/eco_changes.txt w]
-dict for {name master} $changes {
+dict for {name master} $eco_changes {
   puts $stream "$name $master"
 }
 close $stream
@@ -163,4 +48,4 @@ report_tns -digits 1 >> $report_dir/eco_wns.txt
 report_worst_slack -max -digits 1 >> $report_dir/eco_wns.txt
 report_worst_slack -min -digits 1 >> $report_dir/eco_wns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
-puts "eco: [dict size $changes] changes written, [exec cat $report_dir/eco_wns.txt]"
+puts "eco: [dict size $eco_changes] changes written, [exec cat $report_dir/eco_wns.txt]"
