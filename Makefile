@@ -12,6 +12,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/ir.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 
 .PHONY: ci function-slice function-top
 

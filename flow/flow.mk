@@ -104,14 +104,6 @@ $(TOP)/ptw_top.lef $(TOP)/ptw_top_SS.lib $(TOP)/ptw_top_TT.lib $(TOP)/ptw_top_FF
 
 .PRECIOUS: build/%/abstract.stamp build/%/model.sdc
 
-# Hand-off views of a level: layout, abstract, timing views, netlist, parasitics and constraints
-.PHONY: handoff-slice handoff-top
-handoff-slice: $(SLICE)/final.gds $(SLICE)/ptw_slice.lef
-	ls -l $(SLICE)/final.gds $(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_*.lib $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc
-
-handoff-top: $(TOP)/final.gds $(TOP)/ptw_top.lef
-	ls -l $(TOP)/final.gds $(TOP)/ptw_top.lef $(TOP)/ptw_top_*.lib $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc
-
 # Continuous integration: the slice through global placement, then the flow's own checks
 build/%/ci.txt: build/%/4_global_place.odb flow/stages/ci_checks.tcl constraints/%.func.sdc
 	env LEVEL=$* $(FLOW_OPENROAD) flow/stages/ci_checks.tcl 2>&1 | tee build/$*/logs/ci_checks.log | grep "^ci:"
