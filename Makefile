@@ -44,7 +44,7 @@ pictures: $(TOP)/final.odb $(SLICE)/final.odb
 # Every step runs even after an earlier one failed, and the target fails if any did.
 SIGNOFF_THREADS := 8
 SIGNOFF_STEPS := signoff-slice signoff-top check-scan-slice check-scan-top check-four-state-slice check-four-state-top \
-	flat-timing power-slice power-top
+	flat-timing clock-report power-slice power-top
 .PHONY: signoff signoff-slice signoff-top
 
 signoff-slice: $(SLICE)/final.gds

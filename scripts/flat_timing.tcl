@@ -6,6 +6,7 @@ set no_spef [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF) eq "1"}]
 set max_unannotated [expr {[info exists ::env(MAX_UNANNOTATED)] ? $::env(MAX_UNANNOTATED) : 10}]
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
 set slice_master ptw_slice
+set slice_clock_port core_clk
 set srams {fakeram7_128x64 fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
 set slice_srams {fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
 
@@ -30,6 +31,21 @@ proc need {path} {
     fail "missing input $path"
   }
   return $path
+}
+
+# Read one figure from a level's own sign-off report
+proc own_figure {level key} {
+  set path $::signoff_dir/$level/report.json
+  if {![file readable $path]} {
+    return "no report"
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp "\"$key\": (\[-0-9.eE+\]+)" $text -> value]} {
+    return "not in report"
+  }
+  return [format "%.1f" [expr {$value * 1000}]]
 }
 
 # Check the inputs before reading anything
@@ -135,11 +151,41 @@ if {!$no_spef} {
 # Read the top's functional constraints on the built tree
 # A synthesized netlist has no tree, so its clocks stay ideal.
 set ::clock_tree_built [expr {!$no_spef}]
-read_sdc $sdc
+
+# Tie the slices' clock inputs and the top's SRAM clock pins low while the constraints are read
+# The top's own sign-off run sees the slices and SRAMs as macros and counts only the top's registers
+# in the mean clock arrival, so the port budgets must count from that mean here too.
+set hidden_clock_pins {}
 if {!$no_spef} {
+  foreach slice $slices {
+    set loads [get_pins -of_objects [get_nets $slice/$slice_clock_port]]
+    if {![llength $loads]} {
+      fail "no cell inside $slice takes $slice_clock_port"
+    }
+    lappend hidden_clock_pins {*}$loads
+  }
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[get_property [$pin instance] ref_name] in $srams && [lsearch -exact $slices [lindex [split $name /] 0]] < 0} {
+      lappend hidden_clock_pins $pin
+    }
+  }
+  set_case_analysis 0 $hidden_clock_pins
+}
+if {[catch {read_sdc $sdc} message]} {
+  fail "read_sdc $sdc: $message"
+}
+
+# Report the mean the port budgets count from, then release the hidden pins
+if {!$no_spef} {
+  foreach clock {core_clk ring_clk} {
+    say [format "port budgets on %s count from the top's mean arrival %.1f ps (top's own sign-off %s ps)" \
+      $clock [mean_clock_arrival $clock] [own_figure ptw_top clock_arrival_${clock}_func_$corner\_ns]]
+  }
+  unset_case_analysis $hidden_clock_pins
   set_propagated_clock [all_clocks]
 }
-say "clocks [expr {$no_spef ? {ideal} : {propagated}}]"
+say "clocks [expr {$no_spef ? {ideal} : {propagated}}], [llength $hidden_clock_pins] clock pins hidden while the constraints were read"
 
 # Keep the 10% derate of the slice's typical-only SRAM views, as in the slice's own constraints
 set slice_sram_cells [get_lib_cells [lmap sram $slice_srams {string cat */ $sram}]]
@@ -181,21 +227,6 @@ foreach side {max min} {
   dict set inside $side [expr {[llength $paths] ? [[lindex $paths 0] slack] : "none"}]
 }
 
-# Compare with each level's own sign-off slack
-proc own_slack {level word} {
-  set path $::signoff_dir/$level/report.json
-  if {![file readable $path]} {
-    return "no report"
-  }
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  if {![regexp "\"${word}_slack_func_$::corner\_ns\": (\[-0-9.eE+\]+)" $text -> value]} {
-    return "not in report"
-  }
-  return [format "%.1f" [expr {$value * 1000}]]
-}
-
 proc ps {value} {
   return [expr {[string is double -strict $value] ? [format "%.1f" [sta::time_sta_ui $value]] : $value}]
 }
@@ -206,7 +237,8 @@ say [format "%-22s %8s %8s" "flat, whole design" [format %.1f $setup_wns] [forma
 say [format "%-22s %8s %8s" "flat, across slices" [ps [dict get $crossing max]] [ps [dict get $crossing min]]]
 say [format "%-22s %8s %8s" "flat, inside slices" [ps [dict get $inside max]] [ps [dict get $inside min]]]
 foreach level {ptw_slice ptw_top} {
-  say [format "%-22s %8s %8s" "$level own" [own_slack $level setup] [own_slack $level hold]]
+  say [format "%-22s %8s %8s" "$level own" [own_figure $level setup_slack_func_$corner\_ns] \
+    [own_figure $level hold_slack_func_$corner\_ns]]
 }
 foreach level {ptw_slice ptw_top} {
   if {!$no_spef && ![file readable $signoff_dir/$level/report.json]} {

@@ -49,3 +49,45 @@ flat-timing-fails:
 	  TOP_NETLIST=build/ptw_top/1_synth.v $(FLAT_STA) > $(FLAT_DIR)/fails/unlinked.log 2>&1
 	@grep "FAIL SS: .* have no Liberty cell" $(FLAT_DIR)/fails/unlinked.txt
 	@echo "flat-timing-fails: both inputs failed, as they must"
+
+# Clock insertion and skew, one session a level and corner
+CLOCK_DIR := build/clock-report
+CLOCK_CORNERS := SS TT FF
+CLOCK_TIMEOUT ?= 3600
+CLOCK_STA = timeout $(CLOCK_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/clock_report.tcl
+CLOCK_SLICE = SIGNOFF_DIR=$(FLAT_SIGNOFF) SLICE_NETLIST=$(FLAT_SIGNOFF)/ptw_slice/layout/final.v
+
+.PHONY: clock-report clock-report-fails
+
+# Report the slice alone and the flat design at each corner; a session passes only on its last line
+clock-report:
+	@mkdir -p $(CLOCK_DIR); \
+	failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for scope in slice flat; do \
+	    echo "clock-report: $$corner $$scope"; \
+	    part=$(CLOCK_DIR)/$$corner.$$scope; \
+	    env SCOPE=$$scope CORNER=$$corner REPORT=$$part.txt $(CLOCK_SLICE) SLICE_SPEF=$(FLAT_SIGNOFF)/ptw_slice/parasitics/$$corner.spef \
+	      SDC=constraints/ptw_$${scope/flat/top}.func.sdc TOP_NETLIST=$(FLAT_SIGNOFF)/ptw_top/layout/final.v \
+	      TOP_SPEF=$(FLAT_SIGNOFF)/ptw_top/parasitics/$$corner.spef $(CLOCK_STA) 2>&1 | tee $$part.log | sed -nu 's/^clock_report: /  /p'; \
+	    grep -q "^clock_report: PASS $$scope $$corner$$" $$part.log || failed=1; \
+	  done; \
+	done; \
+	for corner in $(CLOCK_CORNERS); do cat $(CLOCK_DIR)/$$corner.slice.txt $(CLOCK_DIR)/$$corner.flat.txt; done > $(CLOCK_DIR)/report.txt; \
+	echo "clock-report: $(CLOCK_DIR)/report.txt"; \
+	exit $$failed
+
+# Show that the report fails on a missing parasitics file and on a clock stopped at its port
+clock-report-fails:
+	@mkdir -p $(CLOCK_DIR)/fails
+	@echo "clock-report-fails: missing slice parasitics"
+	@! env SCOPE=slice CORNER=SS REPORT=$(CLOCK_DIR)/fails/missing_spef.txt $(CLOCK_SLICE) SLICE_SPEF=$(CLOCK_DIR)/fails/none.spef \
+	  SDC=constraints/ptw_slice.func.sdc $(CLOCK_STA) > $(CLOCK_DIR)/fails/missing_spef.log 2>&1
+	@grep "FAIL slice SS: missing input" $(CLOCK_DIR)/fails/missing_spef.txt
+	@echo "clock-report-fails: slice constraints with core_clk held at 0, so that no flip-flop is clocked"
+	@printf 'source constraints/ptw_slice.func.sdc\nset_case_analysis 0 [get_ports core_clk]\n' > $(CLOCK_DIR)/fails/stopped_clock.sdc
+	@! env SCOPE=slice CORNER=SS REPORT=$(CLOCK_DIR)/fails/stopped_clock.txt $(CLOCK_SLICE) \
+	  SLICE_SPEF=$(FLAT_SIGNOFF)/ptw_slice/parasitics/SS.spef SDC=$(CLOCK_DIR)/fails/stopped_clock.sdc \
+	  $(CLOCK_STA) > $(CLOCK_DIR)/fails/stopped_clock.log 2>&1
+	@grep "FAIL slice SS: no flip-flop" $(CLOCK_DIR)/fails/stopped_clock.txt
+	@echo "clock-report-fails: both inputs failed, as they must"
