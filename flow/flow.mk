@@ -59,7 +59,7 @@ build/%/3_pdn.odb: build/%/pdn.stamp
 	$(call flow_stage,pdn)
 
 # Global placement
-build/%/global_place.stamp: build/%/3_pdn.odb flow/stages/global_place.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+build/%/global_place.stamp: build/%/3_pdn.odb flow/stages/global_place.tcl flow/%/setup.tcl $$(wildcard flow/$$*/bands.tcl) constraints/%.func.sdc $(FLOW_LIB) FORCE
 	$(flow_stamp)
 
 build/%/4_global_place.odb: build/%/global_place.stamp
@@ -96,10 +96,10 @@ define flow_views
 done
 endef
 
-$(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_SS.lib $(SLICE)/ptw_slice_TT.lib $(SLICE)/ptw_slice_FF.lib &: $(SLICE)/abstract.stamp
+$(SLICE)/ptw_slice.lef $(SLICE)/ptw_slice_SS.lib $(SLICE)/ptw_slice_TT.lib $(SLICE)/ptw_slice_FF.lib $(SLICE)/ptw_slice_SS.clock &: $(SLICE)/abstract.stamp
 	$(call flow_views,ptw_slice)
 
-$(TOP)/ptw_top.lef $(TOP)/ptw_top_SS.lib $(TOP)/ptw_top_TT.lib $(TOP)/ptw_top_FF.lib &: $(TOP)/abstract.stamp
+$(TOP)/ptw_top.lef $(TOP)/ptw_top_SS.lib $(TOP)/ptw_top_TT.lib $(TOP)/ptw_top_FF.lib $(TOP)/ptw_top_SS.clock &: $(TOP)/abstract.stamp
 	$(call flow_views,ptw_top)
 
 .PRECIOUS: build/%/abstract.stamp build/%/model.sdc
@@ -144,6 +144,8 @@ build/%/cts.stamp: build/%/5_place.odb flow/stages/cts.tcl flow/%/setup.tcl flow
 
 build/%/6_cts.odb: build/%/cts.stamp
 	$(call flow_stage,cts)
+
+$(TOP)/cts.stamp: $(SLICE)/ptw_slice_SS.clock
 
 .PRECIOUS: build/%/cts.stamp build/%/6_cts.odb
 .PHONY: cts-slice cts-top

@@ -18,23 +18,16 @@ module ptw_top_ports (
   logic [15:0] ready;
   logic [15:0] accept;
   logic [15:0] valid_next;
-  logic status_clk;
 
-  // Take a miss into a free register. The ready flops reset high, because
-  // their gate stops after reset, and the reset term keeps miss_ready low.
+  // Take a miss into a free register
   assign miss_ready = ready & {16{rst_n & root_valid}};
   assign accept = miss_valid & miss_ready;
   assign valid_next = accept | (port_valid & ~grant);
 
   // Track occupancy
-  ptw_clock_gate u_status_gate (
-    .clk(clk),
-    .enable((accept != '0) | (grant != '0) | !rst_n),
-    .scan_en(scan_en),
-    .gated_clk(status_clk)
-  );
-
-  always_ff @(posedge status_clk) begin
+  // These 32 flops run ungated. A gate enabled from miss_valid took the port's whole input budget into its enable
+  // and was clocked at the root of its branch, about 150 ps before the port registers.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= '0;
       ready <= '1;

@@ -239,7 +239,11 @@ if {[info exists ::env(SLICE_SOURCES)]} {
 # Place the bumps of the bump plan over the die
 set bump_pitch 50.0
 set pad 16.0
-set first_bump [dict create VDD 25.0 VSS 50.0]
+set first_bump [dict create]
+foreach net {VDD VSS} {
+  set prefix [string tolower $net]
+  dict set first_bump $net [list [number flow/ptw_top/pdn.tcl ${prefix}_bump_x] [number flow/ptw_top/pdn.tcl ${prefix}_bump_y]]
+}
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -249,8 +253,8 @@ foreach net {VDD VSS} other {VSS VDD} {
   set m9 [straps $net M9]
   set other_m9 [straps $other M9]
   set bumps 0
-  for {set bump_x [dict get $first_bump $net]} {$bump_x + $pad / 2 <= $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-    for {set bump_y [dict get $first_bump $net]} {$bump_y + $pad / 2 <= $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+  for {set bump_x [lindex [dict get $first_bump $net] 0]} {$bump_x + $pad / 2 <= $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y [lindex [dict get $first_bump $net] 1]} {$bump_y + $pad / 2 <= $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
       incr bumps
       set pad_left [expr {$bump_x - $pad / 2}]
       set pad_right [expr {$bump_x + $pad / 2}]

@@ -85,11 +85,11 @@ stage = "layout"
 reason = "the placement stage swaps every flop for its scan twin and stitches the chains, which the RTL leaves tied off"
 
 # Register handshake between the ring and core domains (PUMICE-PTW architecture, section Clocks, resets and test).
-# The names are the top netlist's registers as sign-off printed them in its first whole run; synthesis gives the
-# handshake's registers no names of their own.
+# Synthesis names these flops after the wires they drive (request_reg, request_data_reg[0] and so on), and the scan
+# swap at placement keeps each flop's name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["_38017_", "_38036_"]
+from = ["request_reg", "acknowledge_reg"]
 reason = "the request (ring to core) and the acknowledge (core to ring), each into a two-flop synchroniser"
 
 [[crossing]]
@@ -99,22 +99,5 @@ reason = "each reset asserts asynchronously and releases through its own two-flo
 
 [[crossing]]
 scheme = "qualified"
-# The ring chain's last register drives the net that scan stitching named scan_out[47].
-from = [
-  "scan_out[47]",
-  "_36465_", "_36476_", "_36487_", "_36498_", "_36509_", "_36520_", "_36531_", "_36542_",
-  "_36553_", "_36564_", "_36575_", "_36586_", "_36597_", "_36608_", "_36619_", "_36630_",
-  "_36641_", "_36652_", "_36663_", "_36674_", "_36685_", "_36696_", "_36707_", "_36718_",
-  "_36729_", "_36740_", "_36751_", "_36762_", "_36773_", "_36784_", "_36795_", "_36806_",
-  "_36817_", "_36828_", "_36839_", "_36850_", "_36861_", "_36872_", "_36883_", "_36894_",
-  "_37483_", "_37484_", "_37486_", "_37487_", "_37488_", "_37489_", "_37490_", "_37491_",
-  "_37492_", "_37493_", "_37494_", "_37495_", "_37497_", "_37498_", "_37499_", "_37500_",
-  "_37501_", "_37502_", "_37503_", "_37504_", "_37505_", "_37506_", "_37508_", "_37509_",
-  "_37510_", "_37511_", "_37512_", "_37513_", "_37514_", "_37515_", "_37516_", "_37517_",
-  "_37519_", "_37520_", "_37521_", "_37522_", "_37523_", "_37524_", "_37525_", "_37526_",
-  "_37527_", "_37997_", "_37998_", "_37999_", "_38000_", "_38001_", "_38002_", "_38003_",
-  "_38004_", "_38005_", "_38006_", "_38007_", "_38008_", "_38009_", "_38010_", "_38011_",
-  "_38012_", "_38013_", "_38014_", "_38015_", "_38016_", "_38025_", "_38026_", "_38027_",
-  "_38028_", "_38029_", "_38030_", "_38031_", "_38032_",
-]
+from = ["request_write_reg", "request_addr_reg", "request_data_reg", "response_data_reg"]
 reason = "the ring node holds request, address and data until the acknowledge returns, and the core takes them only on the synchronised request; the core holds the response until the request falls, and the ring takes it on the synchronised acknowledge"

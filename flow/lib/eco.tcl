@@ -71,21 +71,26 @@ proc slow_hold_drivers {} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-# Speed up the delay buffers ahead of port registers whose clock comes late
-# Sign-off bounds the spread of the port registers' clock arrivals at the slow corner (5% of the period about their
-# mean). The tree builder delays the few free registers by a chain of delay buffers to line them up with the gated
-# ones, and on the slice that chain put two port registers 59 ps after the mean. Each late register's delay buffers
-# go to SLVT, nearest the register first, until its arrival is within 40 ps of the mean.
-proc speed_up_port_clocks {} {
-  # Each search's paths are read before the next search, which frees them; a path lists its pins from the endpoint.
+# Bring port registers whose clock comes more than 40 ps from the port registers' mean back toward it
+# Sign-off bounds the spread of the clock arrivals at every register on a port path at the slow corner (5% of the
+# period about their mean). The tree builder delays the few free registers by a chain of delay buffers to line them
+# up with the gated ones, and on the slice that chain put two port registers 59 ps after the mean; a leaf reached by
+# a long detour put another 95 ps late. The buffers on a late register's clock path go to SLVT, nearest the
+# register first, until its arrival is within 40 ps of the mean; an early register's nearest buffers go one flavour
+# slower. A buffer near the root moves many registers, so only the three nearest the register are swapped.
+proc balance_port_clocks {} {
   set port_registers {}
-  foreach {side option ports} [list end -from [all_inputs -no_clocks] start -to [all_outputs]] {
-    foreach path_end [find_timing_paths $option $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-      set pins [[$path_end path] pins]
-      set inst [[lindex $pins [expr {$side eq "end" ? 0 : "end"}]] instance]
-      if {$inst ne "" && [regexp {^S?DF} [get_property $inst ref_name]]} {
-        dict set port_registers [get_full_name $inst] 1
-      }
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {rst_n$|^scan_en$|^test_mode$} [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [$pin instance]
+    if {$inst ne "" && [regexp {^S?DF} [get_property $inst ref_name]]} {
+      dict set port_registers [get_full_name $inst] 1
     }
   }
   set arrivals {}
@@ -100,33 +105,40 @@ proc speed_up_port_clocks {} {
   }
 
   set sped 0
+  set slowed 0
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   dict for {name arrival} $arrivals {
-    if {$arrival <= $mean + 40} {
+    if {abs($arrival - $mean) <= 40} {
       continue
     }
     set buffers {}
     set net [get_nets -of_objects [get_pins $name/CLK]]
-    while {[llength $net] == 1} {
+    while {[llength $net] == 1 && [llength $buffers] < 3} {
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} {
         break
       }
-      if {[string match delaybuf_* [get_full_name [$driver instance]]]} {
-        lappend buffers [$driver instance]
-      }
+      lappend buffers [$driver instance]
       set net [get_nets -quiet -of_objects [get_pins [get_full_name [$driver instance]]/A]]
     }
     foreach buffer $buffers {
-      if {[get_property [get_pins $name/CLK] arrival_max_rise] <= $mean + 40} {
+      set now [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {abs($now - $mean) <= 40} {
         break
       }
-      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $buffer ref_name] -> base]} {
+      if {$now > $mean && [regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $buffer ref_name] -> base]} {
         swap_cell [get_full_name $buffer] ${base}SL
         incr sped
+      } elseif {$now < $mean && [regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $buffer ref_name] -> base flavour]} {
+        swap_cell [get_full_name $buffer] ${base}[dict get {SL L L R} $flavour]
+        incr slowed
       }
     }
   }
-  puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d delay buffers sped up" \
-    [dict size $arrivals] $mean $sped]
+  set spread 0.0
+  foreach name [dict keys $arrivals] {
+    set spread [expr {max($spread, abs([get_property [get_pins $name/CLK] arrival_max_rise] - $mean))}]
+  }
+  puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d clock buffers sped up and %d slowed, widest %.1f ps from the mean" \
+    [dict size $arrivals] $mean $sped $slowed $spread]
 }

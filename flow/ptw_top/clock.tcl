@@ -40,7 +40,7 @@ puts "clock: $moved top sinks behind core_clk_top_root"
 
 # Build the tree from LVT buffers, sinks clustered near their registers
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -apply_ndr none -dont_use_dummy_load
 
 # Hang the arrays on the register tree next to them
 attach_clock_pins $array_clocks
@@ -63,3 +63,58 @@ foreach pair $array_clocks {
   }
 }
 buffer_clock_pins $array_clocks BUFx12f_ASAP7_75t_L
+
+# Line the slices' registers up with the top's own by taking delay buffers off the top's branch
+# The tree builder balances a slice's clock pin by the clock tree paths of its timing view, whose span (289 to 443 ps
+# at SS) is wider than where the slice's registers sit. In the second pass the slices' registers were clocked 67 ps
+# before the spine's at SS (flat timing), which took that much from the setup of every path into a slice and from
+# the hold of every path out of one. The slice's abstract stage writes the mean late arrival at its registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stream [open build/ptw_slice/ptw_slice_SS.clock]
+set slice_latency [lindex [read $stream] 1]
+close $stream
+set top_arrivals {}
+foreach pin [get_pins */CLK] {
+  if {[regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == ptw_slice"] -filter "name == core_clk"]
+set slice_mean [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property $pin arrival_max_rise}]] / [llength $slice_pins] + $slice_latency}]
+set shift [expr {$top_mean - $slice_mean}]
+puts [format "clock: top registers at %.1f ps, slices' registers at %.1f ps, %.1f ps apart" $top_mean $slice_mean $shift]
+
+# Take the delay buffers nearest the top's root buffer off while their delay fits in the difference
+set removed 0
+set saved 0.0
+set net [[$top_root findITerm A] getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+    break
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+  if {$saved + $delay > $shift} {
+    break
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $input_net
+  set saved [expr {$saved + $delay}]
+  incr removed
+}
+puts [format "clock: %d delay buffers taken off the top's branch, %.1f ps" $removed $saved]

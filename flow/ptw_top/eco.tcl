@@ -6,5 +6,5 @@ swap_setup_paths
 # Slow the drivers of near-failing hold paths
 slow_hold_drivers
 
-# Speed up the delay buffers of late port registers
-speed_up_port_clocks
+# Bring the port registers' clocks toward their mean
+balance_port_clocks

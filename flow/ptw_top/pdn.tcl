@@ -14,13 +14,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Add M6 straps, one pair every 10.8 um, which cross the slices' M5 pins
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# Add M6 straps, one pair every 5.4 um, which cross the slices' M5 pins
+# The slice's own drop is counted from these crossings, and at a 10.8 um pitch the slice's 0.12 um M5 straps carried
+# its tag arrays' current up to 5.4 um (6.8 mV of the slice's 9.9 mV).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Add M7 to M9 up to the bumps
-# VDD bumps stand on a 50 um grid from (25, 25) and VSS bumps 25 um further in x and y, so the M9 straps of each net
-# run under them, and every fourth M8 strap of a net crosses its bumps.
+# The bumps of each net stand on a 50 um grid, VSS 25 um west and north of VDD. A VDD column lies on the die's
+# vertical centre line over the spine, and the top VSS row stands as near the north edge as a 16 um pad allows,
+# next to the pass-through's output stage. The M9 straps of each net run under its bumps, and every fourth M8
+# strap of VDD crosses its bump rows.
+set vdd_bump_x 49.796
+set vdd_bump_y 32.68
+set vss_bump_x 24.796
+set vss_bump_y 57.68
 set core_box [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core_box xMin]]
 set core_y [ord::dbu_to_microns [$core_box yMin]]
@@ -29,17 +37,22 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 12.5 -offse
 # M8 straps every 12.5 um keep the current's path on the narrow M7 straps short. At a 50 um pitch the three leaf-cache
 # arrays by the north edge (about 12 mW) drew their current up to 40 um along M7 to the bump row, and the drop reached
 # 6.2%. Neither M8 nor M9 carries signals, so their straps are wide.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset [expr {12.5 - $core_y}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 21.0 -pitch 50 -offset [expr {25 - $core_x}] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset [expr {fmod($vdd_bump_y, 12.5) - $core_y}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 21.0 -pitch 50 -offset [expr {$vss_bump_x - $core_x}] -starts_with GROUND
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules, so their cut pitch is widened.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the slices' M5 pins and the arrays' M4 rails
+# Join the slices' M5 pins
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells ptw_slice
 add_pdn_connect -grid slices -layers {M5 M6}
+
+# Join the arrays' M4 rails to M5 straps twice as dense as the core's
+# The three leaf-cache arrays draw about 4 mW each at the north edge, which held the top's worst drop.
 define_pdn_grid -name arrays -voltage_domains CORE -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid arrays -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid arrays -layers {M4 M5}
+add_pdn_connect -grid arrays -layers {M5 M6}
 
 pdngen

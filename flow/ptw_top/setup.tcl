@@ -15,6 +15,11 @@ set max_route_layer M7
 set place_density 0.45
 # The ports stand beyond the slices, so global placement ignores them, or it crowds the port logic against the slices and diverges.
 set place_options {-skip_io}
+# Each compute-unit port's registers stand in a band of the spine's west edge during global placement, level with
+# the port's pins. Left to the placer, all sixteen ports' registers gathered in 22 um of height and the pins spread
+# over 200 um, so the port wires ran up to 120 um along the spine after crossing the slice.
+set place_groups flow/ptw_top/bands.tcl
+set port_band_width 8.64
 # Repair reads the return data's driver slews below the limit that timing reports (355 ps against 320 ps) and leaves
 # them, so it repairs to a fifth below the limit.
 set repair_design_options {-slew_margin 20}
@@ -25,8 +30,8 @@ set legalize_options {-max_displacement {120 120}}
 set scan_chains {core_clk {36 37 38 39 40 41 42 43 44 45 46} ring_clk {47}}
 
 # Global route capacity left to the router's detailed work, by layer
-# Global routing counts only about 40% of M6's tracks over a slice, where the port wires cross on M6, so M6 takes
-# no further derate.
+# M6 takes no derate, because the port wires cross the slices on it in straight runs without vias, and global
+# routing counts all of its tracks there.
 set route_adjustments {M2-M7 0.25 M6 0.0}
 
 # Lay clock nets straight whose global routes reach over 10 um beyond their pins
@@ -38,9 +43,13 @@ set route_clock_reach 10
 # (281 V6.S.1-2-3 markers, all on signal nets).
 set route_cut_spacing {V6 0.045}
 
-# Hold is repaired at the clock stage and by the ECO, because hold repair on the congested top's routed guides took
-# an hour on one thread
+# Hold is repaired at the clock stage and by the ECO, because hold repair on the top's routed guides found 1,675
+# endpoints and ran for over 20 minutes on one thread without finishing
 set route_hold_repair 0
+
+# Delay the input ports' hold paths on the final global route to 20 ps of slack
+# In the second pass they missed hold at sign-off by up to 49 ps at SS after repair on placement estimates.
+set route_port_hold_margin 20
 
 # Route globally again after repair and legalization, rather than mending the touched routes
 # On the top the incremental route after legalization ran for over 35 minutes in its maze stage without an end,

@@ -21,3 +21,18 @@ if {$corner eq "SS"} {
 
 # Write the timing view of this corner
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+
+# Write the mean late clock arrival at the level's registers for this corner, which the parent's tree lines up with its own
+set arrivals {}
+foreach pin [get_pins */CLK] {
+  if {[regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+if {[llength $arrivals] == 0} {
+  error "abstract: no register clock pin to measure"
+}
+set stream [open $build_dir/${design}_$corner.clock w]
+puts $stream [format "core_clk %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $stream
+puts "abstract: [exec cat $build_dir/${design}_$corner.clock] ps mean late clock arrival, [llength $arrivals] registers"

@@ -51,6 +51,52 @@ if {[info exists route_after_repair] && $route_after_repair eq "full"} {
   global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 }
 
+# Repair slew once more on the final guides, and mend the touched routes
+# The routes after legalization differ from those that the first repair judged: on the top 325 pins broke the slew
+# limit at sign-off, and on the slice with denser straps over its arrays nine did in the ECO's report.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design {*}$repair_design_options
+
+# Delay the input ports' hold paths that the final guides leave short of the level's margin
+# An input port has no external hold, so its register's hold rests on where the tree puts that register's clock
+# against the port registers' mean. Hold repair over the whole top on these guides found 1,675 endpoints and ran
+# for over 20 minutes on one thread without finishing, so only the port paths get a delay cell at their register,
+# sized by the slow corner's shortfall, where setup allows it.
+if {[info exists route_port_hold_margin]} {
+  set inputs [all_inputs -no_clocks]
+  foreach round {1 2 3} {
+    set inserted 0
+    set cells {}
+    foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max $route_port_hold_margin] {
+      set pin [$path_end pin]
+      set needed [expr {$route_port_hold_margin - [$path_end slack]}]
+      set cell [expr {$needed <= 20 ? "HB1xp67" : $needed <= 35 ? "HB2xp67" : $needed <= 50 ? "HB3xp67" : "HB4xp67"}]
+      lappend cells [list [get_full_name $pin] ${cell}_ASAP7_75t_R $needed]
+    }
+
+    # Insert once the paths are read, because an insertion invalidates them
+    foreach entry $cells {
+      lassign $entry pin_name master needed
+      set pin [get_pins $pin_name]
+      if {[get_property $pin slack_max] < $needed + 10} {
+        continue
+      }
+      set location [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getLocation]
+      insert_buffer -load_pins $pin -buffer_cell [lindex [get_lib_cells */$master] 0] -buffer_name port_hold -net_name port_hold \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      incr inserted
+    }
+    puts "global_route: round $round, [llength $cells] input port hold paths under $route_port_hold_margin ps, $inserted delay cells"
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
+detailed_placement {*}$legalize_options
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/global_route_congestion_final.rpt
+
 # Report slack on the routed guides
 read_sdc $sdc_file
 estimate_parasitics -global_routing

@@ -36,6 +36,23 @@ opt -full
 techmap
 opt -fast -purge
 
+# Read names for the ring-to-core handshake's flops from the wires they drive
+# Sign-off's crossing entries name these registers. Renaming a cell before ABC reorders the module and changes what
+# ABC maps, so the names are given only after mapping. A bus bit is named like request_data_reg[5].
+set named_modules {ptw_sync ptw_reset_sync ptw_ring_node ptw_control}
+set flops [concat {*}[lmap module $named_modules {list {t:$_*DFF*} a:src=rtl/$module.sv:* %i}]]
+close [file tempfile dump_file]
+tee -q -o $dump_file dump {*}$flops
+set stream [open $dump_file]
+set dump [read $stream]
+close $stream
+file delete $dump_file
+set register_names {}
+set pattern {^  cell \S+ (\S+)\n(?:    connect .*\n)*?    connect \\Q \\(\S+)(?: \[(\d+)\])?$}
+foreach {- cell wire bit} [regexp -all -inline -line $pattern $dump] {
+  dict set register_names $cell [expr {$bit eq "" ? "${wire}_reg" : "${wire}_reg\[$bit\]"}]
+}
+
 # Map flops to DFFHQNx1, which has the scan twin SDFHx1
 set flop_dont_use {DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* SDF* ICG* DHL* DLL*}
 dfflibmap -liberty $flop_library {*}[concat {*}[lmap cell $flop_dont_use {list -dont_use $cell}]]
@@ -52,6 +69,13 @@ hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 splitnets
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Name the handshake's flops
+yosys cd $design
+dict for {cell name} $register_names {
+  yosys rename $cell $name
+}
+yosys cd ..
 
 # Report and write the netlist
 tee -o $build_dir/reports/synth_stat.txt stat {*}[concat {*}[lmap file [concat $cell_libraries $flop_library] {list -liberty $file}]]
