@@ -65,6 +65,7 @@ repair_design {*}$repair_design_options
 # sized by the slow corner's shortfall, where setup allows it.
 if {[info exists route_port_hold_margin]} {
   set inputs [all_inputs -no_clocks]
+  set port_holds 0
   foreach round {1 2 3} {
     set inserted 0
     set cells {}
@@ -77,15 +78,27 @@ if {[info exists route_port_hold_margin]} {
     }
 
     # Insert once the paths are read, because an insertion invalidates them
+    # The cells are made in the database and legalized below: insert_buffer crashed here in the detailed placer.
     foreach entry $cells {
       lassign $entry pin_name master needed
       set pin [get_pins $pin_name]
       if {[get_property $pin slack_max] < $needed + 10} {
         continue
       }
-      set location [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getLocation]
-      insert_buffer -load_pins $pin -buffer_cell [lindex [get_lib_cells */$master] 0] -buffer_name port_hold -net_name port_hold \
-        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      set iterm [sta::sta_to_db_pin $pin]
+      set block [ord::get_db_block]
+      while {[$block findInst port_hold_$port_holds] ne "NULL" || [$block findNet port_hold_net_$port_holds] ne "NULL"} {
+        incr port_holds
+      }
+      set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_hold_$port_holds]
+      set delay_net [odb::dbNet_create $block port_hold_net_$port_holds]
+      set source_net [$iterm getNet]
+      $iterm disconnect
+      [$delay_cell findITerm A] connect $source_net
+      [$delay_cell findITerm Y] connect $delay_net
+      $iterm connect $delay_net
+      $delay_cell setLocation {*}[[$iterm getInst] getLocation]
+      $delay_cell setPlacementStatus PLACED
       incr inserted
     }
     puts "global_route: round $round, [llength $cells] input port hold paths under $route_port_hold_margin ps, $inserted delay cells"
