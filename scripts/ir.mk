@@ -49,3 +49,19 @@ check-ir-sources-fails:
 	env DB=$(IR_SLICE_DB) openroad -exit -no_init -threads 1 build/ir-helper/remove_strap.tcl > build/ir-helper/remove_strap.log 2>&1
 	! $(MAKE) --no-print-directory -f scripts/ir.mk check-ir-sources-slice IR_SLICE_DB=build/ir-helper/slice_strap_removed.odb
 	@echo "check-ir-sources-fails: the check failed on the slice without one strap, as it must"
+
+# IR drop maps for the documents, from each level's sign-off run and against its own limit
+IR_MAP_SLICE_RUN ?= build/signoff/ptw_slice
+IR_MAP_TOP_RUN ?= build/signoff/ptw_top
+IR_MAP_DIR ?= doc/images
+ir_map_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
+
+.PHONY: ir-maps
+
+ir-maps:
+	@for net in VDD VSS; do \
+	  python3 -B scripts/ir_map.py $(IR_MAP_SLICE_RUN) $$net --level ptw_slice --limit "$(call ir_map_limit,ptw_slice)" \
+	    --out $(IR_MAP_DIR)/ptw_slice_ir_$$net.png || exit 1; \
+	  python3 -B scripts/ir_map.py $(IR_MAP_TOP_RUN) $$net --level ptw_top --limit "$(call ir_map_limit,ptw_top)" \
+	    --out $(IR_MAP_DIR)/ptw_top_ir_$$net.png || exit 1; \
+	done
