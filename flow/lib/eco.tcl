@@ -93,21 +93,34 @@ proc balance_port_clocks {} {
       dict set port_registers [get_full_name $inst] 1
     }
   }
+  # Group the registers by clock, since each clock's registers are held to their own mean
   set arrivals {}
+  set clock_of {}
   foreach name [dict keys $port_registers] {
     set clock_pin [get_pins -quiet $name/CLK]
-    if {$clock_pin ne ""} {
+    if {$clock_pin ne "" && [llength [get_property $clock_pin clocks]] == 1} {
       dict set arrivals $name [get_property $clock_pin arrival_max_rise]
+      dict set clock_of $name [get_full_name [get_property $clock_pin clocks]]
     }
   }
   if {[dict size $arrivals] == 0} {
     return
   }
+  set means {}
+  foreach clock [lsort -unique [dict values $clock_of]] {
+    set times {}
+    dict for {name register_clock} $clock_of {
+      if {$register_clock eq $clock} {
+        lappend times [dict get $arrivals $name]
+      }
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
 
   set sped 0
   set slowed 0
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   dict for {name arrival} $arrivals {
+    set mean [dict get $means [dict get $clock_of $name]]
     if {abs($arrival - $mean) <= 40} {
       continue
     }
@@ -137,8 +150,9 @@ proc balance_port_clocks {} {
   }
   set spread 0.0
   foreach name [dict keys $arrivals] {
+    set mean [dict get $means [dict get $clock_of $name]]
     set spread [expr {max($spread, abs([get_property [get_pins $name/CLK] arrival_max_rise] - $mean))}]
   }
-  puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d clock buffers sped up and %d slowed, widest %.1f ps from the mean" \
-    [dict size $arrivals] $mean $sped $slowed $spread]
+  puts [format "eco: %d port registers, mean clock arrival %s ps, %d clock buffers sped up and %d slowed, widest %.1f ps from its mean" \
+    [dict size $arrivals] [join [lmap {clock mean} $means {format "%s %.1f" $clock $mean}] {, }] $sped $slowed $spread]
 }
