@@ -23,3 +23,9 @@ set scan_chains {core_clk {0 1 2 3 4 5 6 7 8}}
 
 # Global route capacity left to the router's detailed work, by layer
 set route_adjustments {M2-M5 0.25}
+
+# Lay clock nets straight whose global routes reach over 10 um beyond their pins, on M3 and M4
+# A clock branch whose guides reached 20 um beyond its pins put a port register 95 ps after the port registers'
+# mean. M5 carries the slice's straps.
+set route_clock_reach 10
+set route_clock_layers {M3 M4}

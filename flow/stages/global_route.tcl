@@ -51,12 +51,16 @@ if {[info exists route_after_repair] && $route_after_repair eq "full"} {
   global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 }
 
-# Repair slew once more on the final guides, and mend the touched routes
-# The routes after legalization differ from those that the first repair judged: on the top 325 pins broke the slew
-# limit at sign-off, and on the slice with denser straps over its arrays nine did in the ECO's report.
+# Repair slew once more on the final guides, to 40% below the limit, and mend the touched routes
+# The routes after legalization differ from those that the first repair judged, and detailed routing lengthens
+# some more: on the top 325 pins broke the slew limit at sign-off, and on the slice a 26-pin net that global
+# routing had left within 20% of the limit reached 364 ps against 320 once routed.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design {*}$repair_design_options
+repair_design -slew_margin 40
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin 10
+}
 
 # Delay the input ports' hold paths that the final guides leave short of the level's margin
 # An input port has no external hold, so its register's hold rests on where the tree puts that register's clock
@@ -128,7 +132,8 @@ global_connect
 
 # Straighten the clock nets that global routing sent round congestion, where setup.tcl sets how far is too far
 # Congestion rounds on the top sent tree trunks and the clock ports' wires up to 75 um round the spine (95 ps on one
-# trunk at the fast corner), which the tree's balance does not allow for. A clock net of up to 16 pins whose guides
+# trunk at the fast corner), which the tree's balance does not allow for. On the slice a branch 20 um beyond its pins
+# put a port register 95 ps after the port registers' mean. A clock net of up to 16 pins whose guides
 # reach beyond its pins by more than the level's limit gets new guides: a stack over each pin, a trunk on the top
 # vertical layer in the driver's column, and branches on the horizontal layer below it to the pins' rows.
 if {![info exists route_clock_reach]} {
@@ -145,6 +150,9 @@ set route_layers {}
 for {set level 1} {$level <= $top_level} {incr level} {
   lappend route_layers [$tech findRoutingLayer $level]
 }
+if {[info exists route_clock_layers]} {
+  set top_level [[$tech findLayer [lindex $route_clock_layers end]] getRoutingLevel]
+}
 foreach level [list $top_level [expr {$top_level - 1}]] {
   set layer [$tech findRoutingLayer $level]
   if {[$layer getDirection] eq "VERTICAL"} {
@@ -153,7 +161,22 @@ foreach level [list $top_level [expr {$top_level - 1}]] {
     set branch_layer $layer
   }
 }
+set macro_blocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set blocked 0
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      set blocked [expr {max($blocked, [$layer getRoutingLevel])}]
+    }
+  }
+  lappend macro_blocks [list [$inst getBBox] $blocked]
+}
 set straightened {}
+set kept {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -197,10 +220,7 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Replace the guides: pin stacks, the trunk and the branches
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
+  # Lay out the new guides: pin stacks, the trunk and the branches
   set cells {}
   foreach pin $pins {
     lassign $pin x y level
@@ -224,6 +244,33 @@ foreach net [$block getNets] {
   }
   lappend guide_boxes [list $trunk_layer $trunk_layer $driver_column [tcl::mathfunc::min {*}$rows] \
     $driver_column [tcl::mathfunc::max {*}$rows] 0]
+
+  # Keep the router's guides where a trunk or branch would cross a macro on a layer that the macro blocks
+  # A straight branch on M4 over a slice array came out shorted to the array's VSS pin.
+  set crossing 0
+  foreach guide_box $guide_boxes {
+    lassign $guide_box layer via_layer column_low row_low column_high row_high to_pin
+    if {$column_low == $column_high && $row_low == $row_high} {
+      continue
+    }
+    foreach macro $macro_blocks {
+      lassign $macro box blocked
+      if {[$layer getRoutingLevel] <= $blocked &&
+          [lindex $grid_x $column_low] < [$box xMax] && [lindex $grid_x [expr {$column_high + 1}]] > [$box xMin] &&
+          [lindex $grid_y $row_low] < [$box yMax] && [lindex $grid_y [expr {$row_high + 1}]] > [$box yMin]} {
+        set crossing 1
+      }
+    }
+  }
+  if {$crossing} {
+    lappend kept [$net getName]
+    continue
+  }
+
+  # Replace the guides
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
   foreach guide_box $guide_boxes {
     lassign $guide_box layer via_layer column_low row_low column_high row_high to_pin
     set rect [odb::Rect]
@@ -235,6 +282,7 @@ foreach net [$block getNets] {
   lappend straightened [format "%s (%.0f um)" [$net getName] [ord::dbu_to_microns $reach]]
 }
 puts "global_route: [llength $straightened] clock nets straightened: [join $straightened {, }]"
+puts "global_route: [llength $kept] clock nets kept, whose straight guides would cross a macro: [join $kept {, }]"
 
 # Save the routed guides
 write_db $build_dir/7_global_route.odb
