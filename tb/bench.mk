@@ -1,6 +1,7 @@
 # Testbench runs in Verilator, outside sign-off
 
 BENCH_DIR := build/tb
+BENCH_JOBS ?= 4
 BENCH_BIN := $(BENCH_DIR)/obj_dir/ptw_tb
 BENCH_RTL := rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SIM := $(sort $(wildcard sim/macros/*.sv)) sim/cells/ICGx1_ASAP7_75t_R.sv
@@ -15,7 +16,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SIM) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 		--output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 \
 		--top-module ptw_tb -Mdir $(BENCH_DIR)/obj_dir -o ptw_tb \
 		$(BENCH_SIM) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 || \

@@ -14,6 +14,7 @@ module ptw_tb;
   localparam int PATTERN_STREAM = 3;
   localparam int PATTERN_RANDOM = 4;
   localparam int PATTERN_LEAF = 5;
+  localparam int PATTERN_LINES = 6;
 
   // Clocks and resets
   logic core_clk;
@@ -68,7 +69,12 @@ module ptw_tb;
   int core_release_edges = 0;
   longint in_flight_sum = 0;
   longint beyond_walks_sum = 0;
+  longint short_walks_sum = 0;
   longint held_sum = 0;
+  logic [35:0] join_pool [4][$];
+  logic [35:0] waiting_vpns [4][$];
+  logic [45:0] waiting_lines [4][$];
+  logic [35:0] added_vpns [4][$];
 
 
   assign scan_in = '0;
@@ -207,7 +213,7 @@ module ptw_tb;
     end
   end
 
-  // Sample the misses in flight, those beyond the 64 walks of their slice, and the offers held back
+  // Sample the misses in flight, those beyond the walks of their slice or short of them, and the offers held back
   always @(posedge core_clk) begin
     if (board != null && board.window_open) begin
       held_sum = held_sum + $countones(miss_valid & ~miss_ready);
@@ -215,6 +221,8 @@ module ptw_tb;
         in_flight_sum = in_flight_sum + board.slice_outstanding[s];
         if (board.slice_outstanding[s] > WALKS) begin
           beyond_walks_sum = beyond_walks_sum + board.slice_outstanding[s] - WALKS;
+        end else begin
+          short_walks_sum = short_walks_sum + WALKS - board.slice_outstanding[s];
         end
       end
     end
@@ -271,6 +279,9 @@ module ptw_tb;
       PATTERN_LEAF: begin
         vpn = steer(large_pages[random_below(large_pages.size())] + 36'(random_below(512)), target_slice);
       end
+      PATTERN_LINES: begin
+        vpn = line_step_miss(p);
+      end
       default: begin
         if (large_pages.size() != 0 && random_chance(25)) begin
           vpn = large_pages[random_below(large_pages.size())] + 36'(random_below(512));
@@ -293,6 +304,48 @@ module ptw_tb;
     burst_next[p] = {vpn[35:9], vpn[8:0] + 9'd1};
     burst_left[p] = burst_left[p] - 1;
     return vpn;
+  endfunction
+
+  // Bursts that step one page-table line a miss, each on a line that no other miss in flight or queued uses
+  function automatic logic [35:0] line_step_miss(int p);
+    logic [35:0] vpn;
+    int tries;
+    if (burst_left[p] == 0) begin
+      burst_left[p] = 32 + random_below(65);
+      burst_next[p] = small_regions[random_below(small_regions.size())] + 36'(random_below(64) * 8);
+    end
+    vpn = burst_next[p];
+    tries = 0;
+    while (line_in_use(vpn)) begin
+      tries = tries + 1;
+      if (tries % 64 == 0) begin
+        vpn = small_regions[random_below(small_regions.size())];
+      end
+      vpn = {vpn[35:9], vpn[8:3] + 6'd1, 3'd0};
+    end
+    burst_next[p] = {vpn[35:9], vpn[8:3] + 6'd1, 3'd0};
+    burst_left[p] = burst_left[p] - 1;
+    return {vpn[35:3], 3'(random_below(8))};
+  endfunction
+
+  // Check whether a miss taken, offered or queued walks the page-table line of a VPN
+  function automatic bit line_in_use(logic [35:0] vpn);
+    for (int p = 0; p < 16; p++) begin
+      for (int t = 0; t < 16; t++) begin
+        if (board.busy[p][t] && board.misses[p][t].vpn[35:3] == vpn[35:3]) begin
+          return 1'b1;
+        end
+      end
+      if (board.offering[p] && miss_vpn[36 * p + 3 +: 33] == vpn[35:3]) begin
+        return 1'b1;
+      end
+      foreach (board.queue[p][i]) begin
+        if (board.queue[p][i][35:3] == vpn[35:3]) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void feed(int first, int last, int pattern);
@@ -552,7 +605,9 @@ module ptw_tb;
     $display("FIGURE power_end_ns %0.1f", end_ns);
   endtask
 
-  // All sixteen ports missing in bursts, upper levels hitting, pass bus toggling
+  // All sixteen ports missing in bursts, upper levels hitting, pass bus toggling. The bursts give the power window.
+  // Their misses often share a page-table line with a miss just before them, so a second phase steps one line a miss
+  // and measures the throughput with every translation reading its own line.
   task automatic test_full_load();
     localparam int MEASURE_CYCLES = 8000;
     real start_ns;
@@ -582,17 +637,54 @@ module ptw_tb;
                        MEASURE_CYCLES, mean));
     progress($sformatf("%0.1f misses in flight on average, %0.1f of them beyond the walks of their slice",
                        real'(in_flight_sum) / real'(MEASURE_CYCLES), real'(beyond_walks_sum) / real'(MEASURE_CYCLES)));
+    progress($sformatf("%0.1f walks on average in slices holding fewer misses than walks",
+                       real'(short_walks_sum) / real'(MEASURE_CYCLES)));
     progress($sformatf("%0.1f ports on average offer a miss that miss_ready holds back",
                        real'(held_sum) / real'(MEASURE_CYCLES)));
+    board.report_served("bursts");
     for (int p = 0; p < 16; p++) begin
       if (board.port_fills[p] == 0) begin
         report_error($sformatf("port %0d got no fill under full load", p));
       end
     end
-    $display("FIGURE translations_per_kcycle %0.1f", rate);
-    $display("FIGURE mean_round_trip_cycles %0.1f", mean);
+    $display("FIGURE burst_translations_per_kcycle %0.1f", rate);
+    $display("FIGURE burst_mean_round_trip_cycles %0.1f", mean);
     print_window(start_ns, end_ns);
     u_ports.drain(4000, "full load");
+
+    // Measure the throughput with one line a miss
+    progress("line steps on all sixteen ports");
+    in_flight_sum = 0;
+    beyond_walks_sum = 0;
+    short_walks_sum = 0;
+    held_sum = 0;
+    feed(0, 15, PATTERN_LINES);
+    wait_cycles(1500);
+    progress("measuring");
+    board.clear_port_statistics();
+    board.open_window();
+    wait_cycles(MEASURE_CYCLES);
+    board.window_open = 1'b0;
+    stop_feeding();
+    rate = real'(board.window_fills) * 1000.0 / real'(MEASURE_CYCLES);
+    mean = real'(board.window_round_trip_sum) / real'(board.window_round_trip_count);
+    progress($sformatf("%0d fills in %0d cycles, mean round trip %0.1f cycles", board.window_fills,
+                       MEASURE_CYCLES, mean));
+    progress($sformatf("%0.1f misses in flight on average, %0.1f of them beyond the walks of their slice",
+                       real'(in_flight_sum) / real'(MEASURE_CYCLES), real'(beyond_walks_sum) / real'(MEASURE_CYCLES)));
+    progress($sformatf("%0.1f walks on average in slices holding fewer misses than walks",
+                       real'(short_walks_sum) / real'(MEASURE_CYCLES)));
+    progress($sformatf("%0.1f ports on average offer a miss that miss_ready holds back",
+                       real'(held_sum) / real'(MEASURE_CYCLES)));
+    board.report_served("line steps");
+    if (board.window_short != 0 || board.window_served[SERVED_OWN] != board.window_round_trip_count) begin
+      report_error($sformatf("line steps: %0d of %0d translations shared a read, or took under %0d cycles",
+                             board.window_round_trip_count - board.window_served[SERVED_OWN],
+                             board.window_round_trip_count, ROUND_TRIP));
+    end
+    $display("FIGURE translations_per_kcycle %0.1f", rate);
+    $display("FIGURE mean_round_trip_cycles %0.1f", mean);
+    u_ports.drain(4000, "line steps");
   endtask
 
   // One slice's traffic and a quiet bus, then a flush that the stopped slices must take
@@ -1030,7 +1122,227 @@ module ptw_tb;
       end
       u_ports.drain(5000, "new heads");
     end
+    joins_at_acceptance();
   endtask
+
+  // Make a walk join a batch in the very cycle its line is accepted, on every walk index of every slice. With the
+  // upper levels cached, a miss taken at edge A decides at edge A + 11, and a line the L2 returns at edge R is accepted
+  // in the cycle before edge R + 2, so the line is released nine edges after the joiner is sent. Walks are allocated
+  // lowest index first, so walks waiting on held lines fill the indices below the joiner. Slice s uses port 4s for the
+  // joins and ports 4s + 1 to 4s + 3 for the waiting walks.
+  task automatic joins_at_acceptance();
+    page_memory memory;
+    logic [35:0] base;
+    int served;
+    int events;
+    progress("joins in the acceptance cycle of their line, on every walk index");
+    memory = reference.live();
+    for (int r = 0; r < 8; r++) begin
+      void'(tables.map_region(memory, root, vpn_of(1, 2, 32 + r, 0), 1, PERM_ALL));
+      for (int l = 0; l < 64; l++) begin
+        base = vpn_of(1, 2, 32 + r, 8 * l);
+        join_pool[slice_of(base)].push_back(base);
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      for (int s = 0; s < 4; s++) begin
+        board.push(4 * s, steer(vpn_of(1, 2, 32 + r, random_below(512)), s));
+      end
+    end
+    u_ports.drain(4000, "regions for the joins");
+    u_l2.latency = L2_FAST;
+    served = 0;
+    events = 0;
+
+    // Walk the landers down from the top, so that each lander index last served as the second walk of an early line
+    // and holds that line's slot, which the joined line must not get. Start with a join-free round that leaves the top
+    // index so.
+    set_waiting(WALKS - 3);
+    join_at_acceptance(1'b0, 1'b0, 0, served);
+    for (int lander = WALKS - 1; lander >= 3; lander--) begin
+      if (lander % 16 == 0) begin
+        // Renew the waiting walks, since a miss is expected to fill within AGE_LIMIT cycles
+        set_waiting(0);
+      end
+      set_waiting(lander - 3);
+      for (int round = 0; round < 2; round++) begin
+        join_at_acceptance(1'b1, 1'b0, round * 8, served);
+        events = events + 4;
+      end
+    end
+
+    // Put a quick filler on landers 0 to 2, with the early and joined lines above it
+    for (int lander = 0; lander < 3; lander++) begin
+      set_waiting(lander);
+      for (int round = 0; round < 2; round++) begin
+        join_at_acceptance(1'b1, 1'b1, round * 8, served);
+        events = events + 4;
+      end
+    end
+    set_waiting(0);
+    progress($sformatf("%0d of %0d joiners were served by the read of the line they met", served, events));
+    if (served != events) begin
+      report_error("joiners placed in the acceptance cycle read their line again, so the timing was not met");
+    end
+    u_l2.latency = L2_LATENCY;
+  endtask
+
+  // Keep exactly walks 0 to count - 1 of every slice waiting, each as the head of its own held line
+  task automatic set_waiting(input int count);
+    int waited;
+    bit all_read;
+    for (int s = 0; s < 4; s++) begin
+      while (waiting_lines[s].size() > count) begin
+        u_l2.release_line(waiting_lines[s][waiting_lines[s].size() - 1]);
+        join_pool[s].push_back(waiting_vpns[s][waiting_lines[s].size() - 1]);
+        void'(waiting_lines[s].pop_back());
+        void'(waiting_vpns[s].pop_back());
+      end
+    end
+    waited = 0;
+    while (board.outstanding[1] + board.outstanding[2] + board.outstanding[3] != waiting_lines[0].size() ||
+           board.outstanding[5] + board.outstanding[6] + board.outstanding[7] != waiting_lines[1].size() ||
+           board.outstanding[9] + board.outstanding[10] + board.outstanding[11] != waiting_lines[2].size() ||
+           board.outstanding[13] + board.outstanding[14] + board.outstanding[15] != waiting_lines[3].size()) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      if (waited == 1000) begin
+        report_error("waiting walks were not released");
+        break;
+      end
+    end
+
+    // Add walks, and sort their lines by the walk index that their reads carry
+    for (int s = 0; s < 4; s++) begin
+      for (int k = waiting_lines[s].size(); k < count; k++) begin
+        logic [35:0] vpn;
+        vpn = join_pool[s].pop_front();
+        u_l2.hold(leaf_line_at(vpn));
+        board.push(4 * s + 1 + k % 3, vpn + 36'(random_below(8)));
+        added_vpns[s].push_back(vpn);
+      end
+    end
+    waited = 0;
+    all_read = 1'b0;
+    while (!all_read && waited < 1000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      all_read = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        foreach (added_vpns[s][i]) begin
+          all_read = all_read && u_l2.was_read(leaf_line_at(added_vpns[s][i]));
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      logic [35:0] by_walk [WALKS];
+      bit filled_walk [WALKS];
+      int walk;
+      for (int w = 0; w < WALKS; w++) begin
+        filled_walk[w] = 1'b0;
+      end
+      foreach (added_vpns[s][i]) begin
+        walk = int'(u_l2.seen_id[leaf_line_at(added_vpns[s][i])][5:0]);
+        by_walk[walk] = added_vpns[s][i];
+        filled_walk[walk] = 1'b1;
+      end
+      for (int w = waiting_lines[s].size(); w < count; w++) begin
+        if (!filled_walk[w]) begin
+          report_error($sformatf("slice %0d: no waiting walk on index %0d", s, w));
+        end else begin
+          waiting_vpns[s].push_back(by_walk[w]);
+          waiting_lines[s].push_back(leaf_line_at(by_walk[w]));
+        end
+      end
+      added_vpns[s].delete();
+    end
+  endtask
+
+  // One join in the acceptance cycle in each slice, or with no joiner only the early and joined lines. Above the
+  // waiting walks come the joined line's head and the early line's two walks, or with a filler the filler, the early
+  // line's walks and the joined line's head, so the joiner's index last served as an early line's walk.
+  task automatic join_at_acceptance(input bit with_joiner, input bit with_filler, input int phase, inout int served);
+    localparam int EARLY_AFTER_JOINER = 1;
+    localparam int RELEASE_AFTER_JOINER = 9;
+    localparam int SLICE_STAGGER = 12;
+    logic [35:0] early [4];
+    logic [35:0] joined [4];
+    int joined_word [4];
+    int joined_reads [4];
+    int waited;
+    bit all_read;
+    for (int s = 0; s < 4; s++) begin
+      early[s] = join_pool[s].pop_front();
+      joined[s] = join_pool[s].pop_front();
+      join_pool[s].push_back(early[s]);
+      join_pool[s].push_back(joined[s]);
+      joined_word[s] = random_below(8);
+      u_l2.hold(leaf_line_at(early[s]));
+      u_l2.hold(leaf_line_at(joined[s]));
+      if (with_filler) begin
+        board.push(4 * s, join_pool[s][0] + 36'(random_below(8)));
+      end else begin
+        board.push(4 * s, joined[s] + 36'(joined_word[s]));
+      end
+      board.push(4 * s, early[s] + 36'(random_below(4)));
+      board.push(4 * s, early[s] + 36'(4 + random_below(4)));
+      if (with_filler) begin
+        board.push(4 * s, joined[s] + 36'(joined_word[s]));
+      end
+    end
+    waited = 0;
+    all_read = 1'b0;
+    while (!all_read && waited < 1000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      all_read = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        all_read = all_read && u_l2.was_read(leaf_line_at(early[s])) && u_l2.was_read(leaf_line_at(joined[s]));
+      end
+    end
+    if (!all_read) begin
+      report_error("the early and joined lines were not all read");
+    end
+    wait_cycles(L2_FAST + (with_filler ? 60 : 4));
+    while (core_cycle % 16 != phase) begin
+      wait_cycles(1);
+    end
+
+    // Send each slice's joiner and release its two lines, one slice at a time
+    for (int s = 0; s < 4; s++) begin
+      joined_reads[s] = u_l2.reads_of(leaf_line_at(joined[s]));
+      if (with_joiner) begin
+        board.push(4 * s, joined[s] + 36'((joined_word[s] + 1 + random_below(7)) % 8));
+      end
+      wait_cycles(EARLY_AFTER_JOINER);
+      u_l2.release_line(leaf_line_at(early[s]));
+      wait_cycles(RELEASE_AFTER_JOINER - EARLY_AFTER_JOINER);
+      u_l2.release_line(leaf_line_at(joined[s]));
+      wait_cycles(SLICE_STAGGER - RELEASE_AFTER_JOINER);
+    end
+    waited = 0;
+    while ((board.outstanding[0] + board.outstanding[4] + board.outstanding[8] + board.outstanding[12] != 0) &&
+           waited < 1000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (u_l2.reads_of(leaf_line_at(joined[s])) == joined_reads[s]) begin
+        served = served + (with_joiner ? 1 : 0);
+      end else begin
+        progress($sformatf("slice %0d: the joiner read its line again", s));
+      end
+    end
+  endtask
+
+  // Line that holds the PT entry of a VPN in the live tables
+  function automatic logic [45:0] leaf_line_at(logic [35:0] vpn);
+    logic [45:0] line;
+    if (!leaf_line_of(vpn, line)) begin
+      report_error($sformatf("vpn %h has no PT entry", vpn));
+    end
+    return line;
+  endfunction
 
   // Send one head on its own held line to every walk of every slice. Return the lines of one half, then send a joiner
   // to each line of the other half, which must join the open read, and last send a walk to each of those lines after
@@ -1277,6 +1589,113 @@ module ptw_tb;
       insert_pair(round);
     end
     walk_cache_victims();
+    walk_cache_sets();
+  endtask
+
+  // Run one replacement sequence in every walk-cache set of every slice. A set is known to hold an entry once the entry
+  // is inserted or hits, and an insert into a full set may evict only entries other than the two used last before it.
+  // Every walk on an entry known to be cached must hit, which a walk shows by not reading its PD line.
+  task automatic walk_cache_sets();
+    localparam int ENTRIES = 7;
+    localparam int SKIPPED_SET = 1;
+    // Entries A to G as 0 to 6, filling with A to D. The order was searched on a model of a tree of three LRU bits, so
+    // that if any one update of one bit is lost or stuck, from any starting bits, an insert evicts an entry used last.
+    int walked [27] = '{0, 1, 2, 3, 4, 3, 5, 4, 0, 5, 2, 0, 4, 3, 2, 0, 5, 4, 3, 3, 0, 1, 3, 2, 5, 6, 2};
+    page_memory memory;
+    logic [35:0] vpn;
+    logic [48:0] address;
+    logic [45:0] pd_lines [4][64];
+    int pd_reads [4][64];
+    bit known [4][64][ENTRIES];
+    int filled [4][64];
+    int last [4][64][2];
+    int entry;
+    int hits;
+    int misses;
+    int port;
+    bit missed;
+    progress("one replacement sequence in every walk-cache set of every slice");
+    u_l2.latency = L2_FAST;
+    memory = reference.live();
+
+    // Clear the caches, then cache the PML4 and PDPT entries above the sets, which both fall in set 1
+    flush(1'b1);
+    for (int s = 0; s < 4; s++) begin
+      vpn = steer(vpn_of(1, 1, SKIPPED_SET, random_below(512)), s);
+      tables.set_entry(memory, root, 0, vpn, tables.page_entry(page_frame(vpn, 1), PERM_ALL));
+      board.push(s, vpn);
+    end
+    u_ports.drain(1000, "upper levels of the sets");
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 64; set++) begin
+        filled[s][set] = 0;
+        last[s][set] = '{-1, -1};
+        for (int e = 0; e < ENTRIES; e++) begin
+          known[s][set][e] = 1'b0;
+        end
+      end
+    end
+
+    // Send every set's walk of a step, spread over the slices so that no slice takes two misses in a row, and check
+    // each walk once all have filled. Entry e of a set is PD entry set + 64 * ((set + e) % 8), so the walks of one step
+    // in one slice read different PD lines.
+    hits = 0;
+    misses = 0;
+    foreach (walked[step]) begin
+      entry = walked[step];
+      port = 0;
+      for (int set = 0; set < 64; set++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (set != SKIPPED_SET) begin
+            vpn = steer(vpn_of(1, 1, set + 64 * ((set + entry) % 8), random_below(512)), s);
+            tables.set_entry(memory, root, 0, vpn, tables.page_entry(page_frame(vpn, 1), PERM_ALL));
+            address = tables.entry_address(memory, root, 1, vpn, PERM_ALL);
+            pd_lines[s][set] = address[48:3];
+            pd_reads[s][set] = u_l2.reads_by(s, pd_lines[s][set]);
+            board.push(port, vpn);
+            port = (port + 1) % 16;
+          end
+        end
+      end
+      u_ports.drain(4000, "walks of one step in every set");
+
+      for (int s = 0; s < 4; s++) begin
+        for (int set = 0; set < 64; set++) begin
+          if (set != SKIPPED_SET) begin
+            missed = (u_l2.reads_by(s, pd_lines[s][set]) != pd_reads[s][set]);
+            if (missed && known[s][set][entry]) begin
+              report_error($sformatf("slice %0d set %0d step %0d: entry %0d missed although it was known to be cached",
+                                     s, set, step, entry));
+            end
+            if (missed) begin
+              // Keep what the insert may not evict once the set is full
+              misses = misses + 1;
+              if (filled[s][set] == 4) begin
+                for (int e = 0; e < ENTRIES; e++) begin
+                  if (e != last[s][set][0] && e != last[s][set][1]) begin
+                    known[s][set][e] = 1'b0;
+                  end
+                end
+              end else begin
+                filled[s][set] = filled[s][set] + 1;
+              end
+            end else begin
+              hits = hits + 1;
+            end
+            known[s][set][entry] = 1'b1;
+            if (last[s][set][1] != entry) begin
+              last[s][set][0] = last[s][set][1];
+              last[s][set][1] = entry;
+            end
+          end
+        end
+      end
+    end
+    progress($sformatf("%0d walks hit and %0d missed over %0d sets in each slice", hits, misses, 63));
+    if (hits == 0 || misses == 0) begin
+      report_error("the replacement sequence did not both hit and miss");
+    end
+    u_l2.latency = L2_LATENCY;
   endtask
 
   // Walk one entry of the set in every slice, wait for its leaf read, and report which slices read its PD line
@@ -2080,6 +2499,96 @@ module ptw_tb;
     stop_feeding();
     u_ports.drain(6000, "faults");
     check_register(REG_FAULT, 64'd0, "fault record at the end");
+    park_every_walk(0);
+  endtask
+
+  // Park every walk of one slice, flush while they wait to report and again once all are reported, and then resume
+  // each walk in a random order, so that every walk index takes a resume meant for it and no other
+  task automatic park_every_walk(input int slice);
+    page_memory memory;
+    logic [35:0] vpns [WALKS];
+    logic [1:0] slices [$];
+    logic [5:0] walks [$];
+    int ports [$];
+    int tags [$];
+    int found;
+    int reported [WALKS];
+    int order [WALKS];
+    int waited;
+    progress($sformatf("every walk of slice %0d parked", slice));
+    board.set_limits(16);
+    u_l2.latency = L2_FAST;
+
+    // Send one miss a walk under the PML4 entry that is not present
+    for (int i = 0; i < WALKS; i++) begin
+      vpns[i] = steer(vpn_of(5, i, random_below(512), random_below(512)), slice);
+      board.push(i % 16, vpns[i]);
+    end
+    waited = 0;
+    while (board.pending() != 0 && waited < 2000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    wait_cycles(300);
+    progress($sformatf("slice %0d holds %0d misses, which wait to report", slice, board.slice_outstanding[slice]));
+    if (board.slice_outstanding[slice] != WALKS) begin
+      report_error($sformatf("slice %0d took %0d faulting misses, expected %0d", slice,
+                             board.slice_outstanding[slice], WALKS));
+    end
+    flush(1'b1);
+
+    // Read every record, which parks each walk, and require each walk index once
+    collect_faults(WALKS, WALKS + 20, found, slices, walks, ports, tags);
+    for (int w = 0; w < WALKS; w++) begin
+      reported[w] = 0;
+    end
+    foreach (walks[i]) begin
+      if (slices[i] != 2'(slice)) begin
+        report_error($sformatf("fault record names slice %0d, expected %0d", slices[i], slice));
+      end else if (walks[i] >= 6'(WALKS)) begin
+        report_error($sformatf("fault record names walk %0d", walks[i]));
+      end else begin
+        reported[walks[i]] = reported[walks[i]] + 1;
+      end
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      if (reported[w] != 1) begin
+        report_error($sformatf("walk %0d of slice %0d reported %0d times with every walk parked", w, slice,
+                               reported[w]));
+      end
+    end
+    flush(1'b1);
+
+    // Abort half the walks, then map the rest and retry them
+    for (int i = 0; i < found; i++) begin
+      order[i] = i;
+    end
+    for (int i = found - 1; i > 0; i--) begin
+      int other;
+      int swap;
+      other = random_below(i + 1);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    progress("aborting half the parked walks one at a time");
+    for (int i = 0; i < found / 2; i++) begin
+      board.resumed(ports[order[i]], tags[order[i]], 1'b1, core_cycle);
+      resume(slices[order[i]], walks[order[i]], 1'b1);
+    end
+    progress("retrying the other half after mapping their pages");
+    memory = reference.live();
+    for (int i = found / 2; i < found; i++) begin
+      tables.set_entry(memory, root, 0, board.misses[ports[order[i]]][tags[order[i]]].vpn,
+                       tables.page_entry(page_frame(board.misses[ports[order[i]]][tags[order[i]]].vpn, 3), PERM_ALL));
+    end
+    for (int i = found / 2; i < found; i++) begin
+      board.resumed(ports[order[i]], tags[order[i]], 1'b0, core_cycle);
+      resume(slices[order[i]], walks[order[i]], 1'b0);
+    end
+    u_ports.drain(4000, "resumes to every walk");
+    u_l2.latency = L2_LATENCY;
+    check_register(REG_FAULT, 64'd0, "fault record after every walk was resumed");
   endtask
 
   // Register values, ring forwarding, and the CONTROL switches

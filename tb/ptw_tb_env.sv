@@ -9,6 +9,8 @@ package ptw_tb_env;
   // the miss to the edge at which fill_valid is sampled, so this is 640 less the walker's own 27 cycles.
   localparam int L2_LATENCY = 613;
   localparam int ROUND_TRIP = 640;
+  // L2 latency for functional tests that walk many times
+  localparam int L2_FAST = 24;
 
   // Register addresses
   localparam logic [7:0] REG_CONTROL = 8'h00;
@@ -93,6 +95,44 @@ package ptw_tb_env;
     logic [26:0] mixed;
     mixed = vpn[35:9] ^ {salt[7:0], 19'd0};
     return {1'b1, salt[2:0], mixed, 9'd0};
+  endfunction
+
+  // L2 reads of each line, as the edges that took the read and its return
+  typedef struct {
+    longint taken;
+    longint returned;
+  } line_read_t;
+
+  line_read_t line_reads [logic [45:0]][$];
+
+  // Edges from the acceptance of a miss to the L2 taking its own read, with upper levels hitting
+  localparam int READ_AFTER_ACCEPT = 16;
+  // Edges from the L2 returning a line to the TLB sampling the fill it serves
+  localparam int FILL_AFTER_RETURN = 11;
+
+  // How a first walk got its page-table line
+  localparam int SERVED_OWN = 0;
+  localparam int SERVED_IN_FLIGHT = 1;
+  localparam int SERVED_RETURNED = 2;
+  localparam int SERVED_NO_READ = 3;
+
+  // Find the line that holds the PT entry of a VPN in the live tables, without creating any table
+  function automatic bit leaf_line_of(logic [35:0] vpn, output logic [45:0] line);
+    page_memory memory;
+    logic [39:0] table_ppn;
+    logic [63:0] entry;
+    memory = reference.live();
+    table_ppn = reference.root();
+    line = '0;
+    for (int level = 3; level > 0; level--) begin
+      entry = memory.read_word({table_ppn, vpn[9 * level +: 9]});
+      if (!entry[0] || entry[7]) begin
+        return 1'b0;
+      end
+      table_ppn = entry[51:12];
+    end
+    line = {table_ppn, vpn[8:3]};
+    return 1'b1;
   endfunction
 
   // Page-table builder
@@ -226,6 +266,8 @@ package ptw_tb_env;
     bit          retried;
     logic [1:0]  slice;
     logic [5:0]  walk;
+    bit          has_line;
+    logic [45:0] line;
   } miss_t;
 
   // Miss that a flush in progress must fill before FLUSH reads done
@@ -255,6 +297,12 @@ package ptw_tb_env;
     longint window_fills;
     longint window_round_trip_sum;
     longint window_round_trip_count;
+    longint window_served [4];
+    longint window_served_sum [4];
+    longint window_short;
+    longint window_before_read;
+    longint window_in_l2;
+    longint window_after_return;
     longint port_fills [16];
     longint port_round_trip_sum [16];
     int port_round_trip_max [16];
@@ -299,6 +347,7 @@ package ptw_tb_env;
       miss.vpn = vpn;
       miss.accepted = cycle;
       miss.since = reference.settled_version;
+      miss.has_line = leaf_line_of(vpn, miss.line);
       reference.outcomes(vpn, miss.since, results);
       foreach (results[i]) begin
         if (results[i].fault) begin
@@ -362,6 +411,7 @@ package ptw_tb_env;
         if (window_open) begin
           window_round_trip_sum = window_round_trip_sum + round_trip;
           window_round_trip_count = window_round_trip_count + 1;
+          count_served(miss, round_trip, cycle);
         end
       end
       if (window_open) begin
@@ -371,6 +421,66 @@ package ptw_tb_env;
       slice_outstanding[slice_of(miss.vpn)] = slice_outstanding[slice_of(miss.vpn)] - 1;
       busy[p][tag] = 1'b0;
       outstanding[p] = outstanding[p] - 1;
+    endfunction
+
+    // Sort a first walk by the L2 read that brought its line. A read taken at least READ_AFTER_ACCEPT edges after
+    // the miss is its own, and anything else was shared with a miss taken earlier.
+    function int served_by(miss_t miss, longint cycle, output line_read_t own);
+      line_read_t read;
+      int kind;
+      own = '{0, 0};
+      if (!miss.has_line || !line_reads.exists(miss.line)) begin
+        return SERVED_NO_READ;
+      end
+      kind = SERVED_NO_READ;
+      foreach (line_reads[miss.line][i]) begin
+        read = line_reads[miss.line][i];
+        if (read.returned + FILL_AFTER_RETURN <= cycle) begin
+          if (read.taken >= miss.accepted + READ_AFTER_ACCEPT) begin
+            own = read;
+            return SERVED_OWN;
+          end else if (read.returned > miss.accepted) begin
+            kind = SERVED_IN_FLIGHT;
+          end else if (kind == SERVED_NO_READ) begin
+            kind = SERVED_RETURNED;
+          end
+        end
+      end
+      return kind;
+    endfunction
+
+    function void count_served(miss_t miss, int round_trip, longint cycle);
+      int kind;
+      line_read_t own;
+      kind = served_by(miss, cycle, own);
+      window_served[kind] = window_served[kind] + 1;
+      window_served_sum[kind] = window_served_sum[kind] + round_trip;
+      if (kind == SERVED_OWN) begin
+        window_before_read = window_before_read + own.taken - miss.accepted;
+        window_in_l2 = window_in_l2 + own.returned - own.taken;
+        window_after_return = window_after_return + cycle - own.returned;
+      end
+      if (round_trip < ROUND_TRIP) begin
+        window_short = window_short + 1;
+      end
+    endfunction
+
+    // Print the window's first walks by how they got their line
+    function void report_served(string what);
+      string names [4] = '{"own read", "read in flight at the miss", "line returned before the miss", "no read"};
+      real own;
+      for (int k = 0; k < 4; k++) begin
+        progress($sformatf("%s: %0d translations by %s, mean round trip %0.1f cycles", what, window_served[k],
+                           names[k], (window_served[k] == 0) ? 0.0 :
+                           real'(window_served_sum[k]) / real'(window_served[k])));
+      end
+      own = (window_served[SERVED_OWN] == 0) ? 1.0 : real'(window_served[SERVED_OWN]);
+      progress($sformatf("%s: own reads split into %0.1f cycles to the read, %0.1f in the L2, %0.1f to the fill", what,
+                         real'(window_before_read) / own, real'(window_in_l2) / own,
+                         real'(window_after_return) / own));
+      progress($sformatf("%s: %0d of %0d translations shorter than %0d cycles (%0.1f%%)", what, window_short,
+                         window_round_trip_count, ROUND_TRIP,
+                         100.0 * real'(window_short) / real'(window_round_trip_count)));
     endfunction
 
     // Forget every miss, as the TLBs do on a core reset
@@ -537,6 +647,14 @@ package ptw_tb_env;
       window_fills = 0;
       window_round_trip_sum = 0;
       window_round_trip_count = 0;
+      window_short = 0;
+      window_before_read = 0;
+      window_in_l2 = 0;
+      window_after_return = 0;
+      for (int k = 0; k < 4; k++) begin
+        window_served[k] = 0;
+        window_served_sum[k] = 0;
+      end
     endfunction
 
     function void clear_port_statistics();

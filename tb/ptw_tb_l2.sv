@@ -17,6 +17,7 @@ module ptw_tb_l2 (
   import ptw_tb_env::*;
 
   typedef struct {
+    longint       taken;
     longint       due;
     logic [7:0]   id;
     logic [45:0]  line;
@@ -32,7 +33,10 @@ module ptw_tb_l2 (
   logic [7:0] seen_id [logic [45:0]];
   longint returned_line [logic [45:0]];
   int read_count [logic [45:0]];
+  int slice_read_count [logic [47:0]];
   int ready_percent = 100;
+  // Functional tests may shorten the latency, since only the throughput case needs the full round trip
+  int latency = L2_LATENCY;
   // The power workloads hold the response bus between responses, as an L2 would; the other tests drive random
   // data there, so that a walker that reads it without l2_rsp_valid fails
   bit quiet_gaps = 1'b0;
@@ -97,6 +101,7 @@ module ptw_tb_l2 (
         if (!returned_line.exists(reads[0].line)) begin
           returned_line[reads[0].line] = cycle;
         end
+        line_reads[reads[0].line].push_back('{reads[0].taken, cycle});
         id_open[reads[0].id] = 1'b0;
         void'(reads.pop_front());
         presenting = 1'b0;
@@ -126,7 +131,8 @@ module ptw_tb_l2 (
     if (!tables.is_table(l2_req_line[45:6])) begin
       report_error($sformatf("l2_req line %h is not in a page table", l2_req_line));
     end
-    read.due = cycle + L2_LATENCY;
+    read.taken = cycle;
+    read.due = cycle + latency;
     read.id = l2_req_id;
     read.line = l2_req_line;
     read.data = reference.live().read_line(l2_req_line);
@@ -139,6 +145,11 @@ module ptw_tb_l2 (
       read_count[l2_req_line] = read_count[l2_req_line] + 1;
     end else begin
       read_count[l2_req_line] = 1;
+    end
+    if (slice_read_count.exists({l2_req_id[7:6], l2_req_line})) begin
+      slice_read_count[{l2_req_id[7:6], l2_req_line}] = slice_read_count[{l2_req_id[7:6], l2_req_line}] + 1;
+    end else begin
+      slice_read_count[{l2_req_id[7:6], l2_req_line}] = 1;
     end
     slice_reads[l2_req_id[7:6]] = slice_reads[l2_req_id[7:6]] + 1;
     reads_total = reads_total + 1;
@@ -168,6 +179,10 @@ module ptw_tb_l2 (
 
   function automatic int reads_of(logic [45:0] line);
     return read_count.exists(line) ? read_count[line] : 0;
+  endfunction
+
+  function automatic int reads_by(int slice, logic [45:0] line);
+    return slice_read_count.exists({slice[1:0], line}) ? slice_read_count[{slice[1:0], line}] : 0;
   endfunction
 
   function automatic bit was_read(logic [45:0] line);
