@@ -115,6 +115,22 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 74
      - 1 router marker, DRC and LVS pass
      - not measured
+   * - :doc:`2026-12-21-third-pass`, slice (v4, denser grid over the arrays)
+     - routed, GDS, whole sign-off (SIGNOFF PASS)
+     - +15.8 (sign-off)
+     - 0.0
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,634 um2, 54%
+   * - :doc:`2026-12-21-third-pass`, top (port bands, centred bumps, aligned clocks)
+     - routed, GDS, whole sign-off
+     - -90.9 (sign-off)
+     - -1,012 (sign-off, 44 endpoints)
+     - -23.1 (sign-off, SS)
+     - 23
+     - 0 router violations, DRC and LVS pass
+     - 65,264 um2, 84% (finish stage, with the slices)
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -127,5 +143,10 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-20-power`: the power targets' script and its failing inputs.
 - :doc:`2026-12-20-ir-and-flat-timing`: the IR feed points, the slice's IR runs and the flat timing script.
 - :doc:`2026-12-20-rtl-freeze`: the freeze, and the outline that 54% utilization gives.
+- :doc:`2026-12-21-crossing-names`: the handshake registers named through synthesis, and the crossing check
+  failing with one name removed.
+- :doc:`2026-12-21-flat-timing-reference`: flat timing against the top's own port budgets, and the clock report.
+- :doc:`2026-12-21-bench-throughput-and-mutants`: the throughput figure in the specified case, and the mutant tests.
+- :doc:`2026-12-21-handoff`: the hand-off set and its checks.
 - :doc:`2026-12-20-top-clock-tree`: the top's clock tree, its arrays' clocks, the scan ports' budget and the M6
   tracks that global routing counts over the slices.
