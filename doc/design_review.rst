@@ -382,11 +382,14 @@ Cases found later
        leaf arrays' current ran up to 40 um along the 0.544 um M7 straps,
        and the top dropped 6.24% (:doc:`/runs/2026-12-20-top-signoff`).
      - serious
-     - At the top, M8 straps every 12.5 um (2 um wide) and 4 um M9 straps
-       took the drop from 6.24% to 3.67%. Both levels are still open.
-       Wider M5 straps in the slice (0.312 um) overflowed global routing by
-       393 and were taken back, so the slice needs a denser M6 feed over its
-       west column. Pending rows ``ptw_slice:ir:drop/*`` and
+     - Fixed in the slice, open at the top. The top's M6 straps run every
+       5.4 um and the slice adds M5 straps every 1.08 um over its west
+       column, which takes the slice to 0.499% and 0.476% (run v4 of
+       :doc:`/runs/2026-12-21-third-pass`). At the top, M8 straps every
+       12.5 um took the drop from 6.24% to 3.67%, and the bump grid centred
+       on the die with a VSS row at the north edge gives 1.785% on VDD and
+       2.12% on VSS in the same record. That run loaded the slices with no
+       power, so the top's figure is not final. Pending row
        ``ptw_top:ir:drop/*``.
      - the ``ir`` check of each level's sign-off run
    * - L5
@@ -403,9 +406,15 @@ Cases found later
        spine. The fill port registers are clocked after the port registers'
        mean, which comes off the output budget.
      - serious
-     - Open. Pending rows ``ptw_top:slack:setup/*`` and
-       ``ptw_top:slack:output_setup/*``. Setup was repaired only on the first
-       global route's guides (L7).
+     - Open. In :doc:`/runs/2026-12-21-third-pass` each port's registers
+       stand in a band level with its pins, and the status flops run
+       ungated, so no port drives a clock-gate enable. Setup still misses by
+       90.9 ps at SS from ``miss_valid[12]`` (44 endpoints), because the
+       status flops' free-running branch is clocked about 85 ps after the
+       gated branches' mean and the path carries 265 ps of port hold cells.
+       Output setup misses by 9.5 ps from the core reset synchronizer to
+       ``miss_ready[13]``, and the fill ports pass. Pending rows
+       ``ptw_top:slack:setup/*`` and ``ptw_top:slack:output_setup/*``.
      - the ``slack`` check of the top's sign-off run
    * - L6
      - Top hold. Hold misses by 49.3 ps at SS, 31.5 ps at TT and 21.6 ps at
@@ -416,13 +425,14 @@ Cases found later
        on its congested routed guides took an hour on one thread, and the
        ECO swaps thresholds but inserts no delay cell.
      - serious
-     - Open. Pending row ``ptw_top:slack:hold/*``. A trial of hold repair on
-       the routed top with sign-off's parasitics took hold from -69.2 to
-       -34.8 ps with 1,152 cells, and the detailed route that followed
-       started over the whole top. The run record names delay cells at the
-       failing inputs' first registers, before global routing, as the way
-       to try next. :doc:`integration` gives the external hold that would
-       cover the input paths meanwhile.
+     - Open. The final global route now puts delay cells at the input
+       ports' registers to 20 ps of hold slack, and in
+       :doc:`/runs/2026-12-21-third-pass` hold misses by 23.1 ps at SS,
+       20.0 ps at TT and 20.7 ps at FF on 10 endpoints, mostly scan shift
+       paths between registers of different clock branches. One input,
+       ``miss_tag[35]``, misses by 2.8 ps at FF, and :doc:`integration`
+       gives the external hold that covers it. Pending row
+       ``ptw_top:slack:hold/*``.
      - the ``slack`` check of the top's sign-off run
    * - L7
      - Top slew and skew. 325 pins exceed the 320 ps slew limit at SS, worst
@@ -437,9 +447,18 @@ Cases found later
        incremental router loses pin access points (DRT-1231) on these
        databases, and its port-skew step speeds up late port registers only.
      - serious
-     - Open. Pending rows ``ptw_top:electrical:slew/*``,
-       ``ptw_top:clocks:slew/*`` and ``ptw_top:clocks:port_skew/*``. The
-       cause of the clock slew has not been traced.
+     - Fixed in the slice, open at the top. Slew is repaired again on the
+       final global route, now to 40% below the limit, the slice lays its
+       clock nets straight on M3 and M4, and the ECO brings every port-path
+       register toward its clock's mean. The slice passes with clock slew
+       51.2 ps and port skew 53.4 ps (run v4 of
+       :doc:`/runs/2026-12-21-third-pass`). The top, with leaves of at most
+       12 sinks within 20 um, has 62 pins over the slew limit (worst
+       502.3 ps), clock slew 83.7 ps on 12 pins and port skew 60.8 ps on 49
+       registers in the same record. Its port skew comes from the status
+       flops' free-running branch. Pending rows
+       ``ptw_top:electrical:slew/*``, ``ptw_top:clocks:slew/*`` and
+       ``ptw_top:clocks:port_skew/*``.
      - the ``electrical`` and ``clocks`` checks of the top's sign-off run
    * - L8
      - One M2 spacing marker stays between ``u_leaf.u_entry1_ram`` and
@@ -448,8 +467,9 @@ Cases found later
        (:doc:`/runs/2026-12-20-top-signoff`,
        :doc:`/runs/2026-12-21-top-second-pass`).
      - minor
-     - Open. Pending row ``ptw_top:routing:rules/*``. The cause has not been
-       traced.
+     - Closed. The marker did not recur in the third pass, which has no
+       router marker (:doc:`/runs/2026-12-21-third-pass`), and its pending
+       row is removed. The cause has not been traced.
      - the ``routing`` check of the top's sign-off run
    * - L9
      - Flat timing reads hold -100.1 ps at SS on the whole design against
@@ -461,10 +481,14 @@ Cases found later
        top's 576 ps. Across the slices' boundary, where no port budget
        enters, hold reads +0.7 ps at SS and -1.1 ps at FF.
      - serious
-     - Open. The flat session must count the port budgets from the top's own
-       registers, as the top's run does. There is no pending row, because
-       flat timing is the project's own script, and ``make signoff`` fails
-       on it.
+     - Fixed. The flat session holds the slices' and arrays' clock pins out
+       of the mean, as sign-off's top run does, and now reads -49.5 ps at SS
+       against the top's own -49.3 ps (:doc:`/runs/2026-12-21-flat-timing-reference`).
+       ``make clock-report`` shows the slices' registers clocked 67 ps before
+       the spine's at SS, which the third pass lines up at the clock stage
+       (:doc:`/runs/2026-12-21-third-pass`). On the third pass's sign-off
+       folders, hold across the boundary reads +25.1 ps at SS and +5.5 ps
+       at FF.
      - ``make flat-timing``
    * - L10
      - The top's first whole run found 1,191 crossings with no
@@ -475,7 +499,8 @@ Cases found later
        A synthesis that renumbers the cells leaves the entries naming other
        registers or none.
      - minor
-     - Open. The crossing check passes on the current netlist, so there is
-       no pending row. The handshake's registers need names that survive
-       synthesis.
+     - Fixed. Synthesis renames the flops of the four handshake modules
+       after the wires they drive, and the entries name ``request_reg``,
+       ``acknowledge_reg`` and the held-data registers. With one name removed
+       the check fails (:doc:`/runs/2026-12-21-crossing-names`).
      - the ``crossings`` check of the top's sign-off run

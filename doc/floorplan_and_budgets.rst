@@ -80,7 +80,7 @@ The die is built from the slice's outline. Two slices stand west of a 55.512 um 
 of the channels are cut, so they hold no cells and no taps, while the rows of the spine and the strips run through
 at that height. Every slice has its pins on the edge toward the spine. The south slices, placed MX and R180, stand
 at y = 2.184 um instead of 2.160 um to keep their mirrored pins on the M4 tracks, so the built channel is
-10.776 um. The figures below are those of the routed top of :doc:`/runs/2026-12-21-top-second-pass`.
+10.776 um. The figures below are those of the routed top of :doc:`/runs/2026-12-21-third-pass`.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ it faces, can leave through the corridor beside it.
    * - channel between slices
      - 10.8 um planned, 10.776 um built
    * - routed cells, with scan flops, taps, port buffers and repair
-     - 5,841 um2, utilization 83.6% with the slices and arrays (34.7% of the core outside the slices)
+     - 5,855 um2, utilization 83.6% with the slices and arrays (34.8% of the core outside the slices)
 
 The spine's width follows from the vertical tracks at its mid height. About 2,100 nets of the placed spine cross
 it there: the line data from the return register to the four slices (512), the pass-through (544, which as built
@@ -158,8 +158,12 @@ and its few cells are legalized again.
 
 The floorplan places the pins before any cell is placed, so the miss, fill and L2 pins fall where nothing pulls
 them. The placement stage places all pins again after global placement, with the floorplan's constraints, which
-the database keeps. The west and east pins then stand level with their registers, on average 23 um from their
-cells instead of 47 um, and 118 of their wires instead of 1,089 run along the spine across its mid height.
+the database keeps. Left to the placer, the sixteen compute-unit ports' registers stood in 22 um of the spine's
+height while their 1,472 pins took 200 um of the west edge, 59 um from their registers on average. During global
+placement each port's registers and clock gates therefore stand fixed in a band of the spine's west edge, port 0 to
+the south, and the pins are placed level with them afterwards (``flow/ptw_top/bands.tcl``). The cells are set in
+slots, because the placer's fence regions gave each band a negative free area and diverged. After placement the
+miss pins stand 1.0 um from their registers on average (5.2 um at most) and the fill pins 0.8 um.
 
 Each miss, fill and L2 port has two buffers. One stands at the pin in the port strip, and the other at the spine's
 edge level with the pin, or beside a leaf-cache array where one stands at that edge. The wire between them
@@ -179,31 +183,69 @@ Global routing derates every layer by 25%, except M6 at the top, which it does n
 wires need about 5.6 tracks a micron of the west edge. At the platform's 0.064 um M6 pitch the router counted only
 about 40% of M6's tracks over a slice (3.7 of 8.9 in a 0.57 um cell), because it halves a layer over a macro where
 the layer's default via is wider than 0.8 of its pitch. The top's floorplan therefore spaces M6's tracks 0.068 um
-apart, which gives up 6% of them and lets the router count all of them over the slices, and global routing of
-the top second pass overflows by 74 in 44 gcells (:doc:`/runs/2026-12-20-top-clock-tree`,
-:doc:`/runs/2026-12-21-top-second-pass`).
+apart, which gives up 6% of them and lets the router count all of them over the slices. The first global route
+of the third pass overflows by 23 in 12 gcells, against 74 in the second pass (:doc:`/runs/2026-12-20-top-clock-tree`,
+:doc:`/runs/2026-12-21-third-pass`).
 
 Repair at the top works to a slew margin of 20%. Without it, ``repair_design`` took the return register's drivers
 of the line data to be within the 320 ps limit and left them, while timing with the placement's parasitics read up
-to 355 ps. With the margin it buffers or resizes them.
+to 355 ps. With the margin it buffers or resizes them. Slew is repaired once more on the final global route at both
+levels, now to 40% below the limit, because detailed routing lengthens some wires further. On the slice a 26-pin
+net that the first repair left within its 20% margin reached 364 ps once routed. The top's third pass ran this
+repair at 20% and still has 62 pins over the limit at sign-off.
 
 The top's global route stage routes the whole top again after repair and legalization (``route_after_repair``),
 because the incremental route did not end, so the wires that detailed routing lays are not the ones that repair
 saw. It then lays straight every clock net of up to 16 pins whose guides reach more than 10 um beyond its pins
 (``route_clock_reach``), because congestion rounds had sent clock trunks up to 75 um round the spine. Detailed
 routing keeps V6 cuts 45 nm apart (``route_cut_spacing``), because the rule deck asks for 45 nm where the
-technology LEF allows 34 nm. Hold is left to the clock stage and the ECO (``route_hold_repair``).
+technology LEF allows 34 nm. Hold is left to the clock stage and the ECO (``route_hold_repair``), except on the
+input ports' paths. An input has no external hold, so on the final guides each input path under 20 ps of hold slack
+gets a delay cell at its register where setup allows (``route_port_hold_margin``). The cells are made in the
+database, because ``insert_buffer`` crashed in the detailed placer there. The slice repairs hold on its guides
+after the final slew repair, and lays its straight clock nets on M3 and M4, keeping the router's guides where a
+straight net would cross an array on a layer that the array blocks.
 
 Power grid
 ----------
 
-The slice's grid has M1 and M2 rails on the rows and M5 straps (0.12 um wide, 0.072 um apart, a VDD and VSS pair
-every 2.16 um) across the whole slice, which are the slice's supply pins: 52 pairs, VSS at x = 3.240 + 2.16k um
-and VDD at x = 3.432 + 2.16k um. The arrays' M4 rails join the straps through V4. The pitch is set by the tag
-arrays, which draw the most current for their area.
+The slice's grid has M1 and M2 rails on the rows and M5 straps (0.12 um wide, 0.072 um apart) across the whole
+slice, which are the slice's supply pins. A VDD and VSS pair stands every 2.16 um, VSS at x = 3.240 + 2.16k um and
+VDD at x = 3.432 + 2.16k um, and over the west column of arrays a second pair stands between them, at x = 4.320 and
+4.512 + 2.16k um for k = 0 to 5, which gives 58 pairs. The arrays' M4 rails join the straps through V4. The tag
+arrays draw the most current for their area (about 17 W/mm2), so they set the density.
 
-The top repeats the rails and M5 straps in the spine and strips. Above them, the top has the straps below, as read
-from its database. Positions are those of the centre lines in die coordinates, with k counting from 0.
+The slice's share of the IR drop is 0.6%, or 4.2 mV, counted from the points where the top's M6 straps cross its M5
+pins. At an M6 pitch of 10.8 um the slice dropped 9.9 mV at a tag array, 6.8 mV of it along the M5 straps between
+crossings and 3.1 mV in the arrays' vias and rails. Sign-off's IR check was run on that slice with the feed points
+of other pitches (:doc:`/runs/2026-12-21-third-pass`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top M6 pitch, slice M5 over the tag arrays
+     - VDD
+     - VSS
+   * - 10.8 um, a pair every 2.16 um
+     - 1.41%
+     - 1.35%
+   * - 5.4 um, a pair every 2.16 um
+     - 0.701%
+     - 0.655%
+   * - 3.6 um, a pair every 2.16 um
+     - 0.606%
+     - under 0.6%
+   * - 5.4 um, a pair every 1.08 um over the west column (built)
+     - 0.499%
+     - 0.476%
+
+No M6 pitch meets the share alone, because the drop in the arrays' rails and vias stays. The top's M6 pitch is
+therefore halved to 5.4 um, and the slice doubles its straps over the west column, where no signal crosses. Each
+M6 pair takes 0.672 um, so 88% of M6 over the slices stays free for the port buses.
+
+The top repeats the rails and M5 straps in the spine and strips, and doubles the M5 straps to a pair every 1.08 um
+over the three leaf-cache arrays. Above them, the top has the straps below, as read from its database. Positions
+are those of the centre lines in die coordinates, with k counting from 0.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +257,8 @@ from its database. Positions are those of the centre lines in die coordinates, w
      - purpose
    * - M6
      - 0.288 um
-     - y = 5.244 + 10.8k, 24 straps
-     - y = 4.860 + 10.8k, 24 straps
+     - y = 5.244 + 5.4k, 48 straps
+     - y = 4.860 + 5.4k, 48 straps
      - crosses the slices' M5 pins and the spine's M5 straps
    * - M7
      - 0.544 um
@@ -225,26 +267,37 @@ from its database. Positions are those of the centre lines in die coordinates, w
      - joins M6 to M8
    * - M8
      - 2.0 um
-     - y = 12.5 + 12.5k, 21 straps
-     - y = 18.75 + 12.5k, 20 straps
+     - y = 7.68 + 12.5k, 21 straps
+     - y = 13.93 + 12.5k, 20 straps
      - keeps the current's path along M7 short
    * - M9
      - 4.0 um
-     - x = 25 + 50k, 6 straps
-     - x = 50 + 50k, 5 straps
+     - x = 49.796 + 50k, 5 straps
+     - x = 24.796 + 50k, 6 straps
      - runs under the bump columns, and is the block's supply pin
 
-VDD bumps stand on a 50 um grid starting at (25, 25) um, and VSS bumps on the same grid offset by 25 um in x and y,
-so each bump sits over an M9 strap of its own net. The M8 straps were first laid every 50 um under the bump rows.
-There the three leaf arrays' current ran up to 40 um along the narrow M7 straps to the nearest M8 strap and the
-drop reached 6.24%, so M8 now runs every 12.5 um, which M8 and M9 can afford because they carry no signals
-(:doc:`/runs/2026-12-21-top-second-pass`). The last M6 pair stands at y = 253.3 and 253.6 um, about 10 um below
-the core's top edge. The vias from M6 to M7 are placed at a cut pitch of 0.078 um and those from M8 to M9 at
-0.114 um, because the default arrays break the cut spacing rules.
+The bumps of each net stand on a 50 um grid with 16 um pads, VSS 25 um west and north of VDD, and each bump sits
+over an M9 strap of its own net. In the second pass the worst drop was at the north edge between the two entry
+arrays, where ``pass_out``'s 544 output buffers (about 2 mW) and the three leaf-cache arrays (4 mW each) stood
+40 um from the nearest VDD bump row. The grid is therefore centred on the die and pulled to its north edge:
 
-Each level's IR run uses full-load power. The slice's run is fed where the top's M6 straps cross its M5 pins, 572
-points a net, and the top's run at its bumps, four points 4 um apart along the M9 strap under each pad (120 on VDD,
-100 on VSS).
+* A VDD column stands on the die's centre line, x = 299.592 / 2 = 149.796 um, so the VDD columns are at
+  x = 49.796 + 50k um (five fit on the die) and the VSS columns 25 um west at x = 24.796 + 50k um (six).
+* The top VSS row stands as near the north edge as a pad allows, y = 265.68 - 16 / 2 = 257.68 um, so the VSS rows
+  are at y = 57.68 + 50k um and the VDD rows 25 um south at y = 32.68 + 50k um (five each).
+
+This gives 25 VDD and 30 VSS bumps. ``flow/ptw_top/pdn.tcl`` sets the four origins (``vdd_bump_x``, ``vdd_bump_y``,
+``vss_bump_x``, ``vss_bump_y``) and lays M9 under the columns and every fourth VDD M8 strap under a VDD bump row,
+and the IR feed points are written from the same numbers. The M8 straps were first laid every 50 um under the bump
+rows, where the leaf arrays' current ran up to 40 um along the narrow M7 straps and the drop reached 6.24%, so M8
+runs every 12.5 um, which M8 and M9 can afford because they carry no signals. The last M6 pair stands at y = 258.7
+and 259.0 um, about 4.5 um below the core's top edge. The vias from M6 to M7 are placed at a cut pitch of 0.078 um
+and those from M8 to M9 at 0.114 um, because the default arrays break the cut spacing rules.
+
+Each level's IR run uses full-load power. The slice's run is fed where the top's M6 straps cross its M5 pins, 1,334
+points a net (58 straps and 23 crossings). The top's run is fed at its bumps, at points 4 um apart along the M9
+strap under each pad: 100 on VDD and 114 on VSS, where the north row's straps end at the core's edge with three
+points a pad.
 
 .. list-table::
    :header-rows: 1
@@ -256,18 +309,20 @@ points a net, and the top's run at its bumps, four points 4 um apart along the M
      - worst point
    * - ``ptw_slice``
      - 0.6%
-     - 1.41%, 9.88 mV
-     - 1.35%, 9.45 mV
-     - tag array ``g_tag[3]``, (9.475, 44.16) um
+     - 0.499%, 3.49 mV
+     - 0.476%, 3.33 mV
+     - tag array ``g_tag[0]``, (9.475, 70.08) um
    * - ``ptw_top``
      - 1.8%
-     - 3.67%, 25.7 mV
-     - 2.77%, 19.4 mV
-     - ``pass_out`` output buffers at the north edge, (154.251, 263.25) um
+     - 1.785%, 12.5 mV
+     - 2.12%, 14.9 mV
+     - ``pass_out`` output buffer ``output3199``, (153.819, 262.98) um
 
-The slice's figures come from its sign-off run on the database of :doc:`/runs/2026-12-20-slice-54` and the top's
-from :doc:`/runs/2026-12-21-top-second-pass`. Both levels miss their share, and both rows stand in
-``signoff/pending``.
+The slice's figures come from its sign-off run on the database of commit ``5a81424`` (run v4 of
+:doc:`/runs/2026-12-21-third-pass`), and the top's from the top's run in the same record. The top was built on an
+earlier slice database that no slice run judged, so its IR run loaded the slices with no power and drew only the
+top's own 32.6 mW. Its figures leave out the slices' 192 mW, and ``ptw_top:ir:drop/*`` stands in
+``signoff/pending`` until the top is run on the signed-off slice.
 
 Slice port budgets
 ------------------
@@ -391,7 +446,10 @@ reach across the block and repair skips a constant net.
 The clock stage takes the arrays' clock pins off their nets before the tree is built and hangs each on the register
 leaf nearest to it, because the tree builder otherwise gives the arrays a macro tree of their own with an early
 edge. At the top, the slices stay on the tree, which the builder balances by the insertion delay in their timing
-views. The chains' inner flops are then reordered by clock leaf, so that neighbours share a leaf. Every repair after
+views. Those views' clock paths span wider than the slice's registers, and in the second pass the slices' registers
+were clocked 67 ps before the spine's at SS. The slice's abstract stage now writes its registers' mean late clock
+arrival, and the top's clock stage takes delay buffers off the top's branch until the two line up (9 buffers,
+148.3 ps, in the third pass). The top's clock leaves take at most 12 sinks within 20 um. The chains' inner flops are then reordered by clock leaf, so that neighbours share a leaf. Every repair after
 the tree runs at SS and FF together with ``scan_en`` and ``test_mode`` free, so that hold is repaired on the shift
 paths too, and hold repair may use the ``HB*xp67`` delay cells. Logic is
 mapped to LVT and RVT cells, and placement repair may move critical cells to SLVT. The clock gates come from the RTL's

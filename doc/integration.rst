@@ -13,13 +13,18 @@ The design is not signed off. The views are those of the best routed
 databases, and every open item is listed at the end of this page with its
 figure. Each figure below names the run that made it:
 
+* "Top third pass" is the top's sign-off run of
+  :doc:`/runs/2026-12-21-third-pass` on the working build. That top was built
+  on an earlier slice database, which no slice run of its own judged.
+* "Slice third pass" is the slice's sign-off run on the database of commit
+  ``5a81424`` (run v4 of the same record), which passed every check.
 * "Top second pass" is the top's sign-off run of
-  :doc:`/runs/2026-12-21-top-second-pass` on the working build, whose
-  recorded figures the clean ``make signoff`` build matched within 2%.
-* "Slice at 54%" is the slice's sign-off run on the database of
-  :doc:`/runs/2026-12-20-slice-54`, repeated with the current bench in the
-  top second pass.
-* "Database" figures were read from those two ``final.odb`` files.
+  :doc:`/runs/2026-12-21-top-second-pass`, for figures that the third pass
+  did not measure again.
+* "Flat timing" is ``make flat-timing`` on the top third pass's sign-off
+  folders and the slice database that the top was built on.
+* "Database" figures were read from the top third pass's ``final.odb`` and
+  the slice's LEF abstract.
 
 Views
 -----
@@ -72,12 +77,13 @@ Outline and pins
 
 The die is 299.592 x 265.680 um and its core 298.728 x 261.360 um, inset by
 0.432 um at the west and east edges and by 2.16 um at the south and north
-edges. Every signal pin is on a die edge. The placement stage places the
-pins level with their registers inside the regions that the floorplan sets,
-so the bits of a bus are not in index order along the edge. The per-pin
-places are in the LEF.
+edges. Every signal pin is on a die edge. Each compute-unit port's registers
+stand in a band of the spine's west edge, port 0 to the south, and the
+placement stage places the pins level with their registers, so the miss and
+fill pins of one port stand together and the bits of a bus are not in index
+order along the edge. The per-pin places are in the LEF.
 
-.. list-table:: Top pins by edge (database)
+.. list-table:: Top pins by edge (database, top third pass)
    :header-rows: 1
    :widths: 10 40 10 18 22
 
@@ -90,50 +96,50 @@ places are in the LEF.
      - ``miss_valid``, ``miss_ready``, ``miss_vpn``, ``miss_tag``
      - 672
      - M6
-     - y 64.7 to 264.6
+     - y 7.7 to 236.9
    * - West
      - ``fill_valid``, ``fill_tag``, ``fill_ppn``, ``fill_size``,
        ``fill_perm``, ``fill_fault``
      - 800
      - M6
-     - y 64.5 to 183.0
+     - y 1.0 to 231.1
    * - East
      - ``l2_req_*``, ``l2_rsp_*``
      - 578
      - M6
-     - y 78.7 to 157.2
+     - y 72.3 to 156.5
    * - South
      - ``pass_in``
      - 544
-     - M5 (292), M7 (252)
-     - x 128.9 to 171.2
+     - M5 (297), M7 (247)
+     - x 137.3 to 175.3
    * - North
      - ``pass_out``
      - 544
-     - M5 (290), M7 (254)
-     - x 129.9 to 171.9
+     - M5 (325), M7 (219)
+     - x 138.7 to 174.7
    * - North
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
        ``ring_out_valid``, ``ring_out_data``
      - 36
-     - M5 (20), M7 (16)
-     - x 132.2 to 148.0
+     - M7
+     - x 147.2 to 174.4
    * - North
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``
      - 4
      - M5 (3), M7 (1)
-     - x 163.5 to 169.6
+     - x 159.4 to 174.7
    * - North
      - ``scan_in``, ``scan_out``
      - 96
-     - M5 (74), M7 (22)
+     - M5 (70), M7 (26)
      - x 123.0 to 177.0
 
 Every miss, fill and L2 port has a buffer at its pin, in a 6.048 um strip
 along the west or east edge. A second buffer stands at the spine's edge level
 with the pin, and the wire between the two crosses a slice on M6 without
 repeaters. Both are inserted as ``BUFx4_ASAP7_75t_R`` and may be resized by
-repair (``l2_rsp_id[7]`` has a ``BUFx10_ASAP7_75t_SL`` at its pin). Your routing must stay off the block, because its
+repair. Your routing must stay off the block, because its
 signals use M1 to M7 and its grid M8 and M9 over its whole area.
 
 Clocks and port budgets
@@ -158,27 +164,29 @@ the insertion delay in the table.
      - FF
      - Run
    * - ``core_clk`` of ``ptw_top``
-     - 576.0
-     - 431.9
-     - 356.9
-     - Top second pass
+     - 507.8
+     - 378.8
+     - 311.3
+     - Top third pass
    * - ``ring_clk`` of ``ptw_top``
-     - 184.8
-     - 140.8
-     - 118.4
-     - Top second pass
+     - 134.0
+     - 97.7
+     - 79.3
+     - Top third pass
    * - ``core_clk`` of ``ptw_slice``
-     - 360.4
-     - 265.4
-     - 214.3
-     - Slice at 54%
+     - 357.4
+     - 261.7
+     - 210.5
+     - Slice third pass
 
-The port registers stand within 55.6 ps (5% of the period) of the mean,
-except one (66.1 ps at SS, listed below). Inputs are timed with a
+The port registers should stand within 55.6 ps (5% of the period) of the
+mean. In the top third pass 49 of 3,242 ``core_clk`` port registers are
+further off at SS (up to 60.8 ps), 5 at TT and 8 at FF, which is listed
+below. Inputs are timed with a
 ``BUFx4_ASAP7_75t_R`` driving them and outputs with a 10 fF load, so you must
 drive no weaker and load no more. Every input has 0 ps of external hold.
 
-.. list-table:: Port budgets and slack (ps, top second pass)
+.. list-table:: Port budgets and slack (ps, top third pass)
    :header-rows: 1
    :widths: 30 10 12 10 18 20
 
@@ -192,63 +200,63 @@ drive no weaker and load no more. Every input has 0 ps of external hold.
      - core
      - 600
      - 5000
-     - -92.0 (``miss_valid``)
-     - -12.4 at SS (``miss_vpn``)
+     - -90.9 (``miss_valid``)
+     - -2.8 at FF (``miss_tag``)
    * - ``miss_ready`` (out)
      - core
      - 600
      - 5000
-     - +15.2
-     - +96.2 at FF
+     - -9.5
+     - +123.3 at FF
    * - ``fill_*`` (out)
      - core
      - 600
      - 5000
-     - -46.6 (``fill_ppn``)
-     - +115.1 at FF
+     - +87.9
+     - +77.5 at FF
    * - ``l2_req_ready``, ``l2_rsp_*`` (in)
      - core
      - 420
      - 5000
-     - -11.6 (``l2_req_ready``)
-     - -49.3 at SS (``l2_rsp_id``)
+     - -17.7 (``l2_rsp_id``)
+     - +3.2 at FF
    * - ``l2_req_valid``, ``l2_req_line``, ``l2_req_id``, ``l2_rsp_ready``
        (out)
      - core
      - 420
      - 5000
-     - +101.5
-     - +107.5 at FF
+     - +67.8
+     - +104.0 at FF
    * - ``pass_in`` (in)
      - core
      - 500
      - 5000
-     - +71.0
-     - +21.8 at FF
+     - +49.4
+     - +20.4 at FF
    * - ``pass_out`` (out)
      - core
      - 500
      - 5000
-     - +146.2
-     - +126.5 at FF
+     - +149.9
+     - +116.7 at FF
    * - ``ring_in_*`` (in)
      - ring
      - 4000
      - 4000
-     - +5201.5
+     - +5294.4
      -
    * - ``ring_out_*`` (out)
      - ring
      - 4000
      - 4000
-     - +5628.9
-     - +138.0 at FF
+     - +5669.7
+     - +107.3 at FF
    * - ``scan_in``, ``scan_out``
      - core (bits 46:0), ring (bit 47)
      - 300
      - 5000
      -
-     - -14.6 at SS (``scan_in``)
+     - +22.1 at FF (``scan_in``)
 
 The slack figures are those of each endpoint's worst path in sign-off's
 timing. The requirements budget no scan port. The 300 ps in ``func`` only
@@ -256,11 +264,12 @@ keeps the chain wires buffered, because ``scan_en`` holds the chains in that
 mode. The resets have no budget. Each is bounded by one period of its own
 clock from the pin, with no hold check.
 
-Until the hold row below is closed, the hold misses on inputs can be covered
-by external hold. A minimum input delay of 50 ps on ``l2_rsp_id``,
-``l2_rsp_data``, ``miss_vpn`` and ``scan_in`` adds 50 ps to every hold path
-from them, which covers each input's miss in the top second pass. Six
-register-to-register hold misses (worst -18.8 ps at SS) stay open.
+The input ports meet hold in the top third pass except ``miss_tag[35]``,
+which misses by 2.8 ps at FF. A minimum input delay of 5 ps on ``miss_tag``
+covers it until the hold row below is closed. The other hold misses are
+inside the block (worst -23.1 ps at SS, mostly scan shift paths). The
+``miss_ready`` setup miss comes from the core reset synchronizer, which
+gates all sixteen ports' ``miss_ready``.
 
 Resets
 ------
@@ -315,8 +324,8 @@ of each stage, so the data bits hold their last value while it is 0, also
 during a core reset. ``pass_out[543]`` is therefore defined two cycles after
 the bus's own block defines ``pass_in[543]``, and not before.
 
-In the routed top both stages stand in the spine's southern 61 um
-(y = 8.6 to 60.5 um, database), and ``pass_out`` is driven from there to the
+In the routed top both stages stand in the spine's southern half
+(y = 5.4 to 121.8 um, database), and ``pass_out`` is driven from there to the
 north edge through buffers. The 544 output buffers at the north edge are
 where the top's IR drop is worst.
 
@@ -325,9 +334,11 @@ Power and IR
 
 The block has one supply pair, VDD and VSS, with no power switching. It
 takes them through its M9 straps, which are its supply pins. VDD straps
-stand at x = 25 + 50k um (six) and VSS straps at x = 50 + 50k um (five), each
-4 um wide over the core's height (database). The IR runs feed the block at
-the bumps of this plan, with ideal supplies there.
+stand at x = 49.796 + 50k um (five) and VSS straps at x = 24.796 + 50k um
+(six), each 4 um wide over the core's height (database). The bump grid is
+centred on the die, with a VDD column on its centre line (x = 149.796 um)
+and the top VSS row's pads reaching the north edge. The IR runs feed the
+block at the bumps of this plan, with ideal supplies there.
 
 .. list-table:: Bump plan
    :header-rows: 1
@@ -338,12 +349,14 @@ the bumps of this plan, with ideal supplies there.
      - Bumps
      - Pad
    * - VDD
-     - x = 25 + 50i, y = 25 + 50j (x 25 to 275, y 25 to 225)
-     - 30
+     - x = 49.796 + 50i, y = 32.68 + 50j (x 49.796 to 249.796, y 32.68 to
+       232.68)
+     - 25
      - 16 um, over a VDD M9 strap
    * - VSS
-     - x = 50 + 50i, y = 50 + 50j (x 50 to 250, y 50 to 250)
-     - 25
+     - x = 24.796 + 50i, y = 57.68 + 50j (x 24.796 to 274.796, y 57.68 to
+       257.68)
+     - 30
      - 16 um, over a VSS M9 strap
 
 .. list-table:: Power at TT, 0.7 V
@@ -353,21 +366,24 @@ the bumps of this plan, with ideal supplies there.
    * - Figure
      - Value
      - Run
-   * - Whole block at full load, cells and SRAM
-     - 226.2 mW
-     - Top second pass
+   * - Top's own cells and arrays at full load
+     - 32.6 mW
+     - Top third pass
    * - One slice at full load, cells and SRAM
      - 48.1 mW
-     - Slice at 54%
+     - Slice third pass
+   * - Whole block at full load
+     - 225.0 mW
+     - derived, 32.6 + 4 x 48.1 mW
    * - Supply current at full load
-     - 323 mA
-     - derived, 226.2 mW / 0.7 V
+     - 321 mA
+     - derived, 225.0 mW / 0.7 V
    * - Supply current at 1.25 times full load
-     - 404 mA
+     - 402 mA
      - derived
    * - Mean current a VDD bump at full load
-     - 10.8 mA
-     - derived, 30 bumps
+     - 12.9 mA
+     - derived, 25 bumps
 
 .. list-table:: Standard-cell power by workload at TT (mW, top second pass)
    :header-rows: 1
@@ -407,20 +423,25 @@ comes on top and must be held in your own budget.
      - Run
    * - ``ptw_top``
      - 1.8%, the bumps to the slice pins and its own cells
-     - 3.67%
-     - 2.77%
-     - ``pass_out`` output buffers, (154.3, 263.3) um
-     - Top second pass
+     - 1.785%
+     - 2.12%
+     - ``pass_out`` output buffers, (153.8, 263.0) um
+     - Top third pass
    * - ``ptw_slice``
      - 0.6%, the M6 crossings to its cells
-     - 1.41%
-     - 1.35%
-     - tag array ``g_tag[3]``, (9.5, 44.2) um
-     - Slice at 54%
+     - 0.499%
+     - 0.476%
+     - tag array ``g_tag[0]``, (9.5, 70.1) um
+     - Slice third pass
 
-Both levels miss their share and are open. The top's run loads each slice
-with the slice's own full-load power, drawn where the top's M6 straps cross
-the slice's M5 pins.
+The slice meets its share. The top's run should load each slice with the
+slice's own full-load power, drawn where the top's M6 straps cross the
+slice's M5 pins. The top third pass found no slice run of the GDS it was
+built on, so its IR run drew only the top's own 32.6 mW and loaded the
+slices with nothing. Its figures leave out the slices' 192 mW, and the top's
+IR drop stays open until the top is run on a signed-off slice. The top second
+pass, with the slices loaded and the earlier grid, dropped 3.67% on VDD and
+2.77% on VSS.
 
 Scan and test
 -------------
@@ -496,7 +517,8 @@ The only crossings are inside the block, between the ring node on
 driven on its own clock (the ring ports and ``scan_in[47]``,
 ``scan_out[47]`` on ``ring_clk``, every other on ``core_clk``), so you add no
 synchronizer at the boundary. Sign-off found 1,191 crossings in the top, all
-listed, and none in the slice (top second pass).
+listed by register name, and none in the slice (top third pass, slice third
+pass).
 
 .. list-table:: Crossings in ``ptw_top``
    :header-rows: 1
@@ -535,12 +557,13 @@ directly must give it what the top gives it. The slice is 115.992 x
 125.280 um, routes signals on M1 to M5, and has every signal pin on its east
 edge on M4 (database). The line return (``line_valid``, ``line_walk``,
 ``line_data``, ``line_credit``) and ``rd_credit`` take y = 6.0 to 55.9 um,
-and every other pin y = 56.0 to 89.2 um. Its supply pins are 52 VDD and 52 VSS
-M5 straps, 0.12 um wide on a 2.16 um pitch over its full height.
+and every other pin y = 56.0 to 89.2 um. Its supply pins are 58 VDD and 58 VSS
+M5 straps, 0.12 um wide over its full height, a pair every 2.16 um and every
+1.08 um over the west column of arrays (x below 16.4 um).
 
 * Feed the M5 straps at least as densely as the top, whose M6 straps cross
-  them every 10.8 um a VDD and VSS pair. The slice's 1.41% was measured at
-  those crossings.
+  them every 5.4 um a VDD and VSS pair. The slice's 0.499% was measured at
+  those crossings (slice third pass).
 * Drive its ``core_clk`` pin early by the slice's insertion delay in the
   table above, so that its registers line up with yours.
 * Keep to its port budgets, 500 ps on its inputs and 700 ps on its outputs
@@ -578,50 +601,52 @@ Open items
      - Figure and run
      - Pending row
    * - Top setup on the miss ports
-     - -92.0 ps at SS, ``miss_valid[6]`` to a clock-gate enable, 28
-       endpoints (top second pass)
+     - -90.9 ps at SS, ``miss_valid[12]`` to a status flop on the
+       free-running clock branch, 44 endpoints (top third pass)
      - ``ptw_top:slack:setup/*``
-   * - Top output setup on the fill ports
-     - -46.6 ps at SS, ``fill_ppn[170]``, 12 outputs (top second pass)
+   * - Top output setup on ``miss_ready``
+     - -9.5 ps at SS from the core reset synchronizer to ``miss_ready[13]``,
+       4 outputs (top third pass)
      - ``ptw_top:slack:output_setup/*``
-   * - Top hold on input ports
-     - -49.3 ps at SS, -31.5 ps at TT, -21.6 ps at FF, ``l2_rsp_id[7]``
-       (top second pass)
+   * - Top hold
+     - -23.1 ps at SS, -20.0 ps at TT, -20.7 ps at FF, 10 endpoints, mostly
+       scan shift paths, and ``miss_tag[35]`` at -2.8 ps at FF (top third
+       pass)
      - ``ptw_top:slack:hold/*``
    * - Top data slew
-     - 325 pins over 320 ps at SS, worst 533.3 ps (top second pass)
+     - 62 pins over 320 ps at SS, worst 502.3 ps (top third pass)
      - ``ptw_top:electrical:slew/*``
    * - Top clock slew
-     - 96.0 ps at TT against 60 ps, 24 pins (top second pass)
+     - 83.7 ps at TT against 60 ps, 12 pins (top third pass)
      - ``ptw_top:clocks:slew/*``
    * - Top port-register skew
-     - 66.1 ps at SS against 55.6 ps, 1 of 3,240 registers (top second
-       pass)
+     - 60.8 ps at SS against 55.6 ps, 49 of 3,242 registers, also over at
+       TT and FF (top third pass)
      - ``ptw_top:clocks:port_skew/*``
    * - Top IR drop
-     - 3.67% on VDD, 2.77% on VSS against 1.8% (top second pass)
+     - 2.12% on VSS against 1.8%, VDD 1.785%, with the slices unloaded (top
+       third pass)
      - ``ptw_top:ir:drop/*``
-   * - Top router marker
-     - 1 M2 spacing marker at ``u_leaf.u_entry1_ram``'s pins (top second
-       pass)
-     - ``ptw_top:routing:rules/*``
-   * - Slice IR drop
-     - 1.41% on VDD, 1.35% on VSS against 0.6% (slice at 54%)
-     - ``ptw_slice:ir:drop/*``
+   * - Top built on an unjudged slice
+     - the top third pass used a slice database that no slice run judged,
+       and the slice of commit ``5a81424`` passes its own sign-off (slice
+       third pass)
+     - ``ptw_top:levels:ptw_slice``
+   * - Top's recorded figures
+     - the third pass changed them, and the top is recorded once it is
+       built on the signed-off slice
+     - ``ptw_top:record:*``
    * - Throughput
-     - 331.9 translations a kilocycle at 48 walks a slice
-       (``+test=full_load``, top second pass), against the target in
-       :doc:`spec`, section Throughput
+     - 293.5 translations a kilocycle against 300, with every translation
+       reading its own page-table line (``+test=full_load``, top third
+       pass), see :doc:`spec`, section Throughput
      - ``ptw_top:goals:bench_translations_per_kcycle``
-   * - Flat timing
-     - hold -100.1 ps at SS on the whole design and -1.1 ps at FF across
-       the slices' boundary (``make flat-timing``, top second pass)
-     - none, the project's own script
-   * - Crossing entries by generated register names
-     - the entries in ``signoff/ptw_top.toml`` name the netlist's
-       generated registers, which a new synthesis can renumber
-     - none, the check passes on the current netlist
 
-The top's sign-off run also reads the slice's verdict, which is OPEN for the
-slice's IR drop. :doc:`design_review`, section Cases found later, gives the
-cause of each layout, timing and crossing item and the fix where one exists.
+The free-running clock branch of the status flops stands about 85 ps after
+the gated branches' mean, which the setup, hold and port-skew rows share as
+their cause (:doc:`/runs/2026-12-21-third-pass`). The slice's IR drop and
+the top's router marker are closed, and flat timing across the slices'
+boundary keeps +88.3 ps of setup and +25.1 ps of hold at SS, and +388.0 ps
+and +5.5 ps at FF (flat timing). :doc:`design_review`, section Cases found
+later, gives the cause of each layout, timing and crossing item and the fix
+where one exists.

@@ -714,7 +714,7 @@ Floorplan
 
 The figures below are those of the routed slice of
 :doc:`/runs/2026-12-20-slice-54` and the routed top of
-:doc:`/runs/2026-12-21-top-second-pass`. :doc:`floorplan_and_budgets` gives
+:doc:`/runs/2026-12-21-third-pass`. :doc:`floorplan_and_budgets` gives
 the detail and the flow that builds them, and :doc:`integration` the pins as
 placed.
 
@@ -822,16 +822,15 @@ routed top they stand as follows (y of the cells, read from the database):
 
    * - Registers
      - y (um)
-   * - fill registers
-     - 108 to 150
+   * - miss port and fill registers, in one band a port along the spine's
+       west edge
+     - 2 to 236
    * - return register
-     - 90 to 153
-   * - miss port registers
-     - 164 to 187
+     - 79 to 156
    * - ring node output registers
-     - 79 to 88
+     - 127 to 136
    * - both pass-through stages
-     - 9 to 61
+     - 5 to 122
 
 Spine width
 ~~~~~~~~~~~
@@ -843,9 +842,9 @@ crosses it between the second stage and the north edge) and the spine's own
 logic. M3, M5 and M7 give 44.6 tracks a micron
 beside the straps and after global routing's 25% derate. At 85% of those
 tracks the nets need 55.4 um, which is rounded up to 55.512 um on the 0.216 um
-grid. The port buses cross the slices on M6 to the spine's edge. The miss
-pins stand up to 64 um north or south of their port registers, so those wires
-then run along the spine (:doc:`design_review`, case L5).
+grid. The port buses cross the slices on M6 to the spine's edge, and each
+port's pins stand level with its registers' band, about 1 um from them on
+average after placement, so those wires do not run along the spine.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -891,13 +890,15 @@ load. The levels share it because their drops add. The top takes 1.8%, from
 the bumps to the slice pins and its own cells, and each slice takes 0.6%, from
 its M5 pins to its cells. Each level's IR run uses full-load power.
 
-VDD bumps stand on a 50 um grid from (25, 25) um over the whole die, and VSS
-bumps on the same grid offset by 25 um in x and y. Each bump feeds the M9
-strap points under a 16 um pad. The top's grid runs from M9 through M8, M7
-and M6 to the slices' M5 pins and its own rails. Its M6 straps cross each
-slice at a pitch of 10.8 um a VDD and VSS pair, 11 or 12 pairs over the
-125.28 um slice. M8 runs every 12.5 um and M9 under the bump columns, and
-:doc:`floorplan_and_budgets` gives every layer of the built grid.
+The bumps stand on a 50 um grid centred on the die, 25 VDD bumps from
+(49.796, 32.68) um and 30 VSS bumps from (24.796, 57.68) um, so a VDD column
+lies on the die's centre line and the top VSS row's pads reach the north
+edge. Each bump feeds the M9 strap points under a 16 um pad. The top's grid
+runs from M9 through M8, M7 and M6 to the slices' M5 pins and its own rails.
+Its M6 straps cross each slice at a pitch of 5.4 um a VDD and VSS pair, 23 or
+24 pairs over the 125.28 um slice. M8 runs every 12.5 um and M9 under the
+bump columns, and :doc:`floorplan_and_budgets` derives the pitch and the bump
+origins and gives every layer of the built grid.
 
 The slice's own IR run is fed at the points where the top's M6 straps cross
 its M5 pins, so the drop along its M5 straps counts in the slice's share. The
@@ -908,7 +909,8 @@ SRAM that the requirements add (seven arrays at 1.5 mW and the 64x256 at
 3 mW). The top's three leaf arrays add 1.5 mW each to their Liberty power.
 The ``fakeram7_64x28`` tag arrays draw about 1.5 mW over 88 um², or
 17 W/mm², so they set the pitch of the slice's M5 straps, a VDD and VSS pair
-every 2.16 um over the whole slice.
+every 2.16 um over the whole slice and every 1.08 um over the west column of
+arrays.
 
 .. list-table:: IR drop at full load
    :header-rows: 1
@@ -921,17 +923,19 @@ every 2.16 um over the whole slice.
      - Run
    * - ``ptw_slice``
      - 0.6%
-     - 1.41%
-     - 1.35%
-     - :doc:`/runs/2026-12-20-slice-54`
+     - 0.499%
+     - 0.476%
+     - slice of commit ``5a81424``, :doc:`/runs/2026-12-21-third-pass`
    * - ``ptw_top``
      - 1.8%
-     - 3.67%
-     - 2.77%
-     - :doc:`/runs/2026-12-21-top-second-pass`
+     - 1.785%
+     - 2.12%
+     - :doc:`/runs/2026-12-21-third-pass`
 
-Both levels miss their share, and :doc:`design_review` (case L4) gives the
-causes.
+The slice meets its share. The top's VSS misses, and the top's run loaded
+the slices with no power, because the top was built on a slice database that
+no slice run judged, so neither top figure is final. :doc:`design_review`
+(case L4) gives the causes.
 
 Timing budgets
 --------------
@@ -964,7 +968,7 @@ derated.
      - 500 ps
      - 1111 - 500 - 35 = 576 ps
      - 92 um from the edge to the nearer stage as planned. As built, about
-       10 to 60 um to the first stage and 205 to 257 um from the second to
+       5 to 122 um to the first stage and 144 to 260 um from the second to
        the north edge, buffered
    * - ``ring_in_*``, ``ring_out_*``
      - 4 ns
@@ -974,19 +978,22 @@ derated.
 The 476 ps of a miss or fill path is before OCV, which takes about 24 ps of
 it. The clock insertion delay at the fill registers also counts against the
 output budget. Between the two pass-through stages the whole cycle, 1076 ps
-after uncertainty, covers 92 um. In the routed top the ``pass_out`` paths
-keep 146.2 ps of setup slack at SS and the ``pass_in`` paths 71.0 ps, while
-some miss, fill and L2 paths miss setup (:doc:`integration`, section Clocks
-and port budgets).
+after uncertainty, covers 92 um. In the routed top of
+:doc:`/runs/2026-12-21-third-pass` the ``pass_out`` paths keep 149.9 ps of
+setup slack at SS and the ``pass_in`` paths 49.4 ps, while some miss and L2
+input paths and the ``miss_ready`` outputs miss setup (:doc:`integration`,
+section Clocks and port budgets).
 
 Every slice output comes from a flop and every slice input goes to a flop, so
 a path between the top and a slice has the full 1076 ps. The top's tree drives
 the slices' clock pins early so that their insertion delay lines up with the
-spine's registers, and flat timing across both levels checks this. In the
-flat timing of :doc:`/runs/2026-12-21-top-second-pass`, the paths across
-the slices' boundary keep +31.1 ps of setup and +0.7 ps of hold at SS, and at
-FF +351.8 ps of setup and -1.1 ps of hold. In shift mode both clocks run at
-10 ns.
+spine's registers, and flat timing across both levels checks this. The
+top's clock stage takes delay buffers off the top's branch to line the two up
+from the slice's measured mean arrival. In the flat timing of the third pass
+(``make flat-timing`` on the sign-off folders of
+:doc:`/runs/2026-12-21-third-pass`), the paths across the slices' boundary
+keep +88.3 ps of setup and +25.1 ps of hold at SS, and at FF +388.0 ps of
+setup and +5.5 ps of hold. In shift mode both clocks run at 10 ns.
 
 Three single-cycle loops cannot be pipelined: the slice's pick over the 48
 ready bits, its wake-up compare over the 48 walks, and the root gate enable.
@@ -994,8 +1001,9 @@ The root gate sits at the top of the slice's clock tree, so its clock arrives
 earlier than the flops' clock by the insertion delay below it, and that delay
 comes off the enable path. The enable is therefore an OR of flops and of small
 compares over flops, the 48 live bits among them, with no other logic. The
-routed slice meets setup (+4.0 ps) and hold (+6.1 ps) in every mode and
-corner of its sign-off run (:doc:`/runs/2026-12-20-slice-54`).
+routed slice of commit ``5a81424`` meets setup (+15.8 ps at SS) and hold
+(+7.2 ps at FF) in every mode and corner of its sign-off run (run v4 of
+:doc:`/runs/2026-12-21-third-pass`).
 
 Throughput
 ----------
@@ -1042,7 +1050,7 @@ Size
 
 The counts below come from synthesis with the project's flow (``make
 synth-slice`` and ``make synth-top``), with the slices as black boxes in the
-top, as the sign-off runs of :doc:`/runs/2026-12-21-top-second-pass` count
+top, as the sign-off runs of :doc:`/runs/2026-12-21-third-pass` count
 them (arrays left out). The slice's eight arrays are its four tag arrays, its
 data array, its two walk-state tables and its line buffer. The top has the
 three leaf-cache arrays, so the block holds 35.
@@ -1064,19 +1072,19 @@ three leaf-cache arrays, so the block holds 35.
      - 8
      - 24,000
    * - ``ptw_top``
-     - 21,716
+     - 21,704
      - 6,947
-     - 114
+     - 113
      - 3
      - 15,000
    * - Unique
-     - 47,249
+     - 47,237
      -
      -
      - 11
      - 39,000
    * - Four slices and the top
-     - 123,848
+     - 123,836
      -
      -
      - 35
@@ -1085,9 +1093,9 @@ three leaf-cache arrays, so the block holds 35.
 The top's flop count leaves out the four flops of its two reset
 synchronizers. The top was planned at about 5,300 flops and comes out larger
 in both flops and cells, and the slice was planned at about 6,000 flops.
-After scan, the clock tree and repair, the final netlists hold 29,856
-standard cells a slice and 34,096 in the top (taps and fill left out), or
-153,520 in the block.
+After scan, the clock tree and repair, the final netlists of the third pass
+hold 30,107 standard cells a slice and 36,602 in the top (taps and fill left
+out), or 157,030 in the block.
 
 Most of a slice's size follows ``WALKS``. The first synthesis gave 31,110 cells
 at 64 walks and 25,253 at 48 (run record "First synthesis and the walk

@@ -139,7 +139,8 @@ sign-off does not.
      - -9.5 ps, 4 outputs (``u_core_reset.stage2_reg`` to ``miss_ready[13]``)
    * - hold, SS / TT / FF
      - -49.3 / -31.5 / -21.6 ps
-     - -23.1 / -20.0 / -20.7 ps, 10 endpoints, all scan shift paths (``_37064_/QN`` to ``_37085_/SI``)
+     - -23.1 / -20.0 / -20.7 ps, 10 endpoints, worst on scan shift paths (``_37064_/QN`` to ``_37085_/SI``); at FF
+       also ``miss_tag[35]`` (-2.8 ps) and the leaf-cache arrays' ``ce_in`` and ``we_in``
    * - data slew, SS
      - 325 pins, worst 533.3 ps
      - 62 pins, worst 502.3 ps at ``_20053_/Y``; TT 2 pins, FF passes
@@ -150,8 +151,8 @@ sign-off does not.
      - 66.1 ps, 1 register
      - 60.8 ps, 49 registers; TT 58.3 ps and FF 66.0 ps also over
    * - IR drop, VDD / VSS
-     - 3.67% / 2.77%
-     - **1.785%** (passes) / 2.12% at ``output3199`` by the north edge
+     - 3.67% / 2.77%, with the slices' 48.1 mW each
+     - 1.785% / 2.12% at ``output3199`` by the north edge, **without the slices' current** (see below)
    * - router markers
      - 1 (M2 at ``u_entry1_ram``)
      - 0
@@ -173,10 +174,48 @@ skew alike. The M2 marker of the first two passes did not recur; its cause was n
 The run also fails ``levels``, because the top was built on the slice's v2 views, which no slice run of their own
 judged, ``goals`` on the new throughput figure (293.5, see the bench's own record) and ``record``, whose figures
 changed. ``power_mw`` reads 32.6 mW for the top's own cells, since the slices' power comes only from a slice run
-that judged their GDS.
+that judged their GDS. The IR check takes the same power, so its 1.785% on VDD and 2.12% on VSS leave out the four
+slices' current (the second pass loaded 226.2 mW in all); the drop with the slices is not known until the top is
+run on the signed-off slice. ``l2_rsp_id[6]`` also misses setup, by 17.7 ps.
+
+Project scripts
+---------------
+
+On the third pass's sign-off folders (the top's, and the parasitics of the slice database that the top was built
+on), ``make flat-timing`` gives the whole design as the top's own run, and the slices' boundary now holds at both
+corners:
+
+.. list-table:: Flat timing, slack in ps (setup / hold)
+   :header-rows: 1
+
+   * - 
+     - SS, second pass
+     - SS, third pass
+     - FF, second pass
+     - FF, third pass
+   * - whole design
+     - -92.3 / -49.5
+     - -91.0 / -23.1
+     - 100.7 / -21.8
+     - 129.3 / -20.7
+   * - across the slices' boundary
+     - 20.6 / 0.7
+     - 88.3 / 25.1
+     - 327.6 / -1.1
+     - 388.0 / 5.5
+   * - inside the slices
+     - 4.0 / 16.4
+     - 16.8 / 17.1
+     - 418.2 / 6.1
+     - 424.7 / 6.8
+
+``make flat-timing`` still fails, on the whole design's slack. The scan shift simulation passes through all 48
+chains (29,171 flops) with that slice, and through the v4 slice's 9 chains (5,556 flops); the four-state reset
+simulation passes at both levels. ``make clock-report`` could not report the slice alone from a run that measured
+only parasitics, and was not repeated.
 
 Unchecked
 ---------
 
-Flat timing, the clock report, scan shift and four-state checks were run on the third pass afterwards; their
-results are in the README. The top was not rebuilt on the v4 slice in this pass.
+The top was not rebuilt on the v4 slice in this pass, so neither its IR drop with the slices' current nor its
+``levels`` check is known.
