@@ -56,8 +56,9 @@ Findings on the plan
        testbench's L2 latency is 640 less the walker's own cycles from the
        latency table. The throughput follows the walk count, and its target
        and status at 48 walks are given in :doc:`spec`, section Throughput.
-     - ``+test=full_load``, its ``translations_per_kcycle`` figure (331.9 at
-       48 walks in :doc:`/runs/2026-12-21-top-second-pass`) and its mean
+     - ``+test=full_load``, its ``translations_per_kcycle`` figure from the
+       line-stepping phase (293.5 at 48 walks in
+       :doc:`/runs/2026-12-21-bench-throughput-and-mutants`) and its mean
        round trip, and ``+test=idle``, which measures the 640-cycle round trip
        and the walker's 27 cycles
    * - D3

@@ -1011,35 +1011,86 @@ Throughput
 Throughput is the number of walks in flight over the time each is held. The
 4-bit tags allow 16 misses outstanding a port and 256 in all. With 256 walks
 busy and a round trip of 640 cycles, from the acceptance of a miss to its
-fill, the block would give 256 / 640 = 0.4 translations a cycle, which is the
-target of 400 a kilocycle. The round trip includes the walker's own 27 cycles
-(see the latency tables), so the testbench's L2 latency is 613 cycles.
+fill, the block would give 256 / 640 = 0.4 translations a cycle. The round
+trip includes the walker's own 27 cycles (see the latency tables), so the
+testbench's L2 latency is 613 cycles.
 
 The slice is built with 48 walks (see Size), so the four slices hold 192 walks
 for 256 tags, and the other misses wait in the intake queues and at the port
-registers. Throughput follows the walk count. The full-load run
-(``+test=full_load``) prints ``FIGURE translations_per_kcycle N`` and gives
-these figures:
+registers. Throughput follows the walk count, and at 48 walks the same case
+gives 192 / 640 = 0.3 translations a cycle, which is the goal of 300 a
+kilocycle.
 
-.. list-table:: Full-load throughput (``+test=full_load``)
+The figure is measured in that case. Every translation counted finds its
+upper levels in the page walk cache and reads its leaf entry with an L2 read of
+its own, so its round trip without contention is 640 cycles. Other
+translations are shorter, because they hold no walk for a whole L2 read:
+
+* A miss whose leaf line another walk of its slice is reading joins that read
+  (see Batching and the line buffer). Its fill follows the line's return, so
+  its round trip is shorter by the time that the read was already out.
+* A miss whose line is still in the staging register adds its word to it and
+  finishes with no L2 read.
+* A large-page hit in the leaf cache returns in 5 cycles with no walk.
+
+A workload rich in these gives more translations a cycle than the walks and
+the round trip allow, so the figure counts none of them.
+
+The full-load run (``+test=full_load``) has two phases. The first sends bursts
+of consecutive pages on all sixteen ports and gives the power window. Eight
+consecutive pages share one leaf line, so most misses of a burst join the read
+of a miss just before them. The second phase steps each port's bursts one leaf
+line a miss and never lets two misses that are in flight or queued share a
+line, so every translation reads its own line. You read the goal's figures
+from the second phase as ``FIGURE translations_per_kcycle`` and ``FIGURE
+mean_round_trip_cycles``. The run fails if a translation of the second phase
+took under 640 cycles or was served by a read that it did not own. The first
+phase prints the same figures with the prefix ``burst_``.
+
+.. list-table:: Full-load throughput (``+test=full_load +seed=1``)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 16 16 16 18 14
 
-   * - ``WALKS``
+   * - Phase
+     - ``WALKS``
      - Translations a kilocycle
-     - Target
-   * - 48 (built)
-     - 313.4
+     - Mean round trip (cycles)
+     - Shorter than 640 cycles
+     - Goal
+   * - Line steps
+     - 48 (built)
+     - 293.5
+     - 727.5
+     - 0 of 2,348
+     - 300
+   * - Line steps
+     - 64
+     - 393.8
+     - 655.2
+     - 0 of 3,150
      - 400
-   * - 64
-     - 369.9
-     - 400
+   * - Bursts
+     - 48 (built)
+     - 290.2
+     - 642.4
+     - 1,213 of 2,322
+     - none
 
-The target assumes 256 walks and a perfect balance of the misses over the four
-slices, which hash steering cannot keep. At 64 walks the run saw on average
-237 tags in flight and about nine misses queued behind full slices. The target
-is not met and stays open. Batching cuts L2 reads but does not shorten a walk,
-so it adds no throughput.
+In the line steps at 48 walks every slice holds at least 48 misses in nearly
+every cycle, so the walks bound the rate. A translation's own read is taken
+101 cycles after its miss on average, against 16 without contention, because
+the miss waits for a free walk. The read then spends 614.9 cycles in the L2
+(613 without contention), and the fill follows the line's return by 11.4
+cycles (11). Each walk takes a new miss every 48 / 73.4 = 654
+cycles on average, so 293.5 falls 2.2% short of the goal, which is not met. At
+64 walks all 256 tags are in flight, and the round trip of 655.2 cycles sets
+the rate.
+
+In the bursts, 1,674 translations joined a read that was out when their miss
+was taken, and their round trip averaged 575.4 cycles. The misses that read
+their own line waited behind slices that several ports missed into at once,
+and averaged 816.6 cycles. The burst figure therefore depends on how the bursts
+fall over the slices, and it moves with the seed.
 
 At 0.4 translations a cycle with upper levels hitting, each slice takes
 0.4 x 2 / 4 = 0.2 steps a cycle and writes about 0.1 words a cycle into its
