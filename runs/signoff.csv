@@ -1,22 +1,24 @@
 name,figure,value
+ptw_slice,bench_burst_mean_round_trip_cycles,642.4
+ptw_slice,bench_burst_translations_per_kcycle,290.2
 ptw_slice,bench_leaf_hit_cycles,6
-ptw_slice,bench_mean_round_trip_cycles,604.8
+ptw_slice,bench_mean_round_trip_cycles,727.5
 ptw_slice,bench_power_end_ns,14350.2
 ptw_slice,bench_power_start_ns,5462.2
 ptw_slice,bench_round_trip_cycles,640
-ptw_slice,bench_translations_per_kcycle,331.9
-ptw_slice,cell_area_um2,4598.55
+ptw_slice,bench_translations_per_kcycle,293.5
+ptw_slice,cell_area_um2,4634.3
 ptw_slice,core_area_um2,13507.8
 ptw_slice,die_area_um2,14531.5
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,2
-ptw_slice,hold_slack_ns,0.00608
+ptw_slice,hold_slack_ns,0.007236
 ptw_slice,period_ns,1.111
-ptw_slice,power_mw,48.0958
-ptw_slice,setup_slack_ns,0.00397
+ptw_slice,power_mw,48.0619
+ptw_slice,setup_slack_ns,0.015797
 ptw_slice,synth_cells,25533
 ptw_slice,timed_endpoints,23892
-ptw_slice,wire_length_um,310278
+ptw_slice,wire_length_um,310698
 ptw_top,bench_leaf_hit_cycles,6
 ptw_top,bench_mean_round_trip_cycles,604.8
 ptw_top,bench_power_end_ns,14350.2

@@ -59,6 +59,8 @@ in [power](runs/2026-12-20-power.rst) for the second pass; their third-pass figu
 
 ![Slice IR drop, VDD](doc/images/ptw_slice_ir_VDD.png)
 
+![Top IR drop, VSS, without the slices' current](doc/images/ptw_top_ir_VSS.png)
+
 ## What is closed and what is open
 
 Closed:
