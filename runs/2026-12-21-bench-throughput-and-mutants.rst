@@ -18,7 +18,7 @@ brought its leaf line. A read that the L2 took at least 16 edges after the
 miss (the walker's own path to the L2 without contention) is the walk's own.
 Any earlier read was out before the walk could have sent one, so the walk
 joined it. To count the translations of the 331.9 run itself, only this sorting
-was added to the bench of ``fbf0449`` (``build/bench-helper/head``), which
+was added to the bench of ``fbf0449`` (``build/bench-trials/head``), which
 reproduced the figure:
 
 .. code-block:: text
@@ -57,7 +57,7 @@ Counting only the translations of the specified case within the bursts was not
 chosen. In the bursts those are 631 of 2,655 translations, and their rate
 measures how many of them fit beside the joins, not what the walks sustain. A
 copy of the bench whose generator does not skip lines in use
-(``build/bench-helper/bad``) fails the new check::
+(``build/bench-trials/bad``) fails the new check::
 
    [23322] full_load: line steps: 257 of 2494 translations shorter than 640 cycles (10.3%)
    ERROR [23322] line steps: 275 of 2494 translations shared a read, or took under 640 cycles
@@ -92,7 +92,7 @@ reads are taken 101.3 cycles after the miss (16 without contention), spend
 614.9 cycles in the L2 (613) and fill 11.4 cycles after the return (11). The
 wait is for a walk. Seeds 1 to 6 give 292.6 to 296.5, and the burst phase
 290.2 to 319.9. A copy of the RTL with ``WALKS`` at 64
-(``build/bench-helper/w64``) gives 393.8 at a mean round trip of 655.2 cycles,
+(``build/bench-trials/w64``) gives 393.8 at a mean round trip of 655.2 cycles,
 with all 256 tags in flight and none of 3,150 translations under 640 cycles. At 48 walks 293.5 is 2.2% under
 the goal, so the goal fails:
 
@@ -119,7 +119,7 @@ The last sign-off runs left 3 of 30 and 6 of 20 at the slice and 4 of 30 and 4
 of 20 at the top. Each was read in the drawn netlist
 (``build/signoff/*/mutants/mutated.v``). Three new parts of existing runs
 answer the ones that a test can reach. A copy of the RTL of ``3d420e9`` with
-each survivor written in by hand (``build/bench-helper/emu``, selected by a
+each survivor written in by hand (``build/bench-trials/emu``, selected by a
 plusarg) failed each of the nine that a test can reach before sign-off drew
 the mutants again.
 
@@ -189,7 +189,7 @@ The survivors that remain change no port's value:
 
    * - Level, draw
      - before (``build/signoff``)
-     - after (``build/bench-helper``)
+     - after (``build/bench-trials``)
    * - ``ptw_slice``, all modules
      - 27 of 30
      - 29 of 30
@@ -216,10 +216,10 @@ The sign-off runs were these, from the project's root:
 .. code-block:: text
 
    make -f tb/bench.mk bench BENCH_JOBS=3
-   signoff run signoff/ptw_slice.toml --only bench --out build/bench-helper/slice-bench -j 3
-   signoff run signoff/ptw_top.toml --only bench,goals --out build/bench-helper/top-bench -j 3
-   signoff run signoff/ptw_slice.toml --only mutants --out build/bench-helper/slice-mutants -j 3
-   signoff run signoff/ptw_top.toml --only mutants --out build/bench-helper/top-mutants -j 3
+   signoff run signoff/ptw_slice.toml --only bench --out build/bench-trials/slice-bench -j 3
+   signoff run signoff/ptw_top.toml --only bench,goals --out build/bench-trials/top-bench -j 3
+   signoff run signoff/ptw_slice.toml --only mutants --out build/bench-trials/slice-mutants -j 3
+   signoff run signoff/ptw_top.toml --only mutants --out build/bench-trials/top-mutants -j 3
 
 Both bench checks pass, 14 of 14 items at the slice and 15 of 15 at the top.
 
@@ -227,7 +227,7 @@ Run time
 --------
 
 The runs now simulate 385 us together against 323 us. With each run of the
-bench of ``fbf0449`` (``build/bench-helper/head``) and of the new bench taken in
+bench of ``fbf0449`` (``build/bench-trials/head``) and of the new bench taken in
 turn, on a machine shared with other jobs, they took 21.3 s and 25.8 s of user
 time:
 

@@ -7,7 +7,7 @@ builds that set from the final databases into ``build/handoff/ptw_slice`` and ``
 ``scripts/handoff.mk`` holds the targets, ``scripts/handoff.py`` copies the views and writes the reports,
 ``scripts/handoff_sdc.tcl`` and ``scripts/handoff_sdc_check.tcl`` resolve and check the constraints, and
 ``scripts/handoff_liberty.py`` compares the slice's timing views with its sign-off. Scratch files go to
-``build/handoff-helper``.
+``build/handoff-checks``.
 
 What a level holds
 ------------------
@@ -192,7 +192,7 @@ sign-off at that corner, in shift mode, where sign-off prints a whole input path
   derate. The view's ``rising_edge`` delay is read at the port's 5 fF load, the larger of rise and fall.
 
 A difference over 20 ps fails. The views are made with an ideal transition at every port, clock included, while
-sign-off drives each port through ``BUFx4_ASAP7_75t_R``. A trial TT view made in ``build/handoff-helper/explain``
+sign-off drives each port through ``BUFx4_ASAP7_75t_R``. A trial TT view made in ``build/handoff-checks/explain``
 with sign-off's extraction gave the same values as the flow's, and with ``BUFx4`` on every port it moved the two
 arcs by -13.6 and +20.2 ps. On the current views the differences are:
 
@@ -224,7 +224,7 @@ shift report from a linked copy of the sign-off folder:
    handoff_liberty: SS input new_vpn[22] (fall) to _46222_/D: Liberty setup -43.8 ps, sign-off 1.7 ps ... difference -45.5 ps: FAIL
    handoff_liberty: SS output _46189_/QN to old_live: Liberty clock to output 463.6 ps at 5 fF, sign-off 631.5 ps ... difference -167.9 ps: FAIL
    handoff_liberty: FAIL 2 of the comparisons at SS, TT, FF
-   handoff_liberty: SS: FAIL missing input build/handoff-helper/bad/liberty/signoff/timing/shift/SS/setup.rpt
+   handoff_liberty: SS: FAIL missing input build/handoff-checks/bad/liberty/signoff/timing/shift/SS/setup.rpt
 
 ``make handoff-manifest-fails`` writes the manifest of a copy of the slice's folder (26 files, without the power
 reports), then adds a file that no item delivered, and the manifest step fails on it:

@@ -1,7 +1,7 @@
 # Hand-off of both levels
 
 HANDOFF_DIR := build/handoff
-HANDOFF_HELPER := build/handoff-helper
+HANDOFF_SCRATCH := build/handoff-checks
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_POWER ?= build/power
 HANDOFF_THREADS := 3
@@ -29,7 +29,7 @@ handoff:
 
 # Start a level afresh, then run every item even after a failed one
 handoff-slice handoff-top: handoff-%:
-	@rm -rf $(HANDOFF_DIR)/ptw_$* $(HANDOFF_HELPER)/ptw_$*
+	@rm -rf $(HANDOFF_DIR)/ptw_$* $(HANDOFF_SCRATCH)/ptw_$*
 	@failed=""; \
 	for item in $(HANDOFF_ITEMS_ptw_$*); do \
 	  echo "handoff: ptw_$* $$item"; \
@@ -41,23 +41,23 @@ handoff-slice handoff-top: handoff-%:
 # Layout, abstract, timing views and netlist
 handoff-views-%: FORCE
 	$(HANDOFF_SCRIPT) views $* --signoff $(HANDOFF_SIGNOFF)/$* --out $(HANDOFF_DIR)/$* \
-	  --sources $(HANDOFF_HELPER)/$*/sources/views.txt
+	  --sources $(HANDOFF_SCRATCH)/$*/sources/views.txt
 
 # Sign-off's own extraction at each corner
 handoff-parasitics-%: FORCE
 	$(HANDOFF_SCRIPT) parasitics $* --signoff $(HANDOFF_SIGNOFF)/$* --out $(HANDOFF_DIR)/$* \
-	  --sources $(HANDOFF_HELPER)/$*/sources/parasitics.txt
+	  --sources $(HANDOFF_SCRATCH)/$*/sources/parasitics.txt
 
 # Resolve each mode at each corner on the final database, then read the copy back in a plain timer and compare
 # Sign-off picks the port reference register at each corner on its own, so each corner has its own copy.
 handoff-constraints-%: FORCE
 	@$(HANDOFF_SCRIPT) run $* --signoff $(HANDOFF_SIGNOFF)/$*
-	@mkdir -p $(HANDOFF_HELPER)/$*/sdc $(HANDOFF_HELPER)/$*/sources
-	@rm -f $(HANDOFF_HELPER)/$*/sources/constraints.txt
+	@mkdir -p $(HANDOFF_SCRATCH)/$*/sdc $(HANDOFF_SCRATCH)/$*/sources
+	@rm -f $(HANDOFF_SCRATCH)/$*/sources/constraints.txt
 	@for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    copy=$(HANDOFF_DIR)/$*/$*.$$mode.$$corner.sdc; \
-	    work=$(HANDOFF_HELPER)/$*/sdc; \
+	    work=$(HANDOFF_SCRATCH)/$*/sdc; \
 	    echo "handoff: $* $$mode $$corner, resolving constraints/$*.$$mode.sdc"; \
 	    env LEVEL=$* MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(HANDOFF_SIGNOFF)/$* COPY=$$copy \
 	      REPORT=$$work/original.$$mode.$$corner $(HANDOFF_RESOLVE) > $$work/resolve.$$mode.$$corner.log 2>&1 \
@@ -69,35 +69,35 @@ handoff-constraints-%: FORCE
 	    $(HANDOFF_SCRIPT) compare-sdc $* --mode $$mode --corner $$corner --signoff $(HANDOFF_SIGNOFF)/$* \
 	      --copy $$copy --work $$work --log $$work/check.$$mode.$$corner.log || { rm -f $$copy; exit 1; }; \
 	    printf '%s\t%s\n' $*.$$mode.$$corner.sdc "constraints/$*.$$mode.sdc resolved on build/$*/final.odb" \
-	      >> $(HANDOFF_HELPER)/$*/sources/constraints.txt; \
+	      >> $(HANDOFF_SCRATCH)/$*/sources/constraints.txt; \
 	  done; \
 	done
 
 # Timing, power and IR reports from the sign-off and power runs
 handoff-timing-%: FORCE
 	$(HANDOFF_SCRIPT) timing $* --signoff $(HANDOFF_SIGNOFF)/$* --out $(HANDOFF_DIR)/$* \
-	  --sources $(HANDOFF_HELPER)/$*/sources/timing.txt
+	  --sources $(HANDOFF_SCRATCH)/$*/sources/timing.txt
 
 handoff-power-%: FORCE
 	$(HANDOFF_SCRIPT) power $* --signoff $(HANDOFF_SIGNOFF)/$* --power $(HANDOFF_POWER) --out $(HANDOFF_DIR)/$* \
-	  --sources $(HANDOFF_HELPER)/$*/sources/power.txt
+	  --sources $(HANDOFF_SCRATCH)/$*/sources/power.txt
 
 handoff-ir-%: FORCE
 	$(HANDOFF_SCRIPT) ir $* --signoff $(HANDOFF_SIGNOFF)/$* --out $(HANDOFF_DIR)/$* \
-	  --sources $(HANDOFF_HELPER)/$*/sources/ir.txt
+	  --sources $(HANDOFF_SCRATCH)/$*/sources/ir.txt
 
 # The slice's views against its own sign-off, and as the top's sign-off read them
 handoff-liberty-ptw_slice: FORCE
 	@$(HANDOFF_SCRIPT) run ptw_slice --signoff $(HANDOFF_SIGNOFF)/ptw_slice
-	@mkdir -p $(HANDOFF_DIR)/ptw_slice/reports $(HANDOFF_HELPER)/ptw_slice/sources
+	@mkdir -p $(HANDOFF_DIR)/ptw_slice/reports $(HANDOFF_SCRATCH)/ptw_slice/sources
 	@$(HANDOFF_LIBERTY) --liberty-dir $(HANDOFF_DIR)/ptw_slice --signoff $(HANDOFF_SIGNOFF)/ptw_slice \
 	  --reader $(HANDOFF_SIGNOFF)/ptw_top | tee $(HANDOFF_DIR)/ptw_slice/reports/liberty_check.txt; \
 	  exit $${PIPESTATUS[0]}
-	@printf '%s\t%s\n' reports/liberty_check.txt "scripts/handoff_liberty.py" > $(HANDOFF_HELPER)/ptw_slice/sources/liberty.txt
+	@printf '%s\t%s\n' reports/liberty_check.txt "scripts/handoff_liberty.py" > $(HANDOFF_SCRATCH)/ptw_slice/sources/liberty.txt
 
 # Every file with its source, size and sha256; a file without a source fails the level
 handoff-manifest-%: FORCE
-	@cat $(HANDOFF_HELPER)/$*/sources/*.txt | LC_ALL=C sort > $(HANDOFF_DIR)/$*/SOURCES.txt
+	@cat $(HANDOFF_SCRATCH)/$*/sources/*.txt | LC_ALL=C sort > $(HANDOFF_DIR)/$*/SOURCES.txt
 	@cd $(HANDOFF_DIR)/$* && find . -type f ! -name MANIFEST.txt ! -name SOURCES.txt -printf '%P\n' | LC_ALL=C sort > ../$*.files
 	@cut -f1 $(HANDOFF_DIR)/$*/SOURCES.txt | diff - $(HANDOFF_DIR)/$*.files > /dev/null \
 	  || { echo "handoff: $* files and sources differ"; diff <(cut -f1 $(HANDOFF_DIR)/$*/SOURCES.txt) $(HANDOFF_DIR)/$*.files; exit 1; }
@@ -110,7 +110,7 @@ handoff-manifest-%: FORCE
 # Failure cases: each passes only when the check fails on its bad input
 handoff-fails: handoff-liberty-fails handoff-sdc-fails handoff-manifest-fails
 
-HANDOFF_BAD := $(HANDOFF_HELPER)/bad
+HANDOFF_BAD := $(HANDOFF_SCRATCH)/bad
 
 # The TT view filed as the SS one, and a sign-off run without its SS shift report
 handoff-liberty-fails:
@@ -133,7 +133,7 @@ HANDOFF_BAD_SDC := $(HANDOFF_BAD)/sdc
 handoff-sdc-fails:
 	@test -f $(HANDOFF_DIR)/ptw_slice/ptw_slice.func.SS.sdc || { echo "handoff: run make handoff-slice first"; exit 1; }
 	@rm -rf $(HANDOFF_BAD_SDC) && mkdir -p $(HANDOFF_BAD_SDC)
-	cp $(HANDOFF_HELPER)/ptw_slice/sdc/original.func.SS.sdc $(HANDOFF_HELPER)/ptw_slice/sdc/original.func.SS.tsv $(HANDOFF_BAD_SDC)/
+	cp $(HANDOFF_SCRATCH)/ptw_slice/sdc/original.func.SS.sdc $(HANDOFF_SCRATCH)/ptw_slice/sdc/original.func.SS.tsv $(HANDOFF_BAD_SDC)/
 	sed '0,/^set_input_delay 500.000000 \(.*\) \[get_ports {new_vpn\[22\]}\]$$/s//set_input_delay 450.000000 \1 [get_ports {new_vpn[22]}]/' \
 	  $(HANDOFF_DIR)/ptw_slice/ptw_slice.func.SS.sdc > $(HANDOFF_BAD_SDC)/budget.sdc
 	! cmp -s $(HANDOFF_DIR)/ptw_slice/ptw_slice.func.SS.sdc $(HANDOFF_BAD_SDC)/budget.sdc
