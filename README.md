@@ -10,7 +10,7 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The slice is **signed off**: at commit `5a81424` its whole sign-off run reads SIGNOFF PASS, with every check
+The slice is **signed off**: at commit `9e3b3fe` its whole sign-off run reads SIGNOFF PASS, with every check
 passing at the 54% outline of the RTL freeze. The design as a whole is **not signed off**. The top's third pass
 ([third pass](runs/2026-12-21-third-pass.rst)) was built on an earlier slice database that no slice run of its own
 judged, so its `levels` check fails, and its IR run saw none of the slices' current. It passes DRC, LVS, routing
@@ -23,7 +23,7 @@ with one change since, at commit `fe6222a`, that lets the miss ports' 32 status 
 ## Targets and results
 
 The figures come from the third pass of both levels in the working build, at SS, TT and FF with sign-off's own
-extraction. The slice's are from its sign-off run at commit `5a81424`; the top's from its sign-off run on the
+extraction. The slice's are from its sign-off run at commit `9e3b3fe`; the top's from its sign-off run on the
 build of commits `fe6222a` to `b2c0c3c`, as the [third pass](runs/2026-12-21-third-pass.rst) describes, and from
 the project's scripts run on it. `make signoff` from a clean checkout was not run at these commits. The SRAM views
 are typical only, so paths through them are estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
@@ -53,9 +53,19 @@ are typical only, so paths through them are estimates. The recorded figures are 
 | Four-state reset | no unknown control output | slice 7 and top 11 outputs known after reset | `make check-four-state-slice`, `check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 
-The power targets (idle and partial load against full load, clock gating, SLVT share and SRAM enables) are given
-in [power](runs/2026-12-20-power.rst) for the second pass; their third-pass figures are in the table below once
-`make power-slice` and `power-top` have run on these databases.
+The power targets come from `make power-top` and `make power-slice` on the third pass's databases, with the
+bench of commit `9e3b3fe`; standard-cell power only, at TT.
+
+| Target | Bound | Slice | Top |
+|---|---|---|---|
+| Idle against full load | at most 15% | 3.4% (0.235 of 6.88 mW) | 13.2% (2.71 of 20.49 mW) |
+| Partial load against full load | at most 40% | block figure only | 15.3% |
+| Flops behind clock gates | at least 90% a level | 99.96% (5,554 of 5,556) | 90.95% (6,322 of 6,951) |
+| SLVT cells | at most 32% | 0.99% | 2.89% |
+| SRAM enables in idle cycles | none | 0, and 0 in idle slices under partial load | 0 |
+
+The block's combined figures were not taken, because the two levels' power runs come from different slice
+databases.
 
 ![Slice IR drop, VDD](doc/images/ptw_slice_ir_VDD.png)
 
