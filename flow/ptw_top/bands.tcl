@@ -38,7 +38,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Add a clock gate to a port when every register that it clocks belongs to that port
+# Add a clock gate to a port when most of the registers that it clocks belong to that port, with its other registers
+# Each fill port's gate also clocks the port's round-robin mask, which its pins don't reach. Left out, the mask stood
+# by the fill arbiter up to 100 um from the band, and the gate's tree spanned both (84 ps of clock slew at TT once
+# routed, against 60). The gate's enable and the mask come from the arbiter, which has the cycle to reach the band.
 set members [dict create]
 set port_of [dict create]
 dict for {name ports} $owners {
@@ -58,16 +61,27 @@ dict for {name port} $port_of {
   }
 }
 dict for {gate output} $gates {
-  set ports {}
+  set counts [dict create]
+  set others {}
+  set sinks 0
   foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set sink [[$iterm getInst] getName]
-    if {[$iterm isInputSignal]} {
-      lappend ports [expr {[dict exists $port_of $sink] ? [dict get $port_of $sink] : "shared"}]
+    incr sinks
+    if {[dict exists $port_of $sink]} {
+      dict incr counts [dict get $port_of $sink]
+    } elseif {![dict exists $owners $sink]} {
+      lappend others $sink
     }
   }
-  set ports [lsort -unique $ports]
-  if {[llength $ports] == 1 && $ports ne "shared"} {
-    dict lappend members $ports $gate
+  if {[dict size $counts] != 1} {
+    continue
+  }
+  set port [lindex [dict keys $counts] 0]
+  if {2 * [dict get $counts $port] > $sinks && [dict get $counts $port] + [llength $others] == $sinks} {
+    dict lappend members $port $gate {*}$others
   }
 }
 
@@ -86,7 +100,7 @@ set columns [expr {int([ord::microns_to_dbu $port_band_width] / $slot_width)}]
 set rows [expr {$band_height / $slot_height}]
 set ::port_band_cells {}
 foreach port [lsort -integer [dict keys $members]] {
-  set cells [lsort [dict get $members $port]]
+  set cells [lsort -unique [dict get $members $port]]
   if {[llength $cells] > $columns * $rows} {
     error "port $port has [llength $cells] cells for [expr {$columns * $rows}] slots in its band"
   }

@@ -7,6 +7,28 @@ set_wire_rc -clock -layer M5
 # The tree builder balances each slice's clock pin by the insertion delay in its timing view.
 set array_clocks [detach_clock_pins $macro_masters]
 
+# Move clock sinks behind a new root buffer at their centre
+proc buffer_sinks {source_net iterms name} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_root]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$root findITerm A] connect $source_net
+  [$root findITerm Y] connect $net
+  $root setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $root setPlacementStatus PLACED
+  return $net
+}
+
 # Put the top's own clock sinks behind a root buffer of their own, so that only the slices' pins and that buffer stand
 # on the clock port's net
 # The tree builder lines the top's registers up with the slices' insertion delay by delay buffers ahead of them. With
@@ -14,29 +36,84 @@ set array_clocks [detach_clock_pins $macro_masters]
 # shared nothing below the port, so the 5% derate on both chains cost about 60 ps of setup and as much of hold on paths
 # between the top's own registers. Behind one buffer, the delay stands on their common path.
 set block [ord::get_db_block]
-set port_net [[$block findBTerm core_clk] getNet]
-set top_net [odb::dbNet_create $block core_clk_top]
-$top_net setSigType CLOCK
-set top_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] core_clk_top_root]
-set sum_x 0
-set sum_y 0
-set moved 0
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] in $block_masters} {
+set clock_net [[$block findBTerm core_clk] getNet]
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $block_masters} {
+    lappend top_sinks $iterm
+  }
+}
+set top_net [buffer_sinks $clock_net $top_sinks core_clk_top]
+set top_root [$block findInst core_clk_top_root]
+puts "clock: [llength $top_sinks] top sinks behind core_clk_top_root"
+
+# Give the free-running port registers a root buffer of their own
+# Port skew is judged against the port registers' mean, which the gated port registers set. On the shared register
+# tree the free-running ones (the miss ports' status registers in the west bands, the L2 and pass-through handshakes)
+# came up to 80 ps after that mean at SS in the third pass, so hold cells on their input paths cost setup. On a root
+# of their own the tree builder balances them as a branch, as it does a clock gate's.
+set port_registers [dict create]
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {core_clk ring_clk} || [$bterm getNet] eq "NULL"} {
     continue
   }
-  lassign [[$iterm getInst] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-  incr moved
-  $iterm disconnect
-  $iterm connect $top_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend forward [$bterm getNet]
+  } else {
+    lappend backward [$bterm getNet]
+  }
 }
-[$top_root findITerm A] connect $port_net
-[$top_root findITerm Y] connect $top_net
-$top_root setLocation [expr {$sum_x / $moved}] [expr {$sum_y / $moved}]
-$top_root setPlacementStatus PLACED
-puts "clock: $moved top sinks behind core_clk_top_root"
+set seen [dict create]
+while {[llength $forward] + [llength $backward] > 0} {
+  set next_forward {}
+  set next_backward {}
+  foreach direction {forward backward} {
+    foreach net [set $direction] {
+      if {[dict exists $seen $direction,$net]} {
+        continue
+      }
+      dict set seen $direction,$net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {($direction eq "forward" && ![$iterm isInputSignal]) || ($direction eq "backward" && ![$iterm isOutputSignal])} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF)} $master]} {
+          if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
+            dict set port_registers $inst 1
+          }
+          continue
+        }
+        if {[regexp {^(ICG|DHL|DLL)} $master] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$direction eq "forward" && [$other isOutputSignal]} {
+            lappend next_forward [$other getNet]
+          } elseif {$direction eq "backward" && [$other isInputSignal]} {
+            lappend next_backward [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  set forward $next_forward
+  set backward $next_backward
+}
+set port_sinks {}
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isInputSignal] && [dict exists $port_registers [$iterm getInst]]} {
+    lappend port_sinks $iterm
+  }
+}
+buffer_sinks $top_net $port_sinks core_clk_port
+puts "clock: [llength $port_sinks] of [dict size $port_registers] port registers free-running, behind core_clk_port_root"
 
 # Build the tree from LVT buffers, sinks clustered near their registers
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -118,3 +195,103 @@ while {1} {
   incr removed
 }
 puts [format "clock: %d delay buffers taken off the top's branch, %.1f ps" $removed $saved]
+
+# Move registers that the tree builder hung on a branch net to the nearest leaf below it
+# A register on a branch net among leaf buffers takes the branch's early edge and its slow slew (one pass-through
+# register at 50 ps before the port registers' mean and 71 ps of slew at TT, at placement).
+set block [ord::get_db_block]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+  if {[llength $registers] == 0 || [llength $registers] * 4 > [llength $leaves]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved
+    puts [format "clock: %s moved from %s to the leaf of %s, %.1f um away" [[$iterm getInst] getName] [$net getName] \
+      [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+puts "clock: $moved registers moved from branch nets to leaves"
+
+# Split register leaves whose sinks span over 60 um between two buffers, each at the centre of its half
+# The sixteen fill-valid registers, one in each port's band, share one gate, and the tree builder gave them two
+# leaves of 105 um each (58 ps of clock slew at TT at placement, 73 ps once routed, against 60).
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $ys end] - [lindex $ys 0] >= [lindex $xs end] - [lindex $xs 0] ? 2 : 1}]
+  set span [expr {$axis == 2 ? [lindex $ys end] - [lindex $ys 0] : [lindex $xs end] - [lindex $xs 0]}]
+  if {$span <= [ord::microns_to_dbu 60]} {
+    continue
+  }
+  set ordered [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set clone_net [odb::dbNet_create $block [$net getName]_split]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach {instance group} [list $driver [lrange $ordered 0 [expr {$half - 1}]] $clone [lrange $ordered $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      if {$instance eq $clone} {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+    }
+    $instance setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $instance setPlacementStatus PLACED
+  }
+  incr split
+  puts [format "clock: %s split, %d sinks over %.1f um" [$net getName] [llength $sinks] [ord::dbu_to_microns $span]]
+}
+puts "clock: $split register leaves split"

@@ -23,8 +23,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Add M7 to M9 up to the bumps
 # The bumps of each net stand on a 50 um grid, VSS 25 um west and north of VDD. A VDD column lies on the die's
 # vertical centre line over the spine, and the top VSS row stands as near the north edge as a 16 um pad allows,
-# next to the pass-through's output stage. The M9 straps of each net run under its bumps, and every fourth M8
-# strap of VDD crosses its bump rows.
+# next to the pass-through's output stage. The M9 straps of each net run under its bumps, 10 um wide, which leaves
+# two feed points under each 16 um pad.
 set vdd_bump_x 49.796
 set vdd_bump_y 32.68
 set vss_bump_x 24.796
@@ -34,11 +34,12 @@ set core_x [ord::dbu_to_microns [$core_box xMin]]
 set core_y [ord::dbu_to_microns [$core_box yMin]]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 12.5 -offset 3.0
 # The offset is to a strap's centre line, and each pair starts with its VDD strap.
-# M8 straps every 12.5 um keep the current's path on the narrow M7 straps short. At a 50 um pitch the three leaf-cache
-# arrays by the north edge (about 12 mW) drew their current up to 40 um along M7 to the bump row, and the drop reached
-# 6.2%. Neither M8 nor M9 carries signals, so their straps are wide.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset [expr {fmod($vdd_bump_y, 12.5) - $core_y}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 21.0 -pitch 50 -offset [expr {$vss_bump_x - $core_x}] -starts_with GROUND
+# M8 pairs every 6.25 um keep the current's path on the narrow M7 straps short and put a strap of each net within
+# 6 um of the core's north and south edges, where the pass-through's buffers and the leaf-cache arrays draw most.
+# With pairs every 12.5 um the north VSS strap fell outside the core and the spine's ends dropped 2.2% on VSS. M8 is
+# at most 2 um wide, and neither M8 nor M9 carries signals.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.555 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 10.0 -spacing 15.0 -pitch 50 -offset [expr {$vss_bump_x - $core_x}] -starts_with GROUND
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules, so their cut pitch is widened.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
