@@ -658,7 +658,12 @@ module ptw_tb;
     beyond_walks_sum = 0;
     short_walks_sum = 0;
     held_sum = 0;
-    feed(0, 15, PATTERN_LINES);
+    // Start the ports a twelfth of a round trip apart. Each walk keeps the phase of its first miss, so ports started
+    // together bunch the fills into bursts, and the window's count then depends on where its ends fall.
+    for (int p = 0; p < 16; p++) begin
+      feed(p, p, PATTERN_LINES);
+      wait_cycles(ROUND_TRIP / 12);
+    end
     wait_cycles(1500);
     progress("measuring");
     board.clear_port_statistics();
