@@ -57,8 +57,8 @@ Findings on the plan
        latency table. The throughput follows the walk count, and its target
        and status at 48 walks are given in :doc:`spec`, section Throughput.
      - ``+test=full_load``, its ``translations_per_kcycle`` figure from the
-       line-stepping phase (293.5 at 48 walks in
-       :doc:`/runs/2026-12-21-bench-throughput-and-mutants`) and its mean
+       line-stepping phase (302.0 at 48 walks in
+       :doc:`/runs/2026-12-21-throughput-stagger`) and its mean
        round trip, and ``+test=idle``, which measures the 640-cycle round trip
        and the walker's 27 cycles
    * - D3

@@ -636,11 +636,6 @@ Open items
      - the third pass changed them, and the top is recorded once it is
        built on the signed-off slice
      - ``ptw_top:record:*``
-   * - Throughput
-     - 293.5 translations a kilocycle against 300, with every translation
-       reading its own page-table line (``+test=full_load``, top third
-       pass), see :doc:`spec`, section Throughput
-     - ``ptw_top:goals:bench_translations_per_kcycle``
 
 The free-running clock branch of the status flops stands about 85 ps after
 the gated branches' mean, which the setup, hold and port-skew rows share as

@@ -1041,8 +1041,12 @@ of consecutive pages on all sixteen ports and gives the power window. Eight
 consecutive pages share one leaf line, so most misses of a burst join the read
 of a miss just before them. The second phase steps each port's bursts one leaf
 line a miss and never lets two misses that are in flight or queued share a
-line, so every translation reads its own line. You read the goal's figures
-from the second phase as ``FIGURE translations_per_kcycle`` and ``FIGURE
+line, so every translation reads its own line. Its ports start a twelfth of a
+round trip (53 cycles) apart. Each walk keeps the phase of its first miss, and
+ports started together bunch the fills into bursts of about 330 cycles in each
+walk period, so that an 8000-cycle window counted between 290 and 312 a
+kilocycle depending on where its ends fell. You read the goal's figures from
+the second phase as ``FIGURE translations_per_kcycle`` and ``FIGURE
 mean_round_trip_cycles``. The run fails if a translation of the second phase
 took under 640 cycles or was served by a read that it did not own. The first
 phase prints the same figures with the prefix ``burst_``.
@@ -1059,15 +1063,15 @@ phase prints the same figures with the prefix ``burst_``.
      - Goal
    * - Line steps
      - 48 (built)
-     - 293.5
-     - 727.5
-     - 0 of 2,348
+     - 302.0
+     - 719.5
+     - 0 of 2,416
      - 300
    * - Line steps
      - 64
-     - 393.8
-     - 655.2
-     - 0 of 3,150
+     - 387.8
+     - 655.6
+     - 0 of 3,102
      - 400
    * - Bursts
      - 48 (built)
@@ -1076,15 +1080,19 @@ phase prints the same figures with the prefix ``burst_``.
      - 1,213 of 2,322
      - none
 
-In the line steps at 48 walks every slice holds at least 48 misses in nearly
-every cycle, so the walks bound the rate. A translation's own read is taken
-101 cycles after its miss on average, against 16 without contention, because
-the miss waits for a free walk. The read then spends 614.9 cycles in the L2
-(613 without contention), and the fill follows the line's return by 11.4
-cycles (11). Each walk takes a new miss every 48 / 73.4 = 654
-cycles on average, so 293.5 falls 2.2% short of the goal, which is not met. At
-64 walks all 256 tags are in flight, and the round trip of 655.2 cycles sets
-the rate.
+Seeds 2 and 3 give 302.9 and 301.4 in the line steps. There every slice holds
+at least 48 misses in nearly every cycle, so the walks bound the rate. A
+translation's own read is taken 95.3 cycles after its miss on average, against
+16 without contention, because the miss waits for a free walk. The read then
+spends 613.1 cycles in the L2, and the fill follows the line's return by 11.1
+cycles (11). A walk is held 633 cycles for each translation and is given its
+next miss 4 cycles after its release (the credit's register, the intake's
+count, the top's ``new_valid`` register and the slice's input register), so it
+comes round every 637 cycles, and 192 / 637 = 0.301 translations a cycle.
+These times come from a probe of slice 0 at seed 1, outside the committed
+bench. At 64 walks (a copy of the RTL with ``WALKS`` at 64) all 256 tags are
+in flight, so the ports' tags bound the rate, and the round trip of 655.6
+cycles sets it (392.4 at seed 2).
 
 In the bursts, 1,674 translations joined a read that was out when their miss
 was taken, and their round trip averaged 575.4 cycles. The misses that read

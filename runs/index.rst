@@ -147,6 +147,7 @@ Synthesis and function runs are recorded apart from the placement table:
   failing with one name removed.
 - :doc:`2026-12-21-flat-timing-reference`: flat timing against the top's own port budgets, and the clock report.
 - :doc:`2026-12-21-bench-throughput-and-mutants`: the throughput figure in the specified case, and the mutant tests.
+- :doc:`2026-12-21-throughput-stagger`: the line-step ports started apart, and the throughput goal met.
 - :doc:`2026-12-21-handoff`: the hand-off set and its checks.
 - :doc:`2026-12-20-top-clock-tree`: the top's clock tree, its arrays' clocks, the scan ports' budget and the M6
   tracks that global routing counts over the slices.

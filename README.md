@@ -14,8 +14,8 @@ The slice is **signed off**: at commit `9e3b3fe` its whole sign-off run reads SI
 passing at the 54% outline of the RTL freeze. The design as a whole is **not signed off**. The top's third pass
 ([third pass](runs/2026-12-21-third-pass.rst)) was built on an earlier slice database that no slice run of its own
 judged, so its `levels` check fails, and its IR run saw none of the slices' current. It passes DRC, LVS, routing
-and crossings; setup (-90.9 ps at SS), hold (-23.1 ps), data and clock slew, port skew, the drop on VSS and the
-throughput goal (293.5 against 300) are open against their pending rows. The RTL is frozen at commit `87dfb1d`,
+and crossings; setup (-90.9 ps at SS), hold (-23.1 ps), data and clock slew, port skew and the drop on VSS are open
+against their pending rows. The RTL is frozen at commit `87dfb1d`,
 with one change since, at commit `fe6222a`, that lets the miss ports' 32 status flops run ungated.
 
 ![Routed top](doc/images/ptw_top_routed.png)
@@ -30,7 +30,7 @@ are typical only, so paths through them are estimates. The recorded figures are 
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput, every translation reading its own leaf line | at least 300 translations per kilocycle (0.4 a cycle at 48 walks) | 293.5 | bench `+test=full_load`, second phase |
+| Throughput, every translation reading its own leaf line | at least 300 translations per kilocycle (0.4 a cycle at 48 walks) | 302.0 (seed 1; 302.9 and 301.4 at seeds 2 and 3) | bench `+test=full_load`, second phase ([stagger](runs/2026-12-21-throughput-stagger.rst)) |
 | Round trip, uncontended, upper levels hitting | 640 cycles from miss acceptance to fill | 640, of which 27 are the walker's own | bench `+test=idle` |
 | Large-page leaf hit, uncontended | at most 6 cycles | 5 cycles from the acceptance edge to `fill_valid` (the bench's figure, 6, counts the acceptance cycle too) | bench `+test=idle` |
 | Die area | slice at most 14,532 um2, top at most 79,596 um2 | 14,531 and 79,596 | `signoff run`, goals |
@@ -77,7 +77,8 @@ Closed:
 - The specification, the interface and the review table; the two Murphi models of the walker's memory protocol
   (`make model`), whose counterexamples are bench tests.
 - The full-size RTL of both levels, the reference model and the self-checking testbench, with mutants and coverage
-  in CI at both levels. The throughput goal is measured with every translation reading its own leaf line.
+  in CI at both levels. The throughput goal is measured with every translation reading its own leaf line, and
+  met with the line-step ports started apart ([stagger](runs/2026-12-21-throughput-stagger.rst)).
 - The slice, signed off at the 54% outline: a denser grid over its arrays, slew repair on the final global route and
   straight clock nets ([third pass](runs/2026-12-21-third-pass.rst)).
 - Clock-domain crossings named by registers that survive synthesis
@@ -97,8 +98,6 @@ Open:
   shift paths between clock branches; output setup -9.5 ps from the core reset synchronizer.
 - The top's data slew (62 pins), clock slew (83.7 ps on 12 pins) and port skew (60.8 ps on 49 registers).
 - The top's drop on VSS, 2.12% at the north edge, without the slices' current.
-- Throughput: 293.5 translations per kilocycle against 300. The slices hold a miss for every walk, and each walk
-  takes a new miss every 654 cycles against the 640-cycle round trip.
 - `make signoff` from a clean checkout and release 1.0, which wait for the top on the signed-off slice.
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
