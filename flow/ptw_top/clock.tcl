@@ -141,61 +141,6 @@ foreach pair $array_clocks {
 }
 buffer_clock_pins $array_clocks BUFx12f_ASAP7_75t_L
 
-# Line the slices' registers up with the top's own by taking delay buffers off the top's branch
-# The tree builder balances a slice's clock pin by the clock tree paths of its timing view, whose span (289 to 443 ps
-# at SS) is wider than where the slice's registers sit. In the second pass the slices' registers were clocked 67 ps
-# before the spine's at SS (flat timing), which took that much from the setup of every path into a slice and from
-# the hold of every path out of one. The slice's abstract stage writes the mean late arrival at its registers.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set stream [open build/ptw_slice/ptw_slice_SS.clock]
-set slice_latency [lindex [read $stream] 1]
-close $stream
-set top_arrivals {}
-foreach pin [get_pins */CLK] {
-  if {[regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} {
-    lappend top_arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == ptw_slice"] -filter "name == core_clk"]
-set slice_mean [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property $pin arrival_max_rise}]] / [llength $slice_pins] + $slice_latency}]
-set shift [expr {$top_mean - $slice_mean}]
-puts [format "clock: top registers at %.1f ps, slices' registers at %.1f ps, %.1f ps apart" $top_mean $slice_mean $shift]
-
-# Take the delay buffers nearest the top's root buffer off while their delay fits in the difference
-set removed 0
-set saved 0.0
-set net [[$top_root findITerm A] getNet]
-while {1} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} {
-    break
-  }
-  set input_net [[$driver findITerm A] getNet]
-  set delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-  if {$saved + $delay > $shift} {
-    break
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  set net $input_net
-  set saved [expr {$saved + $delay}]
-  incr removed
-}
-puts [format "clock: %d delay buffers taken off the top's branch, %.1f ps" $removed $saved]
-
 # Move registers that the tree builder hung on a branch net to the nearest leaf below it
 # A register on a branch net among leaf buffers takes the branch's early edge and its slow slew (one pass-through
 # register at 50 ps before the port registers' mean and 71 ps of slew at TT, at placement).
@@ -295,3 +240,157 @@ foreach net [$block getNets] {
   puts [format "clock: %s split, %d sinks over %.1f um" [$net getName] [llength $sinks] [ord::dbu_to_microns $span]]
 }
 puts "clock: $split register leaves split"
+
+# Delay clock gates whose registers the tree builder clocked early against the median top register
+# The tree builder balances a gated branch against the free ones only coarsely: on the placement estimate at SS, ten
+# gates (the return and pass-through gates with over 500 registers each, and the leaf cache's read and compare gates
+# among them) stood 16 to 33 ps before the median register at 617.4 ps, and each such step is skew on every path
+# between their registers and the rest. Buffers ahead of the gate's clock pin delay its whole branch; a gate whose
+# registers come more than 20 ps before the median gets one buffer a round, and the registers are timed again after
+# each round.
+proc register_gates {} {
+  set gates [dict create]
+  set gate_of_net [dict create]
+  foreach pin [get_pins */CLK] {
+    if {![regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set start $net
+    if {![dict exists $gate_of_net $start]} {
+      set gate ""
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+          set gate $driver
+          break
+        }
+        if {![string match BUF* $master]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      dict set gate_of_net $start $gate
+    }
+    set gate [dict get $gate_of_net $start]
+    dict lappend gates [expr {$gate eq "" ? "free" : $gate}] [get_property $pin arrival_max_rise]
+  }
+  return $gates
+}
+
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added [dict create]
+set gate_means [dict create]
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 12} {incr round} {
+  estimate_parasitics -placement
+  set gates [register_gates]
+  set arrivals [lsort -real [concat {*}[dict values $gates]]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set early 0
+  dict for {gate gate_arrivals} $gates {
+    if {$gate eq "free"} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+    if {$round == 1} {
+      dict set gate_means $gate [list [llength $gate_arrivals] $mean]
+    }
+    if {$median - $mean <= 20.0} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set source_net [$clock_pin getNet]
+    set name "[$gate getName]_delay[expr {[dict exists $added $gate] ? [dict get $added $gate] : 0}]"
+    set buffer [odb::dbInst_create $block $balance_master $name]
+    set local [odb::dbNet_create $block ${name}_net]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $local
+    $clock_pin disconnect
+    $clock_pin connect $local
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict incr added $gate
+    incr early
+  }
+  puts [format "clock: balance round %d, median register at %.1f ps, %d gates delayed" $round $median $early]
+  if {$early == 0} {
+    break
+  }
+}
+dict for {gate count} $added {
+  if {![dict exists $gates $gate]} {
+    continue
+  }
+  set gate_arrivals [dict get $gates $gate]
+  lassign [dict get $gate_means $gate] registers before
+  puts [format "clock: gate %s, %d registers, %d buffers, from %.1f to %.1f ps" [$gate getName] $registers $count \
+    $before [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]]
+}
+
+# Line the slices' registers up with the top's own by taking delay buffers off the top's branch
+# The tree builder balances a slice's clock pin by the clock tree paths of its timing view, whose span (289 to 443 ps
+# at SS) is wider than where the slice's registers sit. In the second pass the slices' registers were clocked 67 ps
+# before the spine's at SS (flat timing), which took that much from the setup of every path into a slice and from
+# the hold of every path out of one. The slice's abstract stage writes the mean late arrival at its registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stream [open build/ptw_slice/ptw_slice_SS.clock]
+set slice_latency [lindex [read $stream] 1]
+close $stream
+set top_arrivals {}
+foreach pin [get_pins */CLK] {
+  if {[regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == ptw_slice"] -filter "name == core_clk"]
+set slice_mean [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property $pin arrival_max_rise}]] / [llength $slice_pins] + $slice_latency}]
+set shift [expr {$top_mean - $slice_mean}]
+puts [format "clock: top registers at %.1f ps, slices' registers at %.1f ps, %.1f ps apart" $top_mean $slice_mean $shift]
+
+# Take the delay buffers nearest the top's root buffer off while their delay fits in the difference
+set removed 0
+set saved 0.0
+set net [[$top_root findITerm A] getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+    break
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+  if {$saved + $delay > $shift} {
+    break
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $input_net
+  set saved [expr {$saved + $delay}]
+  incr removed
+}
+puts [format "clock: %d delay buffers taken off the top's branch, %.1f ps" $removed $saved]

@@ -50,6 +50,10 @@ set route_hold_repair 0
 # Delay the input ports' hold paths on the final global route to 20 ps of slack
 # In the second pass they missed hold at sign-off by up to 49 ps at SS after repair on placement estimates.
 set route_port_hold_margin 20
+# Delay every hold path so, not only the ports'
+# The routed ECO only sizes and swaps cells, so hold left short on the final guides stays short at sign-off: the
+# fourth pass's first global route left -49.3 ps of hold at SS after the port paths' delay cells.
+set route_hold_everywhere 1
 
 # Route globally again after repair and legalization, rather than mending the touched routes
 # On the top the incremental route after legalization ran for over 35 minutes in its maze stage without an end,

@@ -67,15 +67,22 @@ if {![info exists route_hold_repair] || $route_hold_repair} {
 # against the port registers' mean. Hold repair over the whole top on these guides found 1,675 endpoints and ran
 # for over 20 minutes on one thread without finishing, so only the port paths get a delay cell at their register,
 # sized by the slow corner's shortfall, where setup allows it.
+# Where setup.tcl sets route_hold_everywhere, every endpoint's hold path is delayed the same way.
 if {[info exists route_port_hold_margin]} {
-  set inputs [all_inputs -no_clocks]
+  set from [list -from [all_inputs -no_clocks]]
+  if {[info exists route_hold_everywhere] && $route_hold_everywhere} {
+    set from {}
+  }
   set port_holds 0
   foreach round {1 2 3} {
     set inserted 0
     set cells {}
-    foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    foreach path_end [find_timing_paths {*}$from -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                         -slack_max $route_port_hold_margin] {
       set pin [$path_end pin]
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}}} {
+        continue
+      }
       set needed [expr {$route_port_hold_margin - [$path_end slack]}]
       set cell [expr {$needed <= 20 ? "HB1xp67" : $needed <= 35 ? "HB2xp67" : $needed <= 50 ? "HB3xp67" : "HB4xp67"}]
       lappend cells [list [get_full_name $pin] ${cell}_ASAP7_75t_R $needed]
@@ -101,11 +108,12 @@ if {[info exists route_port_hold_margin]} {
       [$delay_cell findITerm A] connect $source_net
       [$delay_cell findITerm Y] connect $delay_net
       $iterm connect $delay_net
-      $delay_cell setLocation {*}[[$iterm getInst] getLocation]
+      set box [$iterm getBBox]
+      $delay_cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       $delay_cell setPlacementStatus PLACED
       incr inserted
     }
-    puts "global_route: round $round, [llength $cells] input port hold paths under $route_port_hold_margin ps, $inserted delay cells"
+    puts "global_route: round $round, [llength $cells] hold paths under $route_port_hold_margin ps, $inserted delay cells"
     if {$inserted == 0} {
       break
     }
