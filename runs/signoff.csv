@@ -2,11 +2,11 @@ name,figure,value
 ptw_slice,bench_burst_mean_round_trip_cycles,642.4
 ptw_slice,bench_burst_translations_per_kcycle,290.2
 ptw_slice,bench_leaf_hit_cycles,6
-ptw_slice,bench_mean_round_trip_cycles,727.5
+ptw_slice,bench_mean_round_trip_cycles,719.5
 ptw_slice,bench_power_end_ns,14350.2
 ptw_slice,bench_power_start_ns,5462.2
 ptw_slice,bench_round_trip_cycles,640
-ptw_slice,bench_translations_per_kcycle,293.5
+ptw_slice,bench_translations_per_kcycle,302
 ptw_slice,cell_area_um2,4634.3
 ptw_slice,core_area_um2,13507.8
 ptw_slice,die_area_um2,14531.5
