@@ -1,5 +1,15 @@
 # Timing ECO steps
 
+# Whether a cell drives a clock net
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Swap one cell's master and add it to the change list
 proc swap_cell {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
@@ -7,8 +17,10 @@ proc swap_cell {name master} {
 }
 
 # Swap the cells of failing setup paths to SLVT, which keeps every footprint and pin, so no wire changes
-# repair_timing with only its threshold move crashes here, so the swap is done path by path.
-proc swap_setup_paths {} {
+# repair_timing with only its threshold move crashes here, so the swap is done path by path. A path's pins include
+# its launch clock's tree, so the swaps speed up the launching branch and the root; with clock_cells 0 the cells
+# that drive clock nets keep their masters.
+proc swap_setup_paths {{clock_cells 1}} {
   set swapped 0
   for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 0} {incr round} {
     set swaps {}
@@ -16,6 +28,9 @@ proc swap_setup_paths {} {
       foreach pin [[$path_end path] pins] {
         set inst [$pin instance]
         if {$inst eq "" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> base]} {
+          continue
+        }
+        if {!$clock_cells && [drives_clock [sta::sta_to_db_inst $inst]]} {
           continue
         }
         if {[llength [get_lib_cells -quiet */${base}SL]] > 0} {
