@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Add M7 to M9 up to the bumps
 # The bumps of each net stand on a 50 um grid, VSS 25 um west and north of VDD. A VDD column lies on the die's
 # vertical centre line over the spine, and the top VSS row stands as near the north edge as a 16 um pad allows,
-# next to the pass-through's output stage. The M9 straps of each net run under its bumps, 10 um wide, which leaves
-# two feed points under each 16 um pad.
+# next to the pass-through's output stage. Each bump column of a net has two M9 straps under it, 4 um wide with
+# centres 5 um either side of the bump, both under its 16 um pad. The rule deck flags M9 wider than 4 um (M9.W.5),
+# which a single 10 um strap broke in the fourth pass; with centres 3 um either side, pdngen left the second strap
+# of each pair out.
 set vdd_bump_x 49.796
 set vdd_bump_y 32.68
 set vss_bump_x 24.796
@@ -39,7 +41,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 12.5 -offse
 # With pairs every 12.5 um the north VSS strap fell outside the core and the spine's ends dropped 2.2% on VSS. M8 is
 # at most 2 um wide, and neither M8 nor M9 carries signals.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.555 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 10.0 -spacing 15.0 -pitch 50 -offset [expr {$vss_bump_x - $core_x}] -starts_with GROUND
+foreach {net bump_x} [list VSS $vss_bump_x VDD $vdd_bump_x] {
+  foreach side {-5.0 5.0} {
+    add_pdn_stripe -grid core -layer M9 -nets $net -width 4.0 -pitch 50 -offset [expr {$bump_x + $side - $core_x}]
+  }
+}
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules, so their cut pitch is widened.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
