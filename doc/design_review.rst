@@ -383,15 +383,14 @@ Cases found later
        leaf arrays' current ran up to 40 um along the 0.544 um M7 straps,
        and the top dropped 6.24% (:doc:`/runs/2026-12-20-top-signoff`).
      - serious
-     - Fixed in the slice, open at the top. The top's M6 straps run every
-       5.4 um and the slice adds M5 straps every 1.08 um over its west
-       column, which takes the slice to 0.499% and 0.476% (run v4 of
-       :doc:`/runs/2026-12-21-third-pass`). At the top, M8 straps every
-       12.5 um took the drop from 6.24% to 3.67%, and the bump grid centred
-       on the die with a VSS row at the north edge gives 1.785% on VDD and
-       2.12% on VSS in the same record. That run loaded the slices with no
-       power, so the top's figure is not final. Pending row
-       ``ptw_top:ir:drop/*``.
+     - Fixed. The top's M6 straps run every 5.4 um and the slice adds M5
+       straps every 1.08 um over its west column, which takes the slice to
+       0.499% and 0.476% (run v4 of :doc:`/runs/2026-12-21-third-pass`).
+       At the top, the bump grid is centred on the die with a VSS row at
+       the north edge, M8 pairs run every 6.25 um and each bump column has
+       two 4 um M9 straps. Loaded with the slices' current (225 mW in all),
+       the top drops 1.39% on VDD and 1.58% on VSS
+       (:doc:`/runs/2026-12-21-fourth-pass`).
      - the ``ir`` check of each level's sign-off run
    * - L5
      - Top setup on the miss and fill ports. Setup misses by 92.0 ps at SS
@@ -414,8 +413,11 @@ Cases found later
        status flops' free-running branch is clocked about 85 ps after the
        gated branches' mean and the path carries 265 ps of port hold cells.
        Output setup misses by 9.5 ps from the core reset synchronizer to
-       ``miss_ready[13]``, and the fill ports pass. Pending rows
-       ``ptw_top:slack:setup/*`` and ``ptw_top:slack:output_setup/*``.
+       ``miss_ready[13]``, and the fill ports pass. In
+       :doc:`/runs/2026-12-21-fourth-pass` the free-running port registers
+       have a clock root of their own and the port paths pass, output
+       setup too; the setup that is left is case L11. Pending row
+       ``ptw_top:slack:setup/*``.
      - the ``slack`` check of the top's sign-off run
    * - L6
      - Top hold. Hold misses by 49.3 ps at SS, 31.5 ps at TT and 21.6 ps at
@@ -432,8 +434,12 @@ Cases found later
        20.0 ps at TT and 20.7 ps at FF on 10 endpoints, mostly scan shift
        paths between registers of different clock branches. One input,
        ``miss_tag[35]``, misses by 2.8 ps at FF, and :doc:`integration`
-       gives the external hold that covers it. Pending row
-       ``ptw_top:slack:hold/*``.
+       gives the external hold that covers it. In
+       :doc:`/runs/2026-12-21-fourth-pass` every endpoint's hold path gets
+       delay cells on the final global route, and the ECO no longer swaps
+       the clock tree's cells (case L12): hold misses by 8.5 ps at SS,
+       3.0 ps at TT and 12.1 ps at FF, on scan shift paths and input ports
+       (case L13). Pending row ``ptw_top:slack:hold/*``.
      - the ``slack`` check of the top's sign-off run
    * - L7
      - Top slew and skew. 325 pins exceed the 320 ps slew limit at SS, worst
@@ -457,9 +463,12 @@ Cases found later
        12 sinks within 20 um, has 62 pins over the slew limit (worst
        502.3 ps), clock slew 83.7 ps on 12 pins and port skew 60.8 ps on 49
        registers in the same record. Its port skew comes from the status
-       flops' free-running branch. Pending rows
-       ``ptw_top:electrical:slew/*``, ``ptw_top:clocks:slew/*`` and
-       ``ptw_top:clocks:port_skew/*``.
+       flops' free-running branch. In
+       :doc:`/runs/2026-12-21-fourth-pass` those flops have a clock root of
+       their own, long leaves are split and the clock gates are balanced to
+       the median register: clock slew and port skew pass at the top, and
+       8 pins at SS still break the slew limit (worst 410.0 ps). Pending row
+       ``ptw_top:electrical:slew/*``.
      - the ``electrical`` and ``clocks`` checks of the top's sign-off run
    * - L8
      - One M2 spacing marker stays between ``u_leaf.u_entry1_ram`` and
@@ -505,3 +514,49 @@ Cases found later
        ``acknowledge_reg`` and the held-data registers. With one name removed
        the check fails (:doc:`/runs/2026-12-21-crossing-names`).
      - the ``crossings`` check of the top's sign-off run
+   * - L11
+     - Top setup on the leaf lookup. The arbiter picks one of sixteen
+       ports' misses and its VPN in one cycle for the leaf cache's read
+       registers. The ports' registers stand in sixteen bands down the
+       spine's west edge (L5's fix), so the request gathering, the grant
+       and the VPN selection run over about 358 um of height, and the
+       path takes 1.1 ns at SS against a 1.111 ns period. Sign-off reads
+       -133.6 ps on 94 endpoints (:doc:`/runs/2026-12-21-fourth-pass`).
+     - serious
+     - Open. The read registers also fail as startpoints, so skew cannot
+       close it. A register stage in the pick, or the pick's logic held at
+       the spine's middle, are the remedies to weigh; an RTL change needs
+       its own run record. Pending row ``ptw_top:slack:setup/*``.
+     - the ``slack`` check of the top's sign-off run
+   * - L12
+     - The routed ECO swapped every cell on a failing setup path's pins to
+       SLVT, and a path's pins include its launch clock's tree. It sped up
+       the core clock's root, the top's trunk and the leaf cache's read
+       branch, whose registers then launched 123 ps before the compare
+       registers they feed: hold -46.4 ps at SS on 27 paths
+       (:doc:`/runs/2026-12-21-fourth-pass`, run A).
+     - serious
+     - Fixed at the top: its ECO leaves cells that drive clock nets on their
+       masters. On the same routed design hold read -13.6 ps and setup
+       -81.6 ps, against -46.4 ps and -121.5 ps (run B). The slice keeps its
+       own swaps, with which it is signed off.
+     - the ``slack`` check of the top's sign-off run
+   * - L13
+     - The final global route sizes the top's hold delay cells, then
+       straightens the clock nets whose guides reach too far (26 at the
+       top), which moves their registers' clocks. In
+       :doc:`/runs/2026-12-21-fourth-pass` the stage reported hold -43.9 ps
+       before the straightening, and the saved database read -11.3 ps.
+     - minor
+     - Open. The straightening is to run before the hold cells are sized;
+       the stage is shared with the signed-off slice, so the change waits
+       for a slice run of its own. Pending row ``ptw_top:slack:hold/*``.
+     - the ``slack`` check of the top's sign-off run
+   * - L14
+     - The top's M9 straps were made 10 um wide to feed the grid from
+       each bump, and the rule deck flags M9 wider than 4 um (M9.W.5, 10
+       markers in :doc:`/runs/2026-12-21-fourth-pass`, run A). The grid
+       trial that chose the width did not run the DRC deck.
+     - serious
+     - Two 4 um straps under each bump column (run C). Run C has no DRC marker (:doc:`/runs/2026-12-21-fourth-pass`).
+     - the ``drc`` check of the top's sign-off run

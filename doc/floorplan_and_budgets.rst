@@ -267,14 +267,15 @@ are those of the centre lines in die coordinates, with k counting from 0.
      - joins M6 to M8
    * - M8
      - 2.0 um
-     - y = 7.68 + 12.5k, 21 straps
-     - y = 13.93 + 12.5k, 20 straps
+     - y = 4.715 + 6.25k, 42 straps
+     - y = 7.84 + 6.25k, 41 straps
      - keeps the current's path along M7 short
    * - M9
      - 4.0 um
-     - x = 49.796 + 50k, 5 straps
-     - x = 24.796 + 50k, 6 straps
-     - runs under the bump columns, and is the block's supply pin
+     - x = 49.796 + 50k - 5 (six, the last beyond the last column) and
+       x = 49.796 + 50k + 5 (five)
+     - x = 24.796 + 50k - 5 and x = 24.796 + 50k + 5, six each
+     - two straps under each bump column, and the block's supply pin
 
 The bumps of each net stand on a 50 um grid with 16 um pads, VSS 25 um west and north of VDD, and each bump sits
 over an M9 strap of its own net. In the second pass the worst drop was at the north edge between the two entry
@@ -287,17 +288,18 @@ arrays, where ``pass_out``'s 544 output buffers (about 2 mW) and the three leaf-
   are at y = 57.68 + 50k um and the VDD rows 25 um south at y = 32.68 + 50k um (five each).
 
 This gives 25 VDD and 30 VSS bumps. ``flow/ptw_top/pdn.tcl`` sets the four origins (``vdd_bump_x``, ``vdd_bump_y``,
-``vss_bump_x``, ``vss_bump_y``) and lays M9 under the columns and every fourth VDD M8 strap under a VDD bump row,
-and the IR feed points are written from the same numbers. The M8 straps were first laid every 50 um under the bump
-rows, where the leaf arrays' current ran up to 40 um along the narrow M7 straps and the drop reached 6.24%, so M8
-runs every 12.5 um, which M8 and M9 can afford because they carry no signals. The last M6 pair stands at y = 258.7
-and 259.0 um, about 4.5 um below the core's top edge. The vias from M6 to M7 are placed at a cut pitch of 0.078 um
-and those from M8 to M9 at 0.114 um, because the default arrays break the cut spacing rules.
+``vss_bump_x``, ``vss_bump_y``) and lays M9 under the columns, and the IR feed points are written from the same
+numbers. The M8 straps were first laid every 50 um under the bump rows, where the leaf arrays' current ran up to 40
+um along the narrow M7 straps and the drop reached 6.24%, so M8 ran every 12.5 um in the third pass and runs every
+6.25 um since the fourth (grid of commit ``94cee73``), which M8 and M9 can afford because they carry no signals. M8
+is at most 2 um wide, and the rule deck flags M9 wider than 4 um (M9.W.5), so each bump column has two 4 um M9
+straps, 5 um either side of it, both under its 16 um pad. The last M6 pair stands at y = 258.7 and 259.0 um, about
+4.5 um below the core's top edge. The vias from M6 to M7 are placed at a cut pitch of 0.078 um and those from M8 to
+M9 at 0.114 um, because the default arrays break the cut spacing rules.
 
 Each level's IR run uses full-load power. The slice's run is fed where the top's M6 straps cross its M5 pins, 1,334
-points a net (58 straps and 23 crossings). The top's run is fed at its bumps, at points 4 um apart along the M9
-strap under each pad: 100 on VDD and 114 on VSS, where the north row's straps end at the core's edge with three
-points a pad.
+points a net (58 straps and 23 crossings). The top's run is fed at its bumps, at points 4 um apart along each M9
+strap under each pad: 200 on VDD and 228 on VSS (``signoff/ptw_top.sources.toml``).
 
 .. list-table::
    :header-rows: 1

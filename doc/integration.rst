@@ -13,6 +13,10 @@ The design is not signed off. The views are those of the best routed
 databases, and every open item is listed at the end of this page with its
 figure. Each figure below names the run that made it:
 
+* "Top fourth pass" is the top's sign-off run of
+  :doc:`/runs/2026-12-21-fourth-pass` on the working build at commit
+  ``94cee73``, built on the signed-off slice. The tables that name the third
+  pass were not measured again on it.
 * "Top third pass" is the top's sign-off run of
   :doc:`/runs/2026-12-21-third-pass` on the working build. That top was built
   on an earlier slice database, which no slice run of its own judged.
@@ -333,9 +337,11 @@ Power and IR
 ------------
 
 The block has one supply pair, VDD and VSS, with no power switching. It
-takes them through its M9 straps, which are its supply pins. VDD straps
-stand at x = 49.796 + 50k um (five) and VSS straps at x = 24.796 + 50k um
-(six), each 4 um wide over the core's height (database). The bump grid is
+takes them through its M9 straps, which are its supply pins. Each bump
+column has two straps of its net, 4 um wide, with centres 5 um either side
+of x = 49.796 + 50k um for VDD (five columns) and x = 24.796 + 50k um for
+VSS (six), over the core's height (the grid of commit ``94cee73``, top
+fourth pass). The bump grid is
 centred on the die, with a VDD column on its centre line (x = 149.796 um)
 and the top VSS row's pads reaching the north edge. The IR runs feed the
 block at the bumps of this plan, with ideal supplies there.
@@ -423,10 +429,11 @@ comes on top and must be held in your own budget.
      - Run
    * - ``ptw_top``
      - 1.8%, the bumps to the slice pins and its own cells
-     - 1.785%
-     - 2.12%
-     - ``pass_out`` output buffers, (153.8, 263.0) um
-     - Top third pass
+     - 1.39%
+     - 1.58%
+     - VDD at ``pass_out``'s output buffers, (154.2, 263.3) um; VSS at an
+       input buffer by the south edge, (158.1, 3.2) um
+     - Top fourth pass
    * - ``ptw_slice``
      - 0.6%, the M6 crossings to its cells
      - 0.499%
@@ -434,14 +441,12 @@ comes on top and must be held in your own budget.
      - tag array ``g_tag[0]``, (9.5, 70.1) um
      - Slice third pass
 
-The slice meets its share. The top's run should load each slice with the
+Both levels meet their shares. The top's run loads each slice with the
 slice's own full-load power, drawn where the top's M6 straps cross the
-slice's M5 pins. The top third pass found no slice run of the GDS it was
-built on, so its IR run drew only the top's own 32.6 mW and loaded the
-slices with nothing. Its figures leave out the slices' 192 mW, and the top's
-IR drop stays open until the top is run on a signed-off slice. The top second
-pass, with the slices loaded and the earlier grid, dropped 3.67% on VDD and
-2.77% on VSS.
+slice's M5 pins: 225.5 mW in all (top fourth pass). The top third pass, built
+on a slice that no slice run judged, loaded the slices with nothing and read
+1.785% and 2.12%; the top second pass, with the slices loaded and the
+earlier grid, dropped 3.67% on VDD and 2.77% on VSS.
 
 Scan and test
 -------------
@@ -600,48 +605,26 @@ Open items
    * - Item
      - Figure and run
      - Pending row
-   * - Top setup on the miss ports
-     - -90.9 ps at SS, ``miss_valid[12]`` to a status flop on the
-       free-running clock branch, 44 endpoints (top third pass)
+   * - Top setup on the leaf lookup
+     - -133.6 ps at SS, from a free-running port register through the
+       pick of one of sixteen ports' misses to the leaf cache's read
+       registers, 94 endpoints; TT and FF pass (top fourth pass)
      - ``ptw_top:slack:setup/*``
-   * - Top output setup on ``miss_ready``
-     - -9.5 ps at SS from the core reset synchronizer to ``miss_ready[13]``,
-       4 outputs (top third pass)
-     - ``ptw_top:slack:output_setup/*``
    * - Top hold
-     - -23.1 ps at SS, -20.0 ps at TT, -20.7 ps at FF, 10 endpoints, mostly
-       scan shift paths, and ``miss_tag[35]`` at -2.8 ps at FF (top third
-       pass)
+     - -8.5 ps at SS, -3.0 ps at TT, -12.1 ps at FF, 7, 4 and 13 endpoints,
+       on scan shift paths and input ports (top fourth pass)
      - ``ptw_top:slack:hold/*``
    * - Top data slew
-     - 62 pins over 320 ps at SS, worst 502.3 ps (top third pass)
+     - 8 pins over 320 ps at SS, worst 410.0 ps; 3 at TT and FF (top
+       fourth pass)
      - ``ptw_top:electrical:slew/*``
-   * - Top clock slew
-     - 83.7 ps at TT against 60 ps, 12 pins (top third pass)
-     - ``ptw_top:clocks:slew/*``
-   * - Top port-register skew
-     - 60.8 ps at SS against 55.6 ps, 49 of 3,242 registers, also over at
-       TT and FF (top third pass)
-     - ``ptw_top:clocks:port_skew/*``
-   * - Top IR drop
-     - 2.12% on VSS against 1.8%, VDD 1.785%, with the slices unloaded (top
-       third pass)
-     - ``ptw_top:ir:drop/*``
-   * - Top built on an unjudged slice
-     - the top third pass used a slice database that no slice run judged,
-       and the slice of commit ``5a81424`` passes its own sign-off (slice
-       third pass)
-     - ``ptw_top:levels:ptw_slice``
-   * - Top's recorded figures
-     - the third pass changed them, and the top is recorded once it is
-       built on the signed-off slice
-     - ``ptw_top:record:*``
-
-The free-running clock branch of the status flops stands about 85 ps after
-the gated branches' mean, which the setup, hold and port-skew rows share as
-their cause (:doc:`/runs/2026-12-21-third-pass`). The slice's IR drop and
-the top's router marker are closed, and flat timing across the slices'
-boundary keeps +88.3 ps of setup and +25.1 ps of hold at SS, and +388.0 ps
-and +5.5 ps at FF (flat timing). :doc:`design_review`, section Cases found
+The top's fourth pass (:doc:`/runs/2026-12-21-fourth-pass`) was built on
+the signed-off slice. Its IR drop with the slices' current (1.39% on VDD,
+1.58% on VSS), clock slew, port skew and output setup pass. Flat timing across the slices' boundary
+reads -10.7 ps of setup and +41.7 ps of hold at SS, and +382.2 ps and
++21.3 ps at FF (``make flat-timing`` on the fourth pass's sign-off
+folders), so the boundary's setup at SS is open too; no sign-off check
+judges it.
+:doc:`design_review`, section Cases found
 later, gives the cause of each layout, timing and crossing item and the fix
 where one exists.

@@ -131,6 +131,23 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 23
      - 0 router violations, DRC and LVS pass
      - 65,264 um2, 84% (finish stage, with the slices)
+   * - :doc:`2026-12-21-fourth-pass`, slice rebuilt from an empty build folder
+     - routed, GDS, whole sign-off (SIGNOFF PASS with ``--record``)
+     - +15.8 (sign-off)
+     - 0.0
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 4,634 um2, 54%
+   * - :doc:`2026-12-21-fourth-pass`, top run C (port clock root, balanced gates, hold cells on every endpoint, ECO
+       off the clock tree, M9 pairs)
+     - routed, GDS, whole sign-off
+     - -133.6 (sign-off)
+     - -4,947 (sign-off, 94 endpoints)
+     - -12.1 (sign-off, FF)
+     - 7 congested gcells
+     - 0 router violations, DRC and LVS pass
+     - 6,399 um2 of cells, 84% with the slices
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -148,6 +165,7 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-21-flat-timing-reference`: flat timing against the top's own port budgets, and the clock report.
 - :doc:`2026-12-21-bench-throughput-and-mutants`: the throughput figure in the specified case, and the mutant tests.
 - :doc:`2026-12-21-throughput-stagger`: the line-step ports started apart, and the throughput goal met.
+- :doc:`2026-12-21-fourth-pass`: the slice rebuilt and signed off again, and the top on it (runs A to C).
 - :doc:`2026-12-21-handoff`: the hand-off set and its checks.
 - :doc:`2026-12-20-top-clock-tree`: the top's clock tree, its arrays' clocks, the scan ports' budget and the M6
   tracks that global routing counts over the slices.

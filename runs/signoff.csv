@@ -19,22 +19,24 @@ ptw_slice,setup_slack_ns,0.015797
 ptw_slice,synth_cells,25533
 ptw_slice,timed_endpoints,23892
 ptw_slice,wire_length_um,310698
+ptw_top,bench_burst_mean_round_trip_cycles,642.4
+ptw_top,bench_burst_translations_per_kcycle,290.2
 ptw_top,bench_leaf_hit_cycles,6
-ptw_top,bench_mean_round_trip_cycles,604.8
+ptw_top,bench_mean_round_trip_cycles,719.5
 ptw_top,bench_power_end_ns,14350.2
 ptw_top,bench_power_start_ns,5462.2
 ptw_top,bench_round_trip_cycles,640
-ptw_top,bench_translations_per_kcycle,331.9
-ptw_top,cell_area_um2,5840.6
+ptw_top,bench_translations_per_kcycle,302
+ptw_top,cell_area_um2,6399.34
 ptw_top,core_area_um2,78075.6
 ptw_top,die_area_um2,79595.6
-ptw_top,excepted_endpoints,2708
+ptw_top,excepted_endpoints,2706
 ptw_top,exceptions,20
-ptw_top,hold_slack_ns,-0.049272
+ptw_top,hold_slack_ns,-0.012072
 ptw_top,max_delays_ns,11.111
 ptw_top,period_ns,1.111
-ptw_top,power_mw,226.23
-ptw_top,setup_slack_ns,-0.092047
-ptw_top,synth_cells,21716
-ptw_top,timed_endpoints,36335
-ptw_top,wire_length_um,979722
+ptw_top,power_mw,225.479
+ptw_top,setup_slack_ns,-0.133613
+ptw_top,synth_cells,21704
+ptw_top,timed_endpoints,36333
+ptw_top,wire_length_um,945586

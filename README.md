@@ -10,23 +10,23 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The slice is **signed off**: at commit `9e3b3fe` its whole sign-off run reads SIGNOFF PASS, with every check
-passing at the 54% outline of the RTL freeze. The design as a whole is **not signed off**. The top's third pass
-([third pass](runs/2026-12-21-third-pass.rst)) was built on an earlier slice database that no slice run of its own
-judged, so its `levels` check fails, and its IR run saw none of the slices' current. It passes DRC, LVS, routing
-and crossings; setup (-90.9 ps at SS), hold (-23.1 ps), data and clock slew, port skew and the drop on VSS are open
-against their pending rows. The RTL is frozen at commit `87dfb1d`,
-with one change since, at commit `fe6222a`, that lets the miss ports' 32 status flops run ungated.
+The slice is **signed off**: its whole sign-off run reads SIGNOFF PASS at the 54% outline of the RTL freeze, on the
+build of commit `321c837` rebuilt from an empty build folder (commit `872c415` leaves its result unchanged). The
+design as a whole is **not signed off**. The top's fourth pass ([fourth pass](runs/2026-12-21-fourth-pass.rst)),
+built at commit `94cee73` on the signed-off slice, passes DRC, LVS, routing, crossings, IR drop with the slices'
+current, clock slew, port skew and its `levels` check; setup (-133.6 ps at SS on the leaf lookup's pick of a port),
+hold (-12.1 ps at FF) and data slew (8 pins at SS) are open against their pending rows. The RTL is frozen at commit
+`87dfb1d`, with one change since, at commit `fe6222a`, that lets the miss ports' 32 status flops run ungated.
 
 ![Routed top](doc/images/ptw_top_routed.png)
 
 ## Targets and results
 
-The figures come from the third pass of both levels in the working build, at SS, TT and FF with sign-off's own
-extraction. The slice's are from its sign-off run at commit `9e3b3fe`; the top's from its sign-off run on the
-build of commits `fe6222a` to `b2c0c3c`, as the [third pass](runs/2026-12-21-third-pass.rst) describes, and from
-the project's scripts run on it. `make signoff` from a clean checkout was not run at these commits. The SRAM views
-are typical only, so paths through them are estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
+The figures come from the fourth pass of both levels in the working build, at SS, TT and FF with sign-off's own
+extraction: the slice's from its sign-off run on the build of commit `321c837`, the top's from its sign-off run on
+the build of commit `94cee73`, as the [fourth pass](runs/2026-12-21-fourth-pass.rst) describes, and from the
+project's scripts run on them. `make signoff` from a clean checkout was not run at these commits. The SRAM views are
+typical only, so paths through them are estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -40,21 +40,21 @@ are typical only, so paths through them are estimates. The recorded figures are 
 | Slice clock slew and port-register skew | at most 60 ps; 5% of the period | 51.2 ps; 53.4 ps | `signoff run`, slice |
 | Slice IR drop | at most 0.6% | 0.499% on VDD, 0.476% on VSS | `signoff run`, slice |
 | Slice data slew | at most 320 ps | passes | `signoff run`, slice |
-| Power, full load | reported | slice 48.1 mW (TT); the top's own cells 32.6 mW | `signoff run` |
+| Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.5 mW | `signoff run` |
 | Scan chains | near 600 flops, one clock each | slice 9 chains, 5,556 flops; 48 chains and 29,171 flops with the top, every shift simulation passes | `make check-scan-slice`, `check-scan-top` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 16, top 26 and 20; the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run --only mutants` |
-| Top global route | no overflow | 23 (12 gcells) after the first route | [third pass](runs/2026-12-21-third-pass.rst) |
-| Top setup and hold slack | not negative, every mode and corner | setup -90.9 ps (SS, 44 endpoints), output setup -9.5 ps (SS), hold -23.1 ps (SS), -20.0 ps (TT), -20.7 ps (FF) | `signoff run`, top |
+| Top global route | no overflow | 7 congested gcells after the first route | [fourth pass](runs/2026-12-21-fourth-pass.rst) |
+| Top setup and hold slack | not negative, every mode and corner | setup -133.6 ps (SS, 94 endpoints), TT and FF pass, output setup passes; hold -8.5 ps (SS), -3.0 ps (TT), -12.1 ps (FF) | `signoff run`, top |
 | Top routing, DRC, LVS and crossings | clean | 0 router violations; DRC, LVS and crossings pass | `signoff run`, top |
-| Top IR drop | at most 1.8% | 1.785% on VDD, 2.12% on VSS, both without the slices' current | `signoff run`, top |
-| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 83.7 ps (TT, 12 pins); 60.8 ps (SS, 49 of 3,242 registers) | `signoff run`, top |
-| Top data slew | at most 320 ps | 62 pins over at SS, worst 502.3 ps | `signoff run`, top |
-| Flat timing across the slices' boundary (setup / hold) | not negative | SS +88.3 / +25.1 ps, FF +388.0 / +5.5 ps; whole design as the top's own | `make flat-timing` |
+| Top IR drop | at most 1.8% | 1.39% on VDD, 1.58% on VSS, with the slices' current (225 mW in all) | `signoff run`, top |
+| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 50.1 ps; 34.8 ps | `signoff run`, top |
+| Top data slew | at most 320 ps | 8 pins over at SS, worst 410.0 ps; 3 at TT and FF | `signoff run`, top |
+| Flat timing across the slices' boundary (setup / hold) | not negative | SS -10.7 / +41.7 ps, FF +382.2 / +21.3 ps; whole design as the top's own | `make flat-timing` |
 | Four-state reset | no unknown control output | slice 7 and top 11 outputs known after reset | `make check-four-state-slice`, `check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 
 The power targets come from `make power-top` and `make power-slice` on the third pass's databases, with the
-bench of commit `9e3b3fe`; standard-cell power only, at TT.
+bench of commit `9e3b3fe`; standard-cell power only, at TT. They were not run again on the fourth pass.
 
 | Target | Bound | Slice | Top |
 |---|---|---|---|
@@ -69,7 +69,7 @@ databases.
 
 ![Slice IR drop, VDD](doc/images/ptw_slice_ir_VDD.png)
 
-![Top IR drop, VSS, without the slices' current](doc/images/ptw_top_ir_VSS.png)
+![Top IR drop, VSS, with the slices' current](doc/images/ptw_top_ir_VSS.png)
 
 ## What is closed and what is open
 
@@ -80,25 +80,32 @@ Closed:
   in CI at both levels. The throughput goal is measured with every translation reading its own leaf line, and
   met with the line-step ports started apart ([stagger](runs/2026-12-21-throughput-stagger.rst)).
 - The slice, signed off at the 54% outline: a denser grid over its arrays, slew repair on the final global route and
-  straight clock nets ([third pass](runs/2026-12-21-third-pass.rst)).
+  straight clock nets ([third pass](runs/2026-12-21-third-pass.rst)), rebuilt from an empty build folder with the
+  same figures ([fourth pass](runs/2026-12-21-fourth-pass.rst)).
 - Clock-domain crossings named by registers that survive synthesis
   ([crossing names](runs/2026-12-21-crossing-names.rst)).
 - Flat timing against the top's own port budgets, and the clock insertion and skew report
-  ([flat timing reference](runs/2026-12-21-flat-timing-reference.rst)); the slices' boundary now holds at SS and FF.
-- The top's router marker, IR drop on VDD as measured, and hold at the input ports.
+  ([flat timing reference](runs/2026-12-21-flat-timing-reference.rst)).
+- The top on the signed-off slice: its `levels` check, its IR drop with the slices' current on both rails, clock
+  slew and port skew, and output setup ([fourth pass](runs/2026-12-21-fourth-pass.rst)); the router marker.
 - Each level's own ECO and clock files, and `make handoff` with resolved SDC, reports and a manifest
   ([hand-off](runs/2026-12-21-handoff.rst)).
 - The project's own checks: scan shift, four-state reset simulation (Icarus), flat timing, clock report, IR feed
   points and maps, and the power targets, each seen failing on a bad input.
 
 Open:
-- The top built on the signed-off slice, which its `levels` check and its IR drop with the slices' current need.
-- The top's timing: setup -90.9 ps at SS on the miss ports' status flops, whose free-running clock branch stands
-  about 85 ps after the gated branches' mean and whose input paths carry hold delay cells; hold -23.1 ps on scan
-  shift paths between clock branches; output setup -9.5 ps from the core reset synchronizer.
-- The top's data slew (62 pins), clock slew (83.7 ps on 12 pins) and port skew (60.8 ps on 49 registers).
-- The top's drop on VSS, 2.12% at the north edge, without the slices' current.
-- `make signoff` from a clean checkout and release 1.0, which wait for the top on the signed-off slice.
+- The top's setup: -133.6 ps at SS on 94 endpoints, from a free-running port register through the leaf lookup's pick
+  of one of sixteen ports' misses to the leaf cache's read registers. The path takes 1.1 ns at SS and its cells run
+  over about 358 um of the spine's height, because the sixteen ports' registers stand in bands down the spine's
+  west edge; the read registers also fail as startpoints, so clock skew cannot close it. Global routing read it
+  at -109.3 and -94.2 ps in two builds of the same clock tree.
+- The top's hold: -8.5 ps at SS, -3.0 ps at TT and -12.1 ps at FF on scan shift paths and input ports. The final
+  global route sizes its hold delay cells before it straightens 26 clock nets.
+- The top's data slew: 8 pins at SS, worst 410.0 ps, on wires that detailed routing lengthened.
+- Flat timing across the slices' boundary: setup -10.7 ps at SS (`make flat-timing` on the fourth pass). The top's
+  mean clock arrival rose from 557.3 ps to 604.8 ps at the ECO once the ECO left the clock tree alone, while the
+  slices were lined up with the top at the clock stage; the cause was not traced further.
+- `make signoff` from a clean checkout and release 1.0, which wait for the top's timing.
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
