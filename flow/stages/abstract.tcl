@@ -22,6 +22,31 @@ if {$corner eq "SS"} {
 # Write the timing view of this corner
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
+# Hold the parent to the standard cells' slew limit at the level's pins
+# The timing model carries no slew limit, so the parent's repair and sign-off left the slices' input pins unjudged:
+# on the top's fifth pass 323 of its 2,532 slice inputs took over 320 ps at SS (616 ps at worst, on the line
+# return buses). Each input drives standard cells inside the level (an input buffer or a hold delay cell), whose
+# input pins carry the library's limit, so the view gives each input pin that limit, and its outputs the library
+# default, as the cells' own Liberty does. The timer applies a library default to output pins only.
+set cell_library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [exec zcat $cell_library] -> max_transition]} {
+  error "abstract: no default_max_transition in $cell_library"
+}
+set stream [open $build_dir/${design}_$corner.lib]
+set view [read $stream]
+close $stream
+if {[regsub {\n([ \t]*)nom_process} $view "\n\\1default_max_transition : $max_transition;\n\\1nom_process" view] != 1} {
+  error "abstract: no nom_process line in $build_dir/${design}_$corner.lib"
+}
+set inputs [regsub -all {(\n[ \t]*)direction : input;} $view "\\1direction : input;\\1max_transition : $max_transition;" view]
+if {$inputs == 0} {
+  error "abstract: no input pin in $build_dir/${design}_$corner.lib"
+}
+set stream [open $build_dir/${design}_$corner.lib w]
+puts -nonewline $stream $view
+close $stream
+puts "abstract: max_transition $max_transition ps on $inputs input pins and by default in $build_dir/${design}_$corner.lib"
+
 # Write the mean late clock arrival at the level's registers for this corner, which the parent's tree lines up with its own
 set arrivals {}
 foreach pin [get_pins */CLK] {
