@@ -35,42 +35,114 @@ proc slew_violators {corner report_file} {
   return [lsort -real -decreasing -index 2 $violators]
 }
 
-# Size up the driver of each pin over the slew limit, one drive strength at a time, until the pin is a margin below it
+# Return the stronger cells of a cell's function and threshold flavour, weakest first
+proc stronger_cells {cell_name} {
+  if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $cell_name -> base strength flavour suffix]} {
+    return {}
+  }
+  set stronger {}
+  foreach cell [get_lib_cells */${base}*$suffix] {
+    if {[regexp "^[string map {. \\.} $base](\\d+)f?[string map {. \\.} $suffix]\$" [get_name $cell] -> other] &&
+        $other > $strength} {
+      lappend stronger [list $other [get_name $cell]]
+    }
+  }
+  return [lmap candidate [lsort -integer -index 0 -unique $stronger] {lindex $candidate 1}]
+}
+
+# Worst slew over the pins of a net, at the corners in use, leaving out the pins of hardened blocks
+# The slices' Liberty gives their input pins no slew limit, and sign-off judges none there.
+proc net_slew {net} {
+  set block [ord::get_db_block]
+  set slews {}
+  foreach pin [get_pins -of_objects $net] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend slews [get_property $pin slew_max]
+    }
+  }
+  return [tcl::mathfunc::max 0.0 {*}$slews]
+}
+
+# Tell whether the driver of a net is sized for slew, or keeps its cell and gets a buffer beside it
+# A simple gate is sized. A register, a hardened block, a cell of the strongest drive, or a gate whose inputs carry
+# a clock or a wide net (the scan enable) keeps its cell, so that its own nets keep their wires.
+proc driver_is_sized {driver} {
+  set inst [get_cells -of_objects $driver]
+  set master [[[ord::get_db_block] findInst [get_full_name $inst]] getMaster]
+  if {[$master isBlock] ||
+      [llength [stronger_cells [get_property $inst ref_name]]] == 0} {
+    return 0
+  }
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    set input_net [get_nets -quiet -of_objects $input]
+    if {$input_net ne "" && ([string match */CLK [get_full_name $input]] ||
+                             [llength [get_pins -of_objects $input_net]] > 8)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Repair each net with a pin over the slew limit, worst first, until its pins are a margin below the limit
 # Repair judges a net by its placement estimate, which gave 94 ps at wire6918/A where the routed wire gives 336 ps,
-# so it leaves such a net alone. Only a driver of the same function and threshold flavour is taken.
-proc size_up_slew_drivers {corner margin report_file} {
-  set sized 0
+# so it leaves such a net alone, and with its own margin it rebuilt 73 nets for the 12 that missed, among them the
+# slices' line return buses, whose new wires the router could not clear. Here a net is changed only where a pin
+# misses. With mode "size", the drivers that driver_is_sized takes are sized up one drive strength at a time; sizing
+# keeps the net's extracted parasitics, as long as no placement estimate is active. With mode "buffer", each other
+# driver gets a buffer beside it, which drives the net's loads and is sized up likewise on the placement estimate.
+proc repair_slew_pins {mode corner margin report_file} {
+  set block [ord::get_db_block]
+  set repaired 0
+  set buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+  set done {}
   foreach violator [slew_violators $corner $report_file] {
     lassign $violator pin_name limit
+    set target [expr {$limit * (1 - $margin / 100.0)}]
     set pin [get_pins $pin_name]
-    if {[get_property $pin direction] eq "output"} {
-      set driver $pin
-    } else {
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    if {[llength $driver] != 1 || ![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} \
-                                      [get_property [$driver instance] ref_name] -> base strength flavour suffix]} {
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[dict exists $done $net_name] || [get_property $pin slew_max] <= $target} {
       continue
     }
-    set stronger {}
-    foreach cell [get_lib_cells */${base}*$suffix] {
-      if {[regexp "^[string map {. \\.} $base](\\d+)f?[string map {. \\.} $suffix]\$" [get_name $cell] -> other] &&
-          $other > $strength} {
-        lappend stronger [list $other [get_name $cell]]
-      }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "eco_route: net $net_name over the slew limit has [llength $driver] drivers"
     }
-    set target [expr {$limit * (1 - $margin / 100.0)}]
-    foreach candidate [lsort -integer -index 0 -unique $stronger] {
-      replace_cell [$driver instance] [lindex [get_lib_cells */[lindex $candidate 1]] 0]
-      incr sized
-      if {[get_property $pin slew_max] <= $target} {
+    if {[driver_is_sized $driver] != ($mode eq "size")} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set nets [list $net]
+    if {$mode eq "buffer"} {
+      lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found x y
+      if {!$found} {
+        error "eco_route: no place found for pin [get_full_name $driver]"
+      }
+      # The command appends a number to the names that it is given
+      set name eco_slew_${repaired}_
+      insert_buffer -net $net -buffer_cell [get_name $buffer] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name ${name}net
+      set inst [get_cells $name*]
+      if {[llength $inst] != 1} {
+        error "eco_route: [llength $inst] buffers found for net $net_name"
+      }
+      set nets [get_nets -of_objects [get_pins -of_objects $inst]]
+    }
+    foreach each $nets {
+      dict set done [get_full_name $each] 1
+    }
+    foreach cell [stronger_cells [get_property $inst ref_name]] {
+      if {[tcl::mathfunc::max {*}[lmap each $nets {net_slew $each}]] <= $target} {
         break
       }
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
     }
-    puts [format "eco_route: %s sized to %s for %.1f ps at %s" [get_full_name [$driver instance]] \
-      [get_property [$driver instance] ref_name] [get_property $pin slew_max] $pin_name]
+    incr repaired
+    puts [format "eco_route: %s %s by %s %s, worst slew %.1f ps (target %.1f)" $net_name [expr {$mode eq "size" ? "sized" : "buffered"}] \
+      [get_property $inst ref_name] [get_full_name $inst] [tcl::mathfunc::max {*}[lmap each $nets {net_slew $each}]] $target]
   }
-  return $sized
+  return $repaired
 }
 
 # Print the worst setup and hold slack, the endpoints that miss each and their total, and the pins over the slew limit

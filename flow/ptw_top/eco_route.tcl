@@ -8,6 +8,11 @@ set eco_route_corners {slow SS typical TT fast FF}
 set eco_route_hold_margin 10
 set eco_route_setup_margin 20
 
+# Margin below the slew limit to which a net that misses it is repaired, in percent
+# The stage's figures on fresh extraction matched sign-off's pins over the limit, so the margin covers only the
+# coupling of the new wires.
+set eco_route_slew_margin 5
+
 # Legalization range of the new and resized cells
 set eco_route_displacement {20 5}
 

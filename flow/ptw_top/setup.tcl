@@ -47,9 +47,11 @@ set route_cut_spacing {V6 0.045}
 # endpoints and ran for over 20 minutes on one thread without finishing
 set route_hold_repair 0
 
-# Delay the input ports' hold paths on the final global route to 20 ps of slack
-# In the second pass they missed hold at sign-off by up to 49 ps at SS after repair on placement estimates.
-set route_port_hold_margin 20
+# Delay the input ports' hold paths on the final global route to 35 ps of slack
+# In the second pass they missed hold at sign-off by up to 49 ps at SS after repair on placement estimates. In the
+# fifth pass, with 20 ps here, the input paths missed by up to 12.6 ps at FF: the straightened clock nets and the
+# routed wires took up to 32.6 ps from them, and the routed ECO could not route new cells among the spine's buses.
+set route_port_hold_margin 35
 # Delay every hold path so, not only the ports'
 # The routed ECO only sizes and swaps cells, so hold left short on the final guides stays short at sign-off: the
 # fourth pass's first global route left -49.3 ps of hold at SS after the port paths' delay cells.
@@ -57,6 +59,9 @@ set route_hold_everywhere 1
 
 # Take back the delay cells ahead of failing setup endpoints before detailed routing, where hold allows
 set route_hold_takeback 1
+
+# Repair slew again after the final global route's delay cells
+set route_final_slew_repair 1
 
 # Route globally again after repair and legalization, rather than mending the touched routes
 # On the top the incremental route after legalization ran for over 35 minutes in its maze stage without an end,

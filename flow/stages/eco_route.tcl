@@ -17,20 +17,29 @@ proc step_done {step} {
   set ::step_start [clock seconds]
 }
 
+# Keep the swapped design when the routed ECO cannot be used, and say why
+# Sign-off then judges the swapped design, whose misses stand as before.
+proc keep_swapped {reason} {
+  puts "eco_route: $reason, so the swapped design is kept"
+  file copy -force $::build_dir/9_eco_swap.odb $::build_dir/9_eco.odb
+  puts "eco_route: wrote $::build_dir/9_eco.odb from $::build_dir/9_eco_swap.odb"
+  exit 0
+}
+
 # Read the swapped design at each corner with its extracted parasitics
-# Nets that the repair changes are estimated from placement, the others keep their extracted parasitics. Those are
-# read before the constraints, because the port budgets count from the mean clock arrival measured when they are read.
+# They are read before the constraints, because the port budgets count from the mean clock arrival measured when
+# they are read.
 read_db $build_dir/9_eco_swap.odb
 define_corners {*}$corners
 dict for {corner view} $eco_route_corners {
   read_libraries $view $corner
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/9_eco_swap.spef
+proc read_extracted {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/9_eco_swap.spef
+  }
 }
+read_extracted
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -55,15 +64,35 @@ global_route -start_incremental
 # Repair slew, then hold where setup allows, with the test controls free as in every repair
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
-repair_design {*}$repair_design_options
-puts "eco_route: [size_up_slew_drivers slow [dict get $repair_design_options -slew_margin] \
-  $report_dir/eco_route_slew_repair.txt] drivers sized up"
+puts "eco_route: [repair_slew_pins size slow $eco_route_slew_margin $report_dir/eco_route_slew_size.txt] drivers sized for slew"
+
+# Estimate the nets that the repair changes from placement from here on, and keep the extracted parasitics of the
+# others, the sized drivers' nets among them
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_extracted
+puts "eco_route: [repair_slew_pins buffer slow $eco_route_slew_margin $report_dir/eco_route_slew_buffer.txt] nets buffered for slew"
 free_delay_cells
 repair_timing -hold -hold_margin $eco_route_hold_margin -setup_margin $eco_route_setup_margin
 step_done "repair"
 
-# Legalize the new and resized cells, leaving every legal cell in place
+# Legalize the new and resized cells, with every other cell locked in place
+# Unlocked, legalization moved four port buffers beside a widened one by up to 3.6 um, and their nets across the
+# spine were routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -incremental -max_displacement $eco_route_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 step_done "detailed_placement"
 
@@ -89,6 +118,9 @@ foreach name [concat $added $changed] {
   }
 }
 puts "eco_route: [llength $added] cells added, [llength $changed] resized or moved, [dict size $nets] nets to route"
+if {[dict size $nets] == 0} {
+  keep_swapped "no cell was added, resized or moved"
+}
 
 # Route the changed nets globally
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route_congestion.rpt
@@ -125,7 +157,7 @@ for {set round 1} {1} {incr round} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
   close $stream
   if {[llength $pins] == 0 || $round == $eco_route_access_rounds} {
-    error "eco_route: detailed routing failed in round $round: $message"
+    keep_swapped "detailed routing failed in round $round: $message"
   }
   foreach {match pin} $pins {
     set iterm [$block findITerm $pin]
@@ -144,14 +176,14 @@ for {set round 1} {1} {incr round} {
 set violations [detailed_route_num_drvs]
 puts "eco_route: [dict size $nets] nets routed ([llength $access_nets] for pin access), $violations routing violations"
 if {$violations != 0} {
-  error "eco_route: $violations routing violations left, see $report_dir/eco_route_drc.rpt"
+  keep_swapped "$violations routing violations were left (see $report_dir/eco_route_drc.rpt)"
 }
 
 # Check the antenna ratio of the new wires
 set antenna_nets [check_antennas -report_file $report_dir/eco_route_antennas.txt]
 puts "eco_route: $antenna_nets nets break the antenna ratio"
 if {$antenna_nets != 0} {
-  error "eco_route: $antenna_nets antenna violations, see $report_dir/eco_route_antennas.txt"
+  keep_swapped "$antenna_nets nets break the antenna ratio (see $report_dir/eco_route_antennas.txt)"
 }
 global_connect
 
@@ -192,8 +224,8 @@ foreach corner $corners {
       set worse 1
     }
     if {$worse} {
-      error "eco_route: $check at the $corner corner went from $worst_before ps ($misses_before) to\
-        $worst_after ps ($misses_after), so $build_dir/9_eco_route.odb is not used"
+      keep_swapped "$check at the $corner corner went from $worst_before ps ($misses_before) to\
+        $worst_after ps ($misses_after) in $build_dir/9_eco_route.odb"
     }
   }
 }

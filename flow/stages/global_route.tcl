@@ -21,7 +21,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-foreach route {"" _repair _final} {
+foreach route {"" _repair _final _slew} {
   file delete -force $report_dir/global_route_congestion$route.rpt
 }
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
@@ -144,7 +144,19 @@ if {[info exists route_port_hold_margin]} {
 }
 detailed_placement {*}$legalize_options
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/global_route_congestion_final.rpt
-foreach route {repair final} {
+
+# Repair slew once more after the delay cells, where setup.tcl sets route_final_slew_repair
+# The delay cells and their legalization come after the slew repair above, and on the top's fifth pass the final
+# guides ended with 15 pins over the limit (574.5 ps at _27061_/A1, on a register's 56 um net that now fed a delay
+# cell too), which detailed routing kept and sign-off read as 24 pins.
+if {[info exists route_final_slew_repair] && $route_final_slew_repair} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 40
+  detailed_placement {*}$legalize_options
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/global_route_congestion_slew.rpt
+}
+foreach route {repair final slew} {
   set overflow_gcells 0
   if {[file exists $report_dir/global_route_congestion_$route.rpt]} {
     set overflow_file [open $report_dir/global_route_congestion_$route.rpt]
