@@ -187,7 +187,7 @@ $(FLOW_ECO_ROUTE): build/%/9_eco.odb: build/%/eco.stamp
 	$(call flow_stage,eco_extract)
 	$(call flow_stage,eco_route)
 
-build/%/finish.stamp: build/%/9_eco.odb flow/stages/finish.tcl FORCE
+build/%/finish.stamp: build/%/9_eco.odb flow/stages/finish.tcl flow/lib/eco.tcl FORCE
 	$(flow_stamp)
 
 build/%/final.odb: build/%/finish.stamp

@@ -171,3 +171,21 @@ proc balance_port_clocks {} {
   puts [format "eco: %d port registers, mean clock arrival %s ps, %d clock buffers sped up and %d slowed, widest %.1f ps from its mean" \
     [dict size $arrivals] [join [lmap {clock mean} $means {format "%s %.1f" $clock $mean}] {, }] $sped $slowed $spread]
 }
+
+# Give each net that shares its name with a cell a name of its own, and return how many were renamed
+# Buffering names a new cell and its net from one counter, so spine_port3273 named both. Sign-off reads the netlist
+# with Yosys, which refuses a cell and a wire of one name, and the parasitics name nets and cells from one map, whose
+# reader takes a node of such a net for a pin of the cell: read so, the input ports' nets lost their wires and hold
+# read up to 45 ps worse than sign-off.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  return $renamed
+}

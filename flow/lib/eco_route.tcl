@@ -1,21 +1,5 @@
 # Routed ECO steps
 
-# Give each net that shares its name with a cell a name of its own, as finish does
-# The parasitics name nets and cells from one map, and the reader takes a node of such a net for a pin of the cell:
-# read so, the input ports' nets lost their wires and hold read up to 45 ps worse than sign-off.
-proc rename_nets_apart {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      incr renamed
-    }
-  }
-  return $renamed
-}
-
 # Extract the routed wires into a parasitics file
 # Extraction drops the router's patches from the wires, so the database must be written first.
 proc extract_routed {spef_file} {

@@ -5,14 +5,7 @@
 # pass's ECO timed the wire from miss_vpn[13]'s buffer at 0.5 fF, where sign-off found 23.9 fF and 151 ps, and
 # ended at +1.9 ps of setup against sign-off's -45.6 ps. The port budgets count from the mean clock arrival that the
 # constraints measure when they are read, so they are read after the wires.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
+set renamed [rename_nets_apart]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build_dir/9_eco_top.spef
 foreach corner {slow fast} {

@@ -1,6 +1,7 @@
 # Parasitics of the swapped design
 
 source flow/lib/views.tcl
+source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set build_dir [level_build_dir $design]

@@ -1,6 +1,7 @@
 # Routed ECO with new cells
 
 source flow/lib/views.tcl
+source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/eco_route.tcl

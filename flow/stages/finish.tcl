@@ -1,6 +1,7 @@
 # Fill and final views
 
 source flow/lib/views.tcl
+source flow/lib/eco.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set build_dir [level_build_dir $design]
 set report_dir $build_dir/reports
@@ -16,18 +17,7 @@ check_placement -verbose
 global_connect
 
 # Give each net that shares its name with a cell a name of its own
-# Buffering names a new cell and its net from one counter, so spine_port3273 named both, and sign-off reads the
-# netlist with Yosys, which refuses a cell and a wire of one name.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from cells"
+puts "finish: [rename_nets_apart] nets renamed apart from cells"
 
 # Write the database, the DEF for streaming, the netlist, the parasitics and the constraints
 write_db $build_dir/final.odb
