@@ -40,11 +40,14 @@ pictures: $(TOP)/final.odb $(SLICE)/final.odb
 	  convert build/$$level/reports/routed.png -resize 700x doc/images/$${level}_routed.png || exit 1; \
 	done
 
-# Whole sign-off: both levels to GDS, the command at each level, then the project's own scripts
-# Every step runs even after an earlier one failed, and the target fails if any did.
-SIGNOFF_THREADS := 8
-SIGNOFF_STEPS := signoff-slice signoff-top check-arbiter-equiv check-scan-slice check-scan-top check-four-state-slice check-four-state-top \
-	flat-timing clock-report power-slice power-top
+# Whole sign-off: both levels to GDS, the command at each level, and the project's own scripts
+# Every step runs even after an earlier one failed, and the target fails if any did. The slice's sign-off runs while
+# the top is built, and the top's while the scripts that read no sign-off folder run; the top's run needs the slice's
+# verdict, and flat timing and the clock report read both runs' folders. Side-by-side runs log to build/logs.
+SIGNOFF_THREADS := 7
+SIGNOFF_BESIDE_TOP := check-arbiter-equiv check-scan-slice check-scan-top check-four-state-slice check-four-state-top \
+	power-slice power-top
+SIGNOFF_AFTER := flat-timing clock-report
 .PHONY: signoff signoff-slice signoff-top
 
 signoff-slice: $(SLICE)/final.gds
@@ -55,9 +58,18 @@ signoff-top: $(TOP)/final.gds
 
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	mkdir -p build/logs; \
+	beside() { echo "signoff: $$1 (log in build/logs/$$1.log)"; \
+	  { $(MAKE) --no-print-directory $$1 > build/logs/$$1.log 2>&1; echo $$? > build/logs/$$1.status; } & }; \
+	verdict() { tail -3 build/logs/$$1.log; [ "$$(cat build/logs/$$1.status)" = 0 ] || failed="$$failed $$1"; }; \
+	step() { echo "signoff: $$1"; $(MAKE) --no-print-directory $$1 || failed="$$failed $$1"; }; \
+	step $(SLICE)/final.gds; \
+	beside signoff-slice; \
+	step $(TOP)/final.gds; \
+	wait; verdict signoff-slice; \
+	beside signoff-top; \
+	for each in $(SIGNOFF_BESIDE_TOP); do step $$each; done; \
+	wait; verdict signoff-top; \
+	for each in $(SIGNOFF_AFTER); do step $$each; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

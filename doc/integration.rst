@@ -60,7 +60,10 @@ a parent that places the slice on its own.
    * - Liberty timing view
      - SS, TT, FF
      - Written from the routed design with its extracted parasitics, from
-       constraints without the boundary driver.
+       constraints without the boundary driver. Every input pin carries
+       the standard cells' slew limit (``max_transition`` of 320 ps), and
+       the outputs take it as the library default, so your repair and
+       sign-off judge the wires that you bring to the block's pins.
    * - Netlist
      - one
      - Verilog, without taps and fill.
