@@ -56,18 +56,24 @@ signoff-slice: $(SLICE)/final.gds
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/ptw_top.toml -j $(SIGNOFF_THREADS)
 
+# The side-by-side runs call the command itself once the GDS stands, because a second make would walk the same
+# stamps as the build beside it
+
 signoff:
 	@failed=""; \
 	mkdir -p build/logs; \
+	rm -f build/logs/signoff-slice.* build/logs/signoff-top.*; \
 	beside() { echo "signoff: $$1 (log in build/logs/$$1.log)"; \
-	  { $(MAKE) --no-print-directory $$1 > build/logs/$$1.log 2>&1; echo $$? > build/logs/$$1.status; } & }; \
-	verdict() { tail -3 build/logs/$$1.log; [ "$$(cat build/logs/$$1.status)" = 0 ] || failed="$$failed $$1"; }; \
-	step() { echo "signoff: $$1"; $(MAKE) --no-print-directory $$1 || failed="$$failed $$1"; }; \
-	step $(SLICE)/final.gds; \
-	beside signoff-slice; \
-	step $(TOP)/final.gds; \
+	  { signoff run signoff/$$2.toml -j $(SIGNOFF_THREADS) > build/logs/$$1.log 2>&1; \
+	    echo $$? > build/logs/$$1.status; } & }; \
+	verdict() { if [ -f build/logs/$$1.log ]; then tail -3 build/logs/$$1.log; fi; \
+	  [ "$$(cat build/logs/$$1.status 2>/dev/null)" = 0 ] || failed="$$failed $$1"; }; \
+	step() { echo "signoff: $$1"; \
+	  if $(MAKE) --no-print-directory $$1; then return 0; else failed="$$failed $$1"; return 1; fi; }; \
+	if step $(SLICE)/final.gds; then beside signoff-slice ptw_slice; fi; \
+	step $(TOP)/final.gds; top_built=$$?; \
 	wait; verdict signoff-slice; \
-	beside signoff-top; \
+	if [ $$top_built = 0 ]; then beside signoff-top ptw_top; fi; \
 	for each in $(SIGNOFF_BESIDE_TOP); do step $$each; done; \
 	wait; verdict signoff-top; \
 	for each in $(SIGNOFF_AFTER); do step $$each; done; \
