@@ -57,8 +57,11 @@ if {[info exists route_after_repair] && $route_after_repair eq "full"} {
 # The routes after legalization differ from those that the first repair judged, and detailed routing lengthens
 # some more: on the top 325 pins broke the slew limit at sign-off, and on the slice a 26-pin net that global
 # routing had left within 20% of the limit reached 364 ps against 320 once routed.
+# A route that ended with congestion is taken up as it stands: on the top's sixth pass the route after repair left
+# 54 gcells over capacity by one to three tracks at the slices' edges, and the incremental route refused to start
+# (GRT-0232), where detailed routing may still clear them.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 40
 if {![info exists route_hold_repair] || $route_hold_repair} {
   repair_timing -hold -hold_margin 10
@@ -151,7 +154,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # cell too), which detailed routing kept and sign-off read as 24 pins.
 if {[info exists route_final_slew_repair] && $route_final_slew_repair} {
   estimate_parasitics -global_routing
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_design -slew_margin 40
   detailed_placement {*}$legalize_options
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/global_route_congestion_slew.rpt
