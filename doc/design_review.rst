@@ -622,11 +622,30 @@ Cases found later
        route stopped with DRT-1231, so hold and slew misses left after
        detailed routing had no cure (cases L6, L7 and L13).
      - serious
-     - Open. An opt-in routed ECO stage (``FLOW_ECO_ROUTE``) inserts delay
+     - Open. A routed ECO stage (``FLOW_ECO_ROUTE``) inserts delay
        cells and buffers, routes their nets and retries a net whose pin
        loses its access points. On a copy of the fourth pass's top it closed
-       hold and slew at sign-off (:doc:`/runs/2026-12-21-routed-eco`); on
-       the fifth pass its route stopped at 949 violations and the stage
-       refused the result, so no level takes it by default.
+       hold and slew at sign-off (:doc:`/runs/2026-12-21-routed-eco`). On
+       the fifth pass its route stopped at 949 violations, because the
+       resizer rebuilt 73 nets for 12 that missed, the slices' line buses
+       among them; repairing only the nets that miss left 85 nets to route
+       and still 536 violations along the slices' edges
+       (:doc:`/runs/2026-12-22-sixth-pass`). The top runs the stage by
+       default, and the stage keeps the swapped design when its route or
+       figures are refused.
      - the routed ECO stage's log and the ``slack`` and ``electrical``
        checks of the top's sign-off run
+   * - L20
+     - The slices' timing views carried no slew limit, because
+       ``write_timing_model`` writes none, so neither the top's repair nor
+       its sign-off judged the wires that the top brings to the slices'
+       pins: 323 of 2,532 slice inputs took over 320 ps at SS on the fifth
+       pass (616.0 ps at worst), where sign-off counted 24 pins over the
+       limit in all (:doc:`/runs/2026-12-22-sixth-pass`).
+     - serious
+     - Fixed in the views: the abstract stage gives every input pin the
+       cells' ``max_transition`` and the outputs the library default. The
+       top is rebuilt on them, and its repair now buffers those wires
+       (sixth pass).
+     - the ``electrical`` check of the top's sign-off run, which reads the
+       views

@@ -173,6 +173,15 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 0 router violations, DRC and LVS pass
      - 6,593 um2 of cells, 85% with the slices
 
+   * - :doc:`2026-12-22-sixth-pass`, top on views that judge the slices' pins (clean build)
+     - detailed routing (in progress when recorded)
+     - -74.0 (stage, on the guides)
+     - not read
+     - -11.1 (stage, on the guides)
+     - 29 congested gcells, none after the final route
+     - not run
+     - not read
+
 Synthesis and function runs are recorded apart from the placement table:
 
 - :doc:`2026-12-20-first-synthesis`: the slice at 64 and 48 walks, and the choice of 48.
@@ -192,6 +201,8 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-21-fourth-pass`: the slice rebuilt and signed off again, and the top on it (runs A to C).
 - :doc:`2026-12-21-handoff`: the hand-off set and its checks.
 - :doc:`2026-12-21-fifth-pass`: the miss arbiter reworked and proved equal, and the top's setup met.
+- :doc:`2026-12-22-sixth-pass`: the slices' pins held to the slew limit, the routed ECO's cause found, and the clean
+  build with its slice reproduced byte for byte.
 - :doc:`2026-12-21-routed-eco`: the opt-in routed ECO with new cells, on a copy of the fourth pass's top and on the
   fifth pass.
 - :doc:`2026-12-20-top-clock-tree`: the top's clock tree, its arrays' clocks, the scan ports' budget and the M6

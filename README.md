@@ -10,13 +10,16 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The slice is **signed off**: its whole sign-off run reads SIGNOFF PASS at the 54% outline of the RTL freeze, on the
-build of commit `321c837` rebuilt from an empty build folder, whose netlist and databases the flow changes since
-left byte-identical; the run was made again at commit `58a2854`, after the top's RTL change, and passed. The design as a whole is **not signed off**. The top's fifth pass
-([fifth pass](runs/2026-12-21-fifth-pass.rst)), built at commit `dabf200` on the signed-off slice, reads SIGNOFF
-OPEN: it meets setup at every corner (+10.2 ps at SS) and passes DRC, LVS, routing, crossings, `levels`, IR drop
-with the slices' current, clock slew and port skew; hold (-12.6 ps at SS) and data slew (24 pins at SS) are open
-against their pending rows. The RTL is
+The slice is **signed off**: its whole sign-off run reads SIGNOFF PASS at the 54% outline of the RTL freeze. At
+commit `290999c` a clean clone ran `make signoff` from an empty build folder: its slice came out byte-identical to
+the working build's (netlist, routed databases, `final.odb`) and its sign-off read SIGNOFF PASS again, with the
+locked limits compared. The design as a whole is **not signed off**. The fifth pass's top
+([fifth pass](runs/2026-12-21-fifth-pass.rst)) read SIGNOFF OPEN on hold (-12.6 ps at SS) and data slew (24 pins),
+and it was judged on slice timing views that gave the slices' pins no slew limit: read with views that carry the
+cells' 320 ps limit, which the flow now writes, it has 347 pins over the limit at SS, 323 of them slice inputs
+(case L20 of the review). The top is being rebuilt on those views in the clean clone (the
+[sixth pass](runs/2026-12-22-sixth-pass.rst)); at this commit it had reached detailed routing, so the top's
+figures below are the fifth pass's, on the earlier views. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
 to the arbiter they replace (`make check-arbiter-equiv`).
@@ -27,10 +30,10 @@ to the arbiter they replace (`make check-arbiter-equiv`).
 
 The figures come from the working build, at SS, TT and FF with sign-off's own extraction: the slice's from its
 sign-off run at commit `58a2854` on the build of commit `321c837`, whose netlist and databases every later flow
-change left byte-identical, the top's from its sign-off run on the build of commit `dabf200`, as the
-[fifth pass](runs/2026-12-21-fifth-pass.rst) describes, and from the project's scripts run on them. `make signoff`
-from a clean checkout was not run at these commits. The SRAM views are typical only, so paths through them are
-estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
+change left byte-identical (the clean clone's sign-off at `290999c` read the same figures), the top's from its
+sign-off run on the build of commit `dabf200`, as the [fifth pass](runs/2026-12-21-fifth-pass.rst) describes, and
+from the project's scripts run on them. The top's figures were judged with slice views that had no slew limit at
+their pins. The SRAM views are typical only, so paths through them are estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -52,7 +55,7 @@ estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
 | Top routing, DRC, LVS and crossings | clean | 0 router violations; DRC, LVS and crossings pass | `signoff run`, top |
 | Top IR drop | at most 1.8% | 1.44% on VDD, 1.58% on VSS, with the slices' current (225.7 mW in all) | `signoff run`, top |
 | Top clock slew and port-register skew | at most 60 ps; 5% of the period | 49.9 ps; 35.1 ps | `signoff run`, top |
-| Top data slew | at most 320 ps | 24 pins over at SS, worst 492.6 ps; 3 at TT, none at FF | `signoff run`, top |
+| Top data slew | at most 320 ps | 24 pins over at SS, worst 492.6 ps; 3 at TT, none at FF, on views without a limit at the slices' pins; 347 at SS (worst 616.0 ps) with the slices' pins judged | `signoff run`, top; a timer session with the new views ([sixth pass](runs/2026-12-22-sixth-pass.rst)) |
 | Flat timing across the slices' boundary (setup / hold) | not negative | SS +31.6 / +44.1 ps, FF +362.6 / +24.1 ps; whole design as the top's own (setup +9.9 ps, hold -12.6 ps) | `make flat-timing` |
 | Four-state reset | no unknown control output | slice 7 and top 11 outputs known after reset | `make check-four-state-slice`, `check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
@@ -97,17 +100,22 @@ Closed:
   ([hand-off](runs/2026-12-21-handoff.rst)).
 - The project's own checks: scan shift, four-state reset simulation (Icarus), flat timing, clock report, IR feed
   points and maps, and the power targets, each seen failing on a bad input.
+- Timing views that give every pin the cells' slew limit, so that the top's repair and sign-off judge the wires
+  into the slices (case L20, [sixth pass](runs/2026-12-22-sixth-pass.rst)).
+- The slice rebuilt by `make signoff` in a clean clone, byte-identical to the working build, and signed off there.
 
 Open:
-- The top's hold: -12.6 ps at SS, -8.0 ps at TT and -12.5 ps at FF on 5, 6 and 19 endpoints, input ports with 0 ps
-  of external hold (`miss_tag`, `miss_vpn`) and two register paths. The swap ECO only slows drivers by a threshold, and the
-  final global route sizes its delay cells before it straightens the clock nets (case L13 of the review).
-- The top's data slew: 24 pins at SS, worst 492.6 ps, and 3 at TT, on wires that detailed routing lengthened after
-  the final global route's slew repair. The swap ECO inserts no buffer. An opt-in routed ECO that inserts cells and
-  routes them closed hold and slew on a copy of the fourth pass's top, but its route stopped at 949 violations on
-  the fifth pass ([routed ECO](runs/2026-12-21-routed-eco.rst)), so no level runs it by default.
-- The whole design timed flat misses hold by the top's own 12.6 ps (`make flat-timing`).
-- `make signoff` from a clean checkout and release 1.0, which wait for the top's hold and slew.
+- The top on the new views: the sixth pass repairs the wires into the slices and delays hold paths to 35 ps on the
+  final guides, and was in detailed routing in the clean clone at this commit. It is not signed off.
+- The top's hold, as the fifth pass left it: -12.6 ps at SS, -8.0 ps at TT and -12.5 ps at FF on 5, 6 and 19
+  endpoints, input ports with 0 ps of external hold (`miss_tag`, `miss_vpn`) and two register paths.
+- The top's data slew: the fifth pass has 347 pins over the limit at SS with the slices' pins judged (24 without).
+- The routed ECO with new cells, which the top now runs by default, could not route on the fifth pass: its detailed
+  route stopped at 949 violations, and at 536 once it changed only the nets that miss, along the slices' edges
+  ([routed ECO](runs/2026-12-21-routed-eco.rst), [sixth pass](runs/2026-12-22-sixth-pass.rst)). It keeps the
+  swapped design when refused.
+- The whole design timed flat misses hold by the top's own 12.6 ps (`make flat-timing`, fifth pass).
+- `make handoff` and release 1.0, which wait for the top's sign-off on the new views.
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -126,9 +134,11 @@ placement with the flow's own checks (`make ci-flow`), `signoff run --early` on 
 synthesized netlist, and `scripts/check_floorplan.tcl` on the slice. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts.
-It runs outside CI; at commit `ac4d54d` it took 17,876 s (about five hours) on this machine beside a second build of
-the top, most of it in the top's detailed routing and sign-off DRC. It fails while the top's sign-off and flat
-timing do. The third pass's top routed in 52 minutes on 8 threads.
+The slice's run goes beside the top's build, and the top's beside the scripts that read no sign-off folder; those
+runs log to `build/logs`. It runs outside CI; at commit `ac4d54d`, with every step in turn, it took 17,876 s (about
+five hours) on this machine beside a second build of the top. In the clean clone at commit `290999c` the slice's
+build from its global route and its sign-off took about half an hour beside the top's build, whose global route
+took 3,178 s. It fails while the top's sign-off and flat timing do.
 
 | Target | What it does |
 |---|---|
@@ -140,7 +150,7 @@ timing do. The third pass's top routed in 52 minutes on 8 threads.
 | `make signoff-slice`, `signoff-top`, `signoff` | the sign-off command at each level, and the whole sign-off |
 | `make check-floorplan-slice`, `check-floorplan-top` | the floorplan and scan check on the latest database |
 | `make check-arbiter-equiv`, `demo-arbiter-equiv` | prove the reworked miss arbiter equal to the arbiter of commit `d19af46`, and show the proof failing on a wrong pick |
-| `make FLOW_ECO_ROUTE=build/ptw_top/9_eco.odb eco-top` | the opt-in routed ECO with new cells after the top's swaps |
+| `make eco-top` | the top's ECO: swaps, then the routed ECO with new cells, which keeps the swapped design when refused |
 | `make check-scan-slice`, `check-scan-top` | shift through every chain of the final netlist |
 | `make check-four-state-slice`, `check-four-state-top` | four-state reset simulation of the final netlist |
 | `make power-slice`, `power-top` | the three workloads and the power targets |
