@@ -98,6 +98,14 @@ slice's sign-off, run beside the top's build, read SIGNOFF PASS again (29 passed
    route: 103 hold delay cells taken back from failing setup endpoints, 3 kept for hold; setup -74.0 ps,
      hold -11.1 ps on the guides
 
+The two "0 congested gcells" lines are wrong. The router warned after both routes that they had ended with
+congestion (GRT-0115), and wrote its report, 416 gcells at the end, to the file of the session's last full route
+(``global_route_congestion_repair.rpt``), not to the files that the incremental routes named; the stage read those
+missing files as zero. The fifth pass's "none after the final route" was read the same way, and is not
+established. The stage now gives every route one report file, deletes it before each route and keeps it under the
+route's name after (commit below); on the slice the stage's database came out byte-identical, with no congestion.
+The 416 gcells are the likely cause of the slow detailed route below.
+
 The global route stage took 3,178 s. In the fifth pass the last three lines read -103.3 ps, 172 cells taken back
 and -78.7 ps. The 35 ps margin put 16,050 delay cells on the final guides, where the fifth pass's 20 ps put
 12,329. Detailed routing, at 8 threads, went from 45,823 violations after its first pass to 21,431, 21,299, 10,503

@@ -21,17 +21,29 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-foreach route {"" _repair _final _slew} {
+# Count the congested gcells of each route from one report file, deleted before each route
+# The router writes its congestion report to the file of the session's last full route, whatever file a later
+# incremental route names. The sixth pass's top so read "0 congested gcells after the final route" from a file that
+# was never written, while the router warned that the route had ended with congestion (GRT-0115), and the fifth
+# pass's count after its final route was read the same way. Each route now writes the one file, which is kept under
+# the route's name.
+set congestion_file $report_dir/global_route_congestion.rpt
+foreach route {"" _first _repair _final _slew} {
   file delete -force $report_dir/global_route_congestion$route.rpt
 }
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
-set overflow_gcells 0
-if {[file exists $report_dir/global_route_congestion.rpt]} {
-  set overflow_file [open $report_dir/global_route_congestion.rpt]
-  set overflow_gcells [regexp -all {violation type} [read $overflow_file]]
-  close $overflow_file
+proc congested_gcells {route} {
+  set gcells 0
+  if {[file exists $::congestion_file]} {
+    set stream [open $::congestion_file]
+    set gcells [regexp -all {violation type} [read $stream]]
+    close $stream
+    file rename -force $::congestion_file [file rootname $::congestion_file]_$route.rpt
+  }
+  puts "global_route: $gcells congested gcells after the $route route"
+  return $gcells
 }
-puts "global_route: $overflow_gcells congested gcells after global route"
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion_file -verbose
+congested_gcells first
 estimate_parasitics -global_routing
 
 # Repair on routed wires, with the test controls free so that shift hold is kept
@@ -46,12 +58,13 @@ if {![info exists route_hold_repair] || $route_hold_repair} {
 # Legalize the repair, then mend the routes that it touched, or route the level again where setup.tcl says so
 if {[info exists route_after_repair] && $route_after_repair eq "full"} {
   detailed_placement {*}$legalize_options
-  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $congestion_file
 } else {
   global_route -start_incremental
   detailed_placement {*}$legalize_options
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 }
+congested_gcells repair
 
 # Repair slew once more on the final guides, to 40% below the limit, and mend the touched routes
 # The routes after legalization differ from those that the first repair judged, and detailed routing lengthens
@@ -146,7 +159,8 @@ if {[info exists route_port_hold_margin]} {
   }
 }
 detailed_placement {*}$legalize_options
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/global_route_congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+congested_gcells final
 
 # Repair slew once more after the delay cells, where setup.tcl sets route_final_slew_repair
 # The delay cells and their legalization come after the slew repair above, and on the top's fifth pass the final
@@ -157,16 +171,8 @@ if {[info exists route_final_slew_repair] && $route_final_slew_repair} {
   global_route -start_incremental -allow_congestion
   repair_design -slew_margin 40
   detailed_placement {*}$legalize_options
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/global_route_congestion_slew.rpt
-}
-foreach route {repair final slew} {
-  set overflow_gcells 0
-  if {[file exists $report_dir/global_route_congestion_$route.rpt]} {
-    set overflow_file [open $report_dir/global_route_congestion_$route.rpt]
-    set overflow_gcells [regexp -all {violation type} [read $overflow_file]]
-    close $overflow_file
-  }
-  puts "global_route: $overflow_gcells congested gcells after the $route route"
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+  congested_gcells slew
 }
 
 # Report slack on the routed guides

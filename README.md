@@ -50,7 +50,7 @@ their pins. The SRAM views are typical only, so paths through them are estimates
 | Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.5 mW | `signoff run` |
 | Scan chains | near 600 flops, one clock each | slice 9 chains, 5,556 flops; 48 chains and 29,175 flops with the top, every shift simulation passes | `make check-scan-slice`, `check-scan-top` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 16, top 26 and 20; the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run --only mutants` |
-| Top global route | no overflow | 3 congested gcells after the first route, none after the final route | [fifth pass](runs/2026-12-21-fifth-pass.rst) |
+| Top global route | no overflow | 3 congested gcells after the first route; the count after the final route read a report file that the router never writes there, so "none" is not established ([sixth pass](runs/2026-12-22-sixth-pass.rst)) | [fifth pass](runs/2026-12-21-fifth-pass.rst) |
 | Top setup and hold slack | not negative, every mode and corner | setup +10.2 ps (SS), +126.0 ps (TT), +187.0 ps (FF); hold -12.6 ps (SS, 5 endpoints), -8.0 ps (TT, 6), -12.5 ps (FF, 19) | `signoff run`, top |
 | Top routing, DRC, LVS and crossings | clean | 0 router violations; DRC, LVS and crossings pass | `signoff run`, top |
 | Top IR drop | at most 1.8% | 1.44% on VDD, 1.58% on VSS, with the slices' current (225.7 mW in all) | `signoff run`, top |
