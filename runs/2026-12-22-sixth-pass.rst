@@ -110,3 +110,24 @@ The global route stage took 3,178 s. In the fifth pass the last three lines read
 and -78.7 ps. The 35 ps margin put 16,050 delay cells on the final guides, where the fifth pass's 20 ps put
 12,329. Detailed routing, at 8 threads, went from 45,823 violations after its first pass to 21,431, 21,299, 10,503
 and 8,440 after the next four, about 9 minutes a pass, where the fifth pass's whole route took 41 minutes.
+
+The 416 congested gcells of the last report (579 tracks over in all, 272 of them vertical) stand in two places:
+around x = 160 to 180 um, y = 80 to 120 um, along the east slices' inner edge, and around x = 120 to 140 um,
+y = 100 to 160 um, along the west slices' edge and the channel between the north and south slices. Of the nets
+named in them, 4,290 entries are repair buffers' and delay cells' nets (``netNNN``), 1,264 the delay cells' own
+nets (``port_hold_net_N``), 652 the line return buses and 257 the port wires across the slices. The delay cells of
+the 35 ps margin and the buffers on the wires into the slices fill the same strips beside the slices' pins.
+
+What was not done
+-----------------
+
+- The top of this pass was not signed off: when this record was written its detailed route was in its seventh pass
+  (45,823, 21,431, 21,299, 10,503, 8,440, 7,675, 7,019 and 6,419 violations after its passes). The session's time
+  ran out before the routed ECO, the stream and sign-off could follow, so ``make signoff`` in the clean clone did
+  not finish, and its top figures, flat timing, the power targets and the scripts on the final netlists were not
+  measured on this pass.
+- Nothing was changed to relieve the congestion above. The next pass should keep the 35 ps margin to the input
+  ports' paths, where the fifth pass missed, and 20 ps elsewhere, and judge the result at global route by the
+  corrected congestion count before it routes in detail.
+- The routed ECO's failure along the slices' edges was traced but not cured: the line buses cannot change without
+  being routed again.
