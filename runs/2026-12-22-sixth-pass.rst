@@ -121,8 +121,9 @@ the 35 ps margin and the buffers on the wires into the slices fill the same stri
 What was not done
 -----------------
 
-- The top of this pass was not signed off: when this record was written its detailed route was in its seventh pass
-  (45,823, 21,431, 21,299, 10,503, 8,440, 7,675, 7,019 and 6,419 violations after its passes). The session's time
+- The top of this pass was not signed off: when this record was written its detailed route was in its eleventh pass,
+  about 12 minutes a pass (45,823, 21,431, 21,299, 10,503, 8,440, 7,675, 7,019, 6,419, 6,172 and 5,605
+  violations after its first ten passes). The session's time
   ran out before the routed ECO, the stream and sign-off could follow, so ``make signoff`` in the clean clone did
   not finish, and its top figures, flat timing, the power targets and the scripts on the final netlists were not
   measured on this pass.

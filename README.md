@@ -18,8 +18,8 @@ locked limits compared. The design as a whole is **not signed off**. The fifth p
 and it was judged on slice timing views that gave the slices' pins no slew limit: read with views that carry the
 cells' 320 ps limit, which the flow now writes, it has 347 pins over the limit at SS, 323 of them slice inputs
 (case L20 of the review). The top is being rebuilt on those views in the clean clone (the
-[sixth pass](runs/2026-12-22-sixth-pass.rst)); at this commit it had reached detailed routing, so the top's
-figures below are the fifth pass's, on the earlier views. The RTL is
+[sixth pass](runs/2026-12-22-sixth-pass.rst)); its detailed route had not converged when the session ended, so
+the top's figures below are the fifth pass's, on the earlier views. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
 to the arbiter they replace (`make check-arbiter-equiv`).
@@ -106,7 +106,9 @@ Closed:
 
 Open:
 - The top on the new views: the sixth pass repairs the wires into the slices and delays hold paths to 35 ps on the
-  final guides, and was in detailed routing in the clean clone at this commit. It is not signed off.
+  final guides, which left 416 congested gcells beside the slices' pins; its detailed route still had 5,605
+  violations after ten passes when the session ended, so it was not signed off and `make signoff` in the clean
+  clone did not finish.
 - The top's hold, as the fifth pass left it: -12.6 ps at SS, -8.0 ps at TT and -12.5 ps at FF on 5, 6 and 19
   endpoints, input ports with 0 ps of external hold (`miss_tag`, `miss_vpn`) and two register paths.
 - The top's data slew: the fifth pass has 347 pins over the limit at SS with the slices' pins judged (24 without).
