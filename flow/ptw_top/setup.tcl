@@ -52,10 +52,13 @@ set route_hold_repair 0
 # fifth pass, with 20 ps here, the input paths missed by up to 12.6 ps at FF: the straightened clock nets and the
 # routed wires took up to 32.6 ps from them, and the routed ECO could not route new cells among the spine's buses.
 set route_port_hold_margin 35
-# Delay every hold path so, not only the ports'
+# Delay every other hold path to 20 ps of slack
 # The routed ECO only sizes and swaps cells, so hold left short on the final guides stays short at sign-off: the
-# fourth pass's first global route left -49.3 ps of hold at SS after the port paths' delay cells.
-set route_hold_everywhere 1
+# fourth pass's first global route left -49.3 ps of hold at SS after the port paths' delay cells. The sixth pass
+# delayed every path to 35 ps and put 16,039 delay cells on the final guides, 6,264 of them on scan inputs, whose
+# shift paths the fifth pass had closed at 20 ps; with the slices' input buffers they left 416 gcells congested
+# beside the slices' pins.
+set route_hold_margin 20
 
 # Take back the delay cells ahead of failing setup endpoints before detailed routing, where hold allows
 set route_hold_takeback 1

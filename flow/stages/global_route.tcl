@@ -80,36 +80,48 @@ if {![info exists route_hold_repair] || $route_hold_repair} {
   repair_timing -hold -hold_margin 10
 }
 
-# Delay the input ports' hold paths that the final guides leave short of the level's margin
+# Delay the hold paths that the final guides leave short of the level's margins
 # An input port has no external hold, so its register's hold rests on where the tree puts that register's clock
 # against the port registers' mean. Hold repair over the whole top on these guides found 1,675 endpoints and ran
-# for over 20 minutes on one thread without finishing, so only the port paths get a delay cell at their register,
-# sized by the slow corner's shortfall, where setup allows it.
-# Where setup.tcl sets route_hold_everywhere, every endpoint's hold path is delayed the same way.
+# for over 20 minutes on one thread without finishing, so the paths get a delay cell at their register, sized by
+# the shortfall, where setup allows it: the input ports' paths to route_port_hold_margin and, where setup.tcl sets
+# route_hold_margin, every other endpoint's to that.
+# A cell is sized by its delay at the fast corner, where the cells are quickest (about 13, 20, 28 and 37 ps for HB1
+# to HB4 at a small load). The earlier steps of 20, 35 and 50 ps took HB1 for shortfalls up to 20 ps, which then
+# needed a second cell: on the top's sixth pass 4,890 of 16,039 delay cells stood behind another one.
 if {[info exists route_port_hold_margin]} {
-  set from [list -from [all_inputs -no_clocks]]
-  if {[info exists route_hold_everywhere] && $route_hold_everywhere} {
-    set from {}
+  set queries [list [list -from [all_inputs -no_clocks]] $route_port_hold_margin]
+  if {[info exists route_hold_margin]} {
+    lappend queries {} $route_hold_margin
   }
   set port_holds 0
   set refused [dict create]
   foreach round {1 2 3} {
-    set inserted 0
-    set cells {}
-    foreach path_end [find_timing_paths {*}$from -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                        -slack_max $route_port_hold_margin] {
-      set pin [$path_end pin]
-      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}} || [dict exists $refused [get_full_name $pin]]} {
-        continue
+    set shortfalls [dict create]
+    foreach {from margin} $queries {
+      foreach path_end [find_timing_paths {*}$from -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        set pin [$path_end pin]
+        set pin_name [get_full_name $pin]
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}} || [dict exists $refused $pin_name]} {
+          continue
+        }
+        set needed [expr {$margin - [$path_end slack]}]
+        if {![dict exists $shortfalls $pin_name] || [dict get $shortfalls $pin_name] < $needed} {
+          dict set shortfalls $pin_name $needed
+        }
       }
-      set needed [expr {$route_port_hold_margin - [$path_end slack]}]
-      set cell [expr {$needed <= 20 ? "HB1xp67" : $needed <= 35 ? "HB2xp67" : $needed <= 50 ? "HB3xp67" : "HB4xp67"}]
-      lappend cells [list [get_full_name $pin] ${cell}_ASAP7_75t_R $needed]
+    }
+    set cells {}
+    dict for {pin_name needed} $shortfalls {
+      set cell [expr {$needed <= 12 ? "HB1xp67" : $needed <= 19 ? "HB2xp67" : $needed <= 27 ? "HB3xp67" : "HB4xp67"}]
+      lappend cells [list $pin_name ${cell}_ASAP7_75t_R $needed]
     }
 
     # Insert once the paths are read, because an insertion invalidates them
     # The cells are made in the database and legalized below: insert_buffer crashed here in the detailed placer.
     set placed {}
+    set inserted 0
     foreach entry $cells {
       lassign $entry pin_name master needed
       set pin [get_pins $pin_name]
@@ -151,7 +163,7 @@ if {[info exists route_port_hold_margin]} {
       dict set refused $pin_name 1
       incr taken_back
     }
-    puts "global_route: round $round, [llength $cells] hold paths under $route_port_hold_margin ps, $inserted delay cells,\
+    puts "global_route: round $round, [llength $cells] hold paths under their margins, $inserted delay cells,\
       $taken_back taken back for setup"
     if {$inserted == 0} {
       break
