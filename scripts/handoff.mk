@@ -16,7 +16,7 @@ HANDOFF_STA := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts
 HANDOFF_ITEMS_ptw_slice := views parasitics constraints timing power ir liberty
 HANDOFF_ITEMS_ptw_top := views parasitics constraints timing power ir
 
-.PHONY: handoff handoff-slice handoff-top handoff-fails handoff-liberty-fails handoff-sdc-fails handoff-manifest-fails
+.PHONY: handoff handoff-slice handoff-top integration-figures handoff-fails handoff-liberty-fails handoff-sdc-fails handoff-manifest-fails
 
 # Both levels; a level gets its manifest only when every item passed
 handoff:
@@ -160,3 +160,8 @@ handoff-manifest-fails:
 	@cat $(HANDOFF_BAD)/manifest/stray.log
 	grep -q "handoff: ptw_slice files and sources differ" $(HANDOFF_BAD)/manifest/stray.log
 	@echo "handoff-manifest-fails: the stray file failed the manifest, as it must"
+
+# Figures that the integration notes cite, from the top's sign-off run and its hand-off abstract
+integration-figures: FORCE
+	$(HANDOFF_PYTHON) scripts/integration_figures.py --signoff $(HANDOFF_SIGNOFF)/ptw_top \
+	  --lef $(HANDOFF_DIR)/ptw_top/ptw_top.lef --clock-report build/clock-report/report.txt

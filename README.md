@@ -149,6 +149,7 @@ took 3,178 s. It fails while the top's sign-off and flat timing do.
 | `make gds-slice`, `gds-top` | a level's flow from synthesis to GDS, one stage a session |
 | `make abstract-slice` | abstract LEF, one timing view a corner and the registers' mean clock arrival |
 | `make handoff`, `handoff-fails` | the hand-off views, reports and manifest of both levels in `build/handoff`, and their checks failing on bad inputs |
+| `make integration-figures` | port slack by group, pins by edge, clock insertion and IR of the top, as the integration notes cite them, from the sign-off run and the hand-off abstract |
 | `make signoff-slice`, `signoff-top`, `signoff` | the sign-off command at each level, and the whole sign-off |
 | `make check-floorplan-slice`, `check-floorplan-top` | the floorplan and scan check on the latest database |
 | `make check-arbiter-equiv`, `demo-arbiter-equiv` | prove the reworked miss arbiter equal to the arbiter of commit `d19af46`, and show the proof failing on a wrong pick |
