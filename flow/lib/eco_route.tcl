@@ -104,9 +104,17 @@ proc repair_slew_pins {mode corner margin report_file} {
         error "eco_route: no place found for pin [get_full_name $driver]"
       }
       # The command appends a number to the names that it is given
+      # Leave a net that the resizer refuses to buffer to sign-off, and go on with the others
+      # On the seventh pass's top, insert_buffer stopped the stage with RSZ-3003 on a port wire whose input buffer had
+      # already been sized to BUFx24.
       set name eco_slew_${repaired}_
-      insert_buffer -net $net -buffer_cell [get_name $buffer] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $name -net_name ${name}net
+      if {[catch {insert_buffer -net $net -buffer_cell [get_name $buffer] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}net} \
+                 message]} {
+        puts "eco_route: $net_name left over the limit, no buffer inserted: $message"
+        dict set done $net_name 1
+        continue
+      }
       set inst [get_cells $name*]
       if {[llength $inst] != 1} {
         error "eco_route: [llength $inst] buffers found for net $net_name"
