@@ -106,7 +106,8 @@ if {[info exists route_port_hold_margin]} {
         if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}} || [dict exists $refused $pin_name]} {
           continue
         }
-        set needed [expr {$margin - [$path_end slack]}]
+        # A path end gives its slack in seconds, where the margins and get_property are in picoseconds
+        set needed [expr {$margin - [$path_end slack] * 1e12}]
         if {![dict exists $shortfalls $pin_name] || [dict get $shortfalls $pin_name] < $needed} {
           dict set shortfalls $pin_name $needed
         }

@@ -57,7 +57,7 @@ if {[info exists route_hold_takeback] && $route_hold_takeback} {
       odb::dbInst_destroy $delay_cell
       odb::dbNet_destroy $delay_net
       $sink connect $source_net
-      if {[get_property $pin slack_min] >= 5e-12} {
+      if {[get_property $pin slack_min] >= 5} {
         foreach guide $guides {
           lassign $guide layer via_layer box to_pin
           [odb::dbGuide_create $source_net $layer $via_layer $box 0] setIsConnectedToTerm $to_pin
