@@ -632,7 +632,9 @@ Cases found later
        and still 536 violations along the slices' edges
        (:doc:`/runs/2026-12-22-sixth-pass`). The top runs the stage by
        default, and the stage keeps the swapped design when its route or
-       figures are refused.
+       figures are refused. On the seventh pass it stopped with RSZ-3003 on
+       a port wire that the resizer would not buffer; it now leaves such a
+       net to sign-off and goes on (:doc:`/runs/2026-12-22-seventh-pass`).
      - the routed ECO stage's log and the ``slack`` and ``electrical``
        checks of the top's sign-off run
    * - L20
@@ -649,3 +651,18 @@ Cases found later
        (sixth pass).
      - the ``electrical`` check of the top's sign-off run, which reads the
        views
+   * - L21
+     - The final global route sized each hold delay cell by the margin, not
+       by the path's shortfall, because a path end gives its slack in
+       seconds and the stage subtracted it from a margin in picoseconds.
+       Every input port's path took an HB4 and every other path an HB3 on
+       the seventh pass, and the worst setup path carried two HB4 cells
+       (234 ps at SS, -156.6 ps of slack at global route). The route
+       stage's take-back compared picoseconds with 5e-12 in the same way
+       (:doc:`/runs/2026-12-22-seventh-pass`).
+     - serious
+     - Fixed in the stages. Judged at global route on a copy of the seventh
+       pass's clock tree: setup -104.5 ps against -174.3 ps, TNS halved,
+       142 congested gcells against 157. Not yet built past global route.
+     - the global route stage's log and the ``slack`` check of the top's
+       sign-off run

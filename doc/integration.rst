@@ -622,6 +622,14 @@ Open items
      - 24 pins over 320 ps at SS, worst 492.6 ps; 3 at TT, none at FF (top
        fifth pass)
      - ``ptw_top:electrical:slew/*``
+   * - Top on the slice views with pin slew limits
+     - routed clean, routed ECO and sign-off not finished (top seventh pass,
+       :doc:`/runs/2026-12-22-seventh-pass`)
+     - the two rows above
+
+The views of this page come from the fifth pass, whose slice views had no
+slew limit at the slices' pins. The top is being rebuilt on views that carry
+it, and those views are the ones ``make handoff`` now writes.
 
 The top's fifth pass (:doc:`/runs/2026-12-21-fifth-pass`) was built on the
 signed-off slice. Its setup passes at every corner (+10.2 ps at SS), and its

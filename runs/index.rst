@@ -181,6 +181,22 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 29 congested gcells, none after the final route
      - not run
      - not read
+   * - :doc:`2026-12-22-seventh-pass`, top with hold margins split by path (clean build, ``f8941c2``)
+     - routed; routed ECO stopped (RSZ-3003), rerun at ``fb05ae2``
+     - -12.3 (ECO, own extraction, SS)
+     - -27.9 (ECO, SS)
+     - -12.8 (ECO, own extraction, FF)
+     - 157 congested gcells after the final slew route
+     - 0 router violations
+     - not read
+   * - :doc:`2026-12-22-seventh-pass`, delay cells sized by the shortfall (scratch copy)
+     - global route
+     - -104.5 (stage)
+     - -1,468.8
+     - -19.9 (stage)
+     - 142 congested gcells after the final slew route
+     - not run
+     - not read
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -203,6 +219,8 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-21-fifth-pass`: the miss arbiter reworked and proved equal, and the top's setup met.
 - :doc:`2026-12-22-sixth-pass`: the slices' pins held to the slew limit, the routed ECO's cause found, and the clean
   build with its slice reproduced byte for byte.
+- :doc:`2026-12-22-seventh-pass`: hold margins split between the input ports and the other paths, a converged
+  detailed route, the routed ECO's RSZ-3003 stop, and delay cells that were sized by the margin.
 - :doc:`2026-12-21-routed-eco`: the opt-in routed ECO with new cells, on a copy of the fourth pass's top and on the
   fifth pass.
 - :doc:`2026-12-20-top-clock-tree`: the top's clock tree, its arrays' clocks, the scan ports' budget and the M6

@@ -17,9 +17,12 @@ locked limits compared. The design as a whole is **not signed off**. The fifth p
 ([fifth pass](runs/2026-12-21-fifth-pass.rst)) read SIGNOFF OPEN on hold (-12.6 ps at SS) and data slew (24 pins),
 and it was judged on slice timing views that gave the slices' pins no slew limit: read with views that carry the
 cells' 320 ps limit, which the flow now writes, it has 347 pins over the limit at SS, 323 of them slice inputs
-(case L20 of the review). The top is being rebuilt on those views in the clean clone (the
-[sixth pass](runs/2026-12-22-sixth-pass.rst)); its detailed route had not converged when the session ended, so
-the top's figures below are the fifth pass's, on the earlier views. The RTL is
+(case L20 of the review). The top was rebuilt on those views in the clean clone: the
+[sixth pass](runs/2026-12-22-sixth-pass.rst) did not converge in detailed routing, and the
+[seventh pass](runs/2026-12-22-seventh-pass.rst), with 35 ps of hold margin on the input ports' paths and 20 ps
+on the others, routed clean, but its routed ECO stopped (RSZ-3003) and was started again at commit `fb05ae2`. No
+sign-off of the top on the new views has finished, so the top's figures below are the fifth pass's, on the
+earlier views. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
 to the arbiter they replace (`make check-arbiter-equiv`).
@@ -50,7 +53,7 @@ their pins. The SRAM views are typical only, so paths through them are estimates
 | Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.5 mW | `signoff run` |
 | Scan chains | near 600 flops, one clock each | slice 9 chains, 5,556 flops; 48 chains and 29,175 flops with the top, every shift simulation passes | `make check-scan-slice`, `check-scan-top` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 16, top 26 and 20; the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run --only mutants` |
-| Top global route | no overflow | 3 congested gcells after the first route; the count after the final route read a report file that the router never writes there, so "none" is not established ([sixth pass](runs/2026-12-22-sixth-pass.rst)) | [fifth pass](runs/2026-12-21-fifth-pass.rst) |
+| Top global route | no overflow | 3 congested gcells after the first route; the count after the final route read a report file that the router never writes there, so "none" is not established; the seventh pass (not signed off) ended with 157 ([seventh pass](runs/2026-12-22-seventh-pass.rst)) | [fifth pass](runs/2026-12-21-fifth-pass.rst) |
 | Top setup and hold slack | not negative, every mode and corner | setup +10.2 ps (SS), +126.0 ps (TT), +187.0 ps (FF); hold -12.6 ps (SS, 5 endpoints), -8.0 ps (TT, 6), -12.5 ps (FF, 19) | `signoff run`, top |
 | Top routing, DRC, LVS and crossings | clean | 0 router violations; DRC, LVS and crossings pass | `signoff run`, top |
 | Top IR drop | at most 1.8% | 1.44% on VDD, 1.58% on VSS, with the slices' current (225.7 mW in all) | `signoff run`, top |
@@ -105,10 +108,14 @@ Closed:
 - The slice rebuilt by `make signoff` in a clean clone, byte-identical to the working build, and signed off there.
 
 Open:
-- The top on the new views: the sixth pass repairs the wires into the slices and delays hold paths to 35 ps on the
-  final guides, which left 416 congested gcells beside the slices' pins; its detailed route still had 5,605
-  violations after ten passes when the session ended, so it was not signed off and `make signoff` in the clean
-  clone did not finish.
+- The top on the new views. The seventh pass routed with no violations (157 congested gcells after its last global
+  route, against 416 on the sixth pass). Before its routed ECO its own extraction read setup -12.3 ps at SS, hold
+  -2.0, -6.4 and -12.8 ps at SS, TT and FF and 11 pins over the slew limit at SS. The routed ECO stopped with
+  RSZ-3003 and now goes on past such a net; that run, the top's stream and sign-off had not finished when these
+  figures were written ([seventh pass](runs/2026-12-22-seventh-pass.rst)).
+- The final global route sized its delay cells by the margin rather than the shortfall (case L21); the fix after
+  commit `fb05ae2` was judged at global route only (setup -104.5 ps against -174.3 ps) and is not in the seventh
+  pass's build.
 - The top's hold, as the fifth pass left it: -12.6 ps at SS, -8.0 ps at TT and -12.5 ps at FF on 5, 6 and 19
   endpoints, input ports with 0 ps of external hold (`miss_tag`, `miss_vpn`) and two register paths.
 - The top's data slew: the fifth pass has 347 pins over the limit at SS with the slices' pins judged (24 without).
