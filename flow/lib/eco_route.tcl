@@ -140,7 +140,7 @@ proc repair_slew_pins {mode corner margin report_file} {
 # Print the worst setup and hold slack, the endpoints that miss each and their total, and the pins over the slew limit
 # at each corner
 # Path ends go stale at the next search, so each one is read at once.
-proc report_figures {label corners report_dir} {
+proc report_figures {label corners report_dir {attempt ""}} {
   foreach corner $corners {
     set line "eco_route: $label, $corner"
     foreach {check delay} {setup max hold min} {
@@ -152,7 +152,7 @@ proc report_figures {label corners report_dir} {
       append line [format ", %s %.1f ps (%d, total %.1f)" $check $worst [llength $slacks] $total]
       dict set ::figures $label $corner $check [list $worst [llength $slacks] $total]
     }
-    set slews [slew_violators $corner $report_dir/eco_route_slew_${label}_$corner.txt]
+    set slews [slew_violators $corner $report_dir/eco_route${attempt}_slew_${label}_$corner.txt]
     set worst [expr {[llength $slews] ? [lindex $slews 0 2] : ""}]
     append line [format ", slew %s ps (%d)" [expr {$worst eq "" ? "-" : $worst}] [llength $slews]]
     dict set ::figures $label $corner slew [list $worst [llength $slews]]

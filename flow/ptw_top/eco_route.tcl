@@ -23,3 +23,11 @@ set eco_route_access_rounds 4
 # Coupling to the new wires took 1.7 ps from the worst setup path (-133.6 to -135.3 ps at SS), none of whose cells
 # or nets the ECO changed.
 set eco_route_setup_tolerance 2.0
+
+# Repair steps, and the fewer steps of a second attempt when the first is refused
+# On the fifth pass the router's markers after the full repair stood on the line return buses whose drivers the
+# slew step sized and on the register nets that it buffered, along the slices' edges (536 left after 64 passes),
+# and the seventh pass's full repair left 227. The hold step alone adds delay cells at registers, and on a copy of
+# the fourth pass's top 63 such cells and 12 buffers routed clean.
+set eco_route_steps {slew hold}
+set eco_route_retry_steps {hold}

@@ -18,9 +18,35 @@ proc step_done {step} {
   set ::step_start [clock seconds]
 }
 
+# This stage's file, which a second attempt runs again
+set stage_script [info script]
+if {$stage_script eq ""} {
+  error "eco_route: the stage's own file is not known"
+}
+
+# Repair steps of this attempt: the level's, or those that ECO_ROUTE_STEPS names for a second attempt, whose
+# files take the steps' names
+if {[info exists ::env(ECO_ROUTE_STEPS)]} {
+  set steps $::env(ECO_ROUTE_STEPS)
+  set attempt _[join $steps _]
+} else {
+  set steps $eco_route_steps
+  set attempt ""
+}
+puts "eco_route: repair steps $steps"
+
 # Keep the swapped design when the routed ECO cannot be used, and say why
-# Sign-off then judges the swapped design, whose misses stand as before.
-proc keep_swapped {reason} {
+# Sign-off then judges the swapped design, whose misses stand as before. Where the level names fewer steps for a
+# second attempt, a session of its own starts again from the swapped design with those, unless nothing was changed.
+proc keep_swapped {reason {retry 1}} {
+  if {$retry && [llength $::eco_route_retry_steps] && $::steps ne $::eco_route_retry_steps} {
+    puts "eco_route: $reason, so the ECO starts again from the swapped design with the steps $::eco_route_retry_steps"
+    if {![catch {exec env ECO_ROUTE_STEPS=$::eco_route_retry_steps openroad -exit -no_init \
+                   -threads $::env(ROUTE_THREADS) $::stage_script >@ stdout 2>@ stderr} message]} {
+      exit 0
+    }
+    set reason "the second attempt failed: $message"
+  }
   puts "eco_route: $reason, so the swapped design is kept"
   file copy -force $::build_dir/9_eco_swap.odb $::build_dir/9_eco.odb
   puts "eco_route: wrote $::build_dir/9_eco.odb from $::build_dir/9_eco_swap.odb"
@@ -45,7 +71,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 step_done "reading"
-report_figures before $corners $report_dir
+report_figures before $corners $report_dir $attempt
 step_done "reporting"
 
 # Note each cell's master, place and orientation
@@ -65,7 +91,10 @@ global_route -start_incremental
 # Repair slew, then hold where setup allows, with the test controls free as in every repair
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
-puts "eco_route: [repair_slew_pins size slow $eco_route_slew_margin $report_dir/eco_route_slew_size.txt] drivers sized for slew"
+if {"slew" in $steps} {
+  puts "eco_route: [repair_slew_pins size slow $eco_route_slew_margin $report_dir/eco_route${attempt}_slew_size.txt]\
+    drivers sized for slew"
+}
 
 # Estimate the nets that the repair changes from placement from here on, and keep the extracted parasitics of the
 # others, the sized drivers' nets among them
@@ -73,9 +102,14 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_extracted
-puts "eco_route: [repair_slew_pins buffer slow $eco_route_slew_margin $report_dir/eco_route_slew_buffer.txt] nets buffered for slew"
-free_delay_cells
-repair_timing -hold -hold_margin $eco_route_hold_margin -setup_margin $eco_route_setup_margin
+if {"slew" in $steps} {
+  puts "eco_route: [repair_slew_pins buffer slow $eco_route_slew_margin $report_dir/eco_route${attempt}_slew_buffer.txt]\
+    nets buffered for slew"
+}
+if {"hold" in $steps} {
+  free_delay_cells
+  repair_timing -hold -hold_margin $eco_route_hold_margin -setup_margin $eco_route_setup_margin
+}
 step_done "repair"
 
 # Legalize the new and resized cells, with every other cell locked in place
@@ -120,11 +154,11 @@ foreach name [concat $added $changed] {
 }
 puts "eco_route: [llength $added] cells added, [llength $changed] resized or moved, [dict size $nets] nets to route"
 if {[dict size $nets] == 0} {
-  keep_swapped "no cell was added, resized or moved"
+  keep_swapped "no cell was added, resized or moved" 0
 }
 
 # Route the changed nets globally
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route${attempt}_congestion.rpt
 step_done "global_route -end_incremental"
 
 # Remove the changed nets' wires, so that detailed routing routes them afresh on their new guides
@@ -146,9 +180,9 @@ step_done "pin_access"
 # wires and runs again.
 set access_nets {}
 for {set round 1} {1} {incr round} {
-  set route_log $build_dir/logs/eco_route_drt_$round.log
+  set route_log $build_dir/logs/eco_route${attempt}_drt_$round.log
   set failed [catch {
-    tee -file $route_log [list detailed_route -no_pin_access -output_drc $report_dir/eco_route_drc.rpt -verbose 1]
+    tee -file $route_log [list detailed_route -no_pin_access -output_drc $report_dir/eco_route${attempt}_drc.rpt -verbose 1]
   } message]
   step_done "detailed_route round $round"
   if {!$failed} {
@@ -177,19 +211,19 @@ for {set round 1} {1} {incr round} {
 set violations [detailed_route_num_drvs]
 puts "eco_route: [dict size $nets] nets routed ([llength $access_nets] for pin access), $violations routing violations"
 if {$violations != 0} {
-  keep_swapped "$violations routing violations were left (see $report_dir/eco_route_drc.rpt)"
+  keep_swapped "$violations routing violations were left (see $report_dir/eco_route${attempt}_drc.rpt)"
 }
 
 # Check the antenna ratio of the new wires
-set antenna_nets [check_antennas -report_file $report_dir/eco_route_antennas.txt]
+set antenna_nets [check_antennas -report_file $report_dir/eco_route${attempt}_antennas.txt]
 puts "eco_route: $antenna_nets nets break the antenna ratio"
 if {$antenna_nets != 0} {
-  keep_swapped "$antenna_nets nets break the antenna ratio (see $report_dir/eco_route_antennas.txt)"
+  keep_swapped "$antenna_nets nets break the antenna ratio (see $report_dir/eco_route${attempt}_antennas.txt)"
 }
 global_connect
 
 # Record the changes
-set stream [open $report_dir/eco_route_changes.txt w]
+set stream [open $report_dir/eco_route${attempt}_changes.txt w]
 foreach name $added {
   puts $stream "added [[[$block findInst $name] getMaster] getName] $name"
 }
@@ -203,17 +237,17 @@ close $stream
 
 # Save the routed design, with its nets named apart from cells for the parasitics
 puts "eco_route: [rename_nets_apart] nets renamed apart from cells"
-write_db $build_dir/9_eco_route.odb
+write_db $build_dir/9_eco_route${attempt}.odb
 step_done "writing"
 
 # Report timing on freshly extracted parasitics
-extract_routed $build_dir/9_eco.spef
+extract_routed $build_dir/9_eco${attempt}.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/9_eco.spef
+  read_spef -corner $corner $build_dir/9_eco${attempt}.spef
 }
 read_sdc $sdc_file
 step_done "extraction"
-report_figures after $corners $report_dir
+report_figures after $corners $report_dir $attempt
 
 # Refuse a routed design that misses setup, hold or slew at more endpoints than before, or by more
 foreach corner $corners {
@@ -226,11 +260,11 @@ foreach corner $corners {
     }
     if {$worse} {
       keep_swapped "$check at the $corner corner went from $worst_before ps ($misses_before) to\
-        $worst_after ps ($misses_after) in $build_dir/9_eco_route.odb"
+        $worst_after ps ($misses_after) in $build_dir/9_eco_route${attempt}.odb"
     }
   }
 }
 
 # Replace the swapped design by the routed one
-file rename -force $build_dir/9_eco_route.odb $build_dir/9_eco.odb
+file rename -force $build_dir/9_eco_route${attempt}.odb $build_dir/9_eco.odb
 puts "eco_route: wrote $build_dir/9_eco.odb"
