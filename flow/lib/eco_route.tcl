@@ -159,3 +159,56 @@ proc report_figures {label corners report_dir {attempt ""}} {
     puts $line
   }
 }
+
+# Delay each input port whose paths are under the hold margin by a delay cell in front of its input buffer, and
+# return how many ports were delayed
+# On the top's eighth pass the hold misses after detailed routing were three miss_vpn inputs, whose registers stand
+# where the spine meets the channel between the slices; delay cells at those registers left 26 routing violations
+# there. The input buffers stand at the die's edge, where a cell in front of one changes only the short port net.
+# A cell is sized by the shortfall at its fast-corner delay, as on the final global route, and a port keeps its
+# net unless its setup slack covers four times the shortfall, about the cell's delay at the slow corner, and the
+# setup margin.
+proc delay_input_ports {margin setup_margin} {
+  set block [ord::get_db_block]
+  set shortfalls [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set name [get_full_name [get_property $path_end startpoint]]
+    if {[get_ports -quiet $name] eq ""} {
+      continue
+    }
+    set needed [expr {$margin - [get_property $path_end slack]}]
+    if {![dict exists $shortfalls $name] || [dict get $shortfalls $name] < $needed} {
+      dict set shortfalls $name $needed
+    }
+  }
+  set delayed 0
+  dict for {name needed} $shortfalls {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 1} {
+      puts "eco_route: $name left short of hold, its net has [llength $loads] loads"
+      continue
+    }
+    if {[get_property [get_ports $name] slack_max] < 4 * $needed + $setup_margin} {
+      puts "eco_route: $name left short of hold, setup allows no delay cell"
+      continue
+    }
+    set master [expr {$needed <= 12 ? "HB1xp67" : $needed <= 19 ? "HB2xp67" : $needed <= 27 ? "HB3xp67" : "HB4xp67"}]
+    set load [lindex $loads 0]
+    set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_R] eco_port_hold_$delayed]
+    set delay_net [odb::dbNet_create $block eco_port_hold_net_$delayed]
+    $load disconnect
+    [$delay_cell findITerm A] connect $net
+    [$delay_cell findITerm Y] connect $delay_net
+    $load connect $delay_net
+    set box [$load getBBox]
+    $delay_cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $delay_cell setPlacementStatus PLACED
+    puts [format "eco_route: %s delayed by %s before %s, %.1f ps short of the margin" $name $master \
+      [[$load getInst] getName] $needed]
+    incr delayed
+  }
+  return $delayed
+}

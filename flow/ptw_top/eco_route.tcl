@@ -25,9 +25,11 @@ set eco_route_access_rounds 4
 set eco_route_setup_tolerance 2.0
 
 # Repair steps, and the fewer steps of a second attempt when the first is refused
-# On the fifth pass the router's markers after the full repair stood on the line return buses whose drivers the
-# slew step sized and on the register nets that it buffered, along the slices' edges (536 left after 64 passes),
-# and the seventh pass's full repair left 227. The hold step alone adds delay cells at registers, and on a copy of
-# the fourth pass's top 63 such cells and 12 buffers routed clean.
-set eco_route_steps {slew hold}
-set eco_route_retry_steps {hold}
+# On the eighth pass the full repair (slew sizing and buffering, then hold cells at the registers) left 253 routing
+# violations on the resized port buffers' nets, and the hold step alone left 26 at the registers of three miss_vpn
+# inputs, where the spine meets the channel between the slices. Delay cells in front of the input buffers at the
+# die's edge routed clean on a scratch copy of the same swapped design and met hold at every corner (+11.4 ps at
+# FF), so the top delays its input ports alone. Slew is left to sign-off, since neither sizing nor buffering the
+# port wires could be routed.
+set eco_route_steps {port_hold}
+set eco_route_retry_steps {}

@@ -106,6 +106,9 @@ if {"slew" in $steps} {
   puts "eco_route: [repair_slew_pins buffer slow $eco_route_slew_margin $report_dir/eco_route${attempt}_slew_buffer.txt]\
     nets buffered for slew"
 }
+if {"port_hold" in $steps} {
+  puts "eco_route: [delay_input_ports $eco_route_hold_margin $eco_route_setup_margin] input ports delayed for hold"
+}
 if {"hold" in $steps} {
   free_delay_cells
   repair_timing -hold -hold_margin $eco_route_hold_margin -setup_margin $eco_route_setup_margin
