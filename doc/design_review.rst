@@ -558,8 +558,13 @@ Cases found later
      - Open. The straightening is to run before the hold cells are sized,
        or the routed ECO is to insert delay cells. In
        :doc:`/runs/2026-12-21-fifth-pass` hold misses by 12.6 ps at SS,
-       8.0 ps at TT and 12.5 ps at FF. Pending row
-       ``ptw_top:slack:hold/*``.
+       8.0 ps at TT and 12.5 ps at FF. On the eighth pass the port clock's
+       root and two of its branches were straightened, and three
+       ``miss_vpn`` registers read +8.8 to +11.4 ps of hold on the saved
+       guides against the ports' 35 ps margin and -12.8 ps at FF at
+       sign-off; the routed ECO now delays such ports at their input
+       buffers (:doc:`/runs/2026-12-22-eighth-pass`). The straightening
+       still follows the delay cells.
      - the ``slack`` check of the top's sign-off run
    * - L14
      - The top's M9 straps were made 10 um wide to feed the grid from
@@ -635,6 +640,13 @@ Cases found later
        figures are refused. On the seventh pass it stopped with RSZ-3003 on
        a port wire that the resizer would not buffer; it now leaves such a
        net to sign-off and goes on (:doc:`/runs/2026-12-22-seventh-pass`).
+       On the eighth pass the full repair left 253 violations on the
+       resized port buffers' nets and the hold step alone 26 at the
+       registers where the spine meets the channel; delay cells in front
+       of the failing input ports' input buffers, at the die's edge, routed
+       clean and met hold at every corner. The top's routed ECO now runs
+       that step alone, and slew is left open (case L22,
+       :doc:`/runs/2026-12-22-eighth-pass`).
      - the routed ECO stage's log and the ``slack`` and ``electrical``
        checks of the top's sign-off run
    * - L20
@@ -663,6 +675,22 @@ Cases found later
      - serious
      - Fixed in the stages. Judged at global route on a copy of the seventh
        pass's clock tree: setup -104.5 ps against -174.3 ps, TNS halved,
-       142 congested gcells against 157. Not yet built past global route.
+       142 congested gcells against 157. Built in the eighth pass, whose
+       top met setup at every corner at sign-off (+7.4 ps at SS,
+       :doc:`/runs/2026-12-22-eighth-pass`).
      - the global route stage's log and the ``slack`` check of the top's
        sign-off run
+   * - L22
+     - The final slew repair keeps 40% below the limit on the guides'
+       estimate, but nine two-pin port nets between the die's edges and
+       the spine, which run 100 to 123 um along the channel between the
+       slices on M2, came out 49% to 71% slower once routed and extracted:
+       nine pins over the limit at SS (365.4 ps at worst) and five at TT
+       on the eighth pass. The routed ECO could not route their drivers
+       sized up (253 violations), and a swap of the drivers to SLVT left
+       five pins over (:doc:`/runs/2026-12-22-eighth-pass`).
+     - serious
+     - Open. The wires are to be kept off M2 for such runs at global
+       route, or the ports' pins placed so that they cross a slice on M6,
+       judged on the guides against the extracted figures.
+     - the ``electrical`` check of the top's sign-off run

@@ -197,6 +197,22 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 142 congested gcells after the final slew route
      - not run
      - not read
+   * - :doc:`2026-12-22-eighth-pass`, top with delay cells sized by the shortfall (empty build folder, ``9401513``)
+     - signed off with the swapped design: SIGNOFF FAIL (record), open on hold and slew
+     - +7.4 (sign-off, SS)
+     - 0.0
+     - -12.8 (sign-off, FF)
+     - 142 congested gcells after the final slew route
+     - 0 router violations, DRC and LVS pass
+     - 6,806 um2 of cells, 84.8% with the slices
+   * - :doc:`2026-12-22-eighth-pass`, routed ECO with delay cells at the input buffers (scratch copy)
+     - routed ECO
+     - +7.9 (ECO, own extraction, SS)
+     - 0.0
+     - +11.4 (ECO, own extraction, FF)
+     - not run
+     - 0 router violations
+     - not read
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -221,6 +237,9 @@ Synthesis and function runs are recorded apart from the placement table:
   build with its slice reproduced byte for byte.
 - :doc:`2026-12-22-seventh-pass`: hold margins split between the input ports and the other paths, a converged
   detailed route, the routed ECO's RSZ-3003 stop, and delay cells that were sized by the margin.
+- :doc:`2026-12-22-eighth-pass`: delay cells sized by the shortfall, built from an empty build folder; setup met
+  at sign-off, hold closed by delay cells at the input buffers, and the slew of port wires that run along the
+  channel on M2.
 - :doc:`2026-12-21-routed-eco`: the opt-in routed ECO with new cells, on a copy of the fourth pass's top and on the
   fifth pass.
 - :doc:`2026-12-20-top-clock-tree`: the top's clock tree, its arrays' clocks, the scan ports' budget and the M6

@@ -10,19 +10,16 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The slice is **signed off**: its whole sign-off run reads SIGNOFF PASS at the 54% outline of the RTL freeze. At
-commit `290999c` a clean clone ran `make signoff` from an empty build folder: its slice came out byte-identical to
-the working build's (netlist, routed databases, `final.odb`) and its sign-off read SIGNOFF PASS again, with the
-locked limits compared. The design as a whole is **not signed off**. The fifth pass's top
-([fifth pass](runs/2026-12-21-fifth-pass.rst)) read SIGNOFF OPEN on hold (-12.6 ps at SS) and data slew (24 pins),
-and it was judged on slice timing views that gave the slices' pins no slew limit: read with views that carry the
-cells' 320 ps limit, which the flow now writes, it has 347 pins over the limit at SS, 323 of them slice inputs
-(case L20 of the review). The top was rebuilt on those views in the clean clone: the
-[sixth pass](runs/2026-12-22-sixth-pass.rst) did not converge in detailed routing, and the
-[seventh pass](runs/2026-12-22-seventh-pass.rst), with 35 ps of hold margin on the input ports' paths and 20 ps
-on the others, routed clean, but its routed ECO stopped (RSZ-3003) and was started again at commit `fb05ae2`. No
-sign-off of the top on the new views has finished, so the top's figures below are the fifth pass's, on the
-earlier views. The RTL is
+The slice is **signed off**: its whole sign-off run reads SIGNOFF PASS at the 54% outline of the RTL freeze, and
+did so again at commit `9401513` in a build folder that started empty on a new machine, with the same figures. The
+design as a whole is **not signed off**. The [eighth pass](runs/2026-12-22-eighth-pass.rst), the first top built
+with its hold delay cells sized by the shortfall (case L21 of the review), was built by the same `make signoff` and
+met setup at every corner at sign-off (+7.4 ps at SS) with 0 routing violations, DRC, LVS, IR drop and clocks
+passing. It read SIGNOFF FAIL on `record` (the recorded figures were the fifth pass's; they are now this run's)
+and stayed open on hold (three `miss_vpn` inputs, -12.8 ps at FF) and data slew (nine port wires that run along
+the channel between the slices on M2, 365.4 ps at SS, case L22). The routed ECO now delays such input ports at
+their input buffers, which routed clean and met hold on a scratch copy; `make signoff` was started again from the
+ECO stage at commit `e31ca89`. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
 to the arbiter they replace (`make check-arbiter-equiv`).
@@ -108,23 +105,15 @@ Closed:
 - The slice rebuilt by `make signoff` in a clean clone, byte-identical to the working build, and signed off there.
 
 Open:
-- The top on the new views. The seventh pass routed with no violations (157 congested gcells after its last global
-  route, against 416 on the sixth pass). Before its routed ECO its own extraction read setup -12.3 ps at SS, hold
-  -2.0, -6.4 and -12.8 ps at SS, TT and FF and 11 pins over the slew limit at SS. The routed ECO stopped with
-  RSZ-3003 and now goes on past such a net; that run, the top's stream and sign-off had not finished when these
-  figures were written ([seventh pass](runs/2026-12-22-seventh-pass.rst)).
-- The final global route sized its delay cells by the margin rather than the shortfall (case L21); the fix after
-  commit `fb05ae2` was judged at global route only (setup -104.5 ps against -174.3 ps) and is not in the seventh
-  pass's build.
-- The top's hold, as the fifth pass left it: -12.6 ps at SS, -8.0 ps at TT and -12.5 ps at FF on 5, 6 and 19
-  endpoints, input ports with 0 ps of external hold (`miss_tag`, `miss_vpn`) and two register paths.
-- The top's data slew: the fifth pass has 347 pins over the limit at SS with the slices' pins judged (24 without).
-- The routed ECO with new cells, which the top now runs by default, could not route on the fifth pass: its detailed
-  route stopped at 949 violations, and at 536 once it changed only the nets that miss, along the slices' edges
-  ([routed ECO](runs/2026-12-21-routed-eco.rst), [sixth pass](runs/2026-12-22-sixth-pass.rst)). It keeps the
-  swapped design when refused.
-- The whole design timed flat misses hold by the top's own 12.6 ps (`make flat-timing`, fifth pass).
-- `make handoff` and release 1.0, which wait for the top's sign-off on the new views.
+- The top's hold, as the eighth pass's first sign-off left it: -0.1, -5.9 and -12.8 ps at SS, TT and FF on three
+  `miss_vpn` inputs, whose registers took no delay cell on the final global route, which straightens the port
+  clock's root after it sizes its cells (case L13). Delay cells at the ports' input buffers closed them on a scratch copy (+11.4 ps at FF) and are now the
+  routed ECO's step; the rebuilt ECO's sign-off had not finished when this was written.
+- The top's data slew: 9 pins over the limit at SS and 5 at TT on port wires that run 100 to 123 um along the
+  channel between the slices on M2 (case L22). The routed ECO could not route their drivers sized up.
+- The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
+  arbiter's select chain of OA211 gates along the spine (case L17).
+- `make handoff` on the eighth pass and release 1.0.
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
