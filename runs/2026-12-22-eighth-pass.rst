@@ -220,3 +220,37 @@ cell's net are routed again. On a scratch copy of this pass's swapped design and
 The router's violations went 18, 13, 4, 1, 1 and 0. The top's routed ECO now runs this step alone (commit
 ``e31ca89``), and ``make signoff`` was started again from the ECO stage in the same build folder; the stamps of
 every earlier stage were unchanged.
+
+Second sign-off
+---------------
+
+The routed ECO at commit ``e31ca89`` repeated the scratch run line for line (8 cells, 0 routing violations, hold
++15.6, +15.7 and +11.4 ps on its own extraction) and wrote ``9_eco.odb``. The top's sign-off on it read:
+
+.. code-block:: text
+
+   setup/func  SS +7.4 ps   TT +114.5 ps   FF +173.8 ps
+   hold/func   SS +15.6 ps  TT +15.7 ps    FF +11.4 ps
+   slew/func/SS fail  9 pins over, worst output2510/A 365.4 ps
+   slew/func/TT fail  5 pins over
+   ir  VDD 1.42%, VSS 1.57%;  clocks: slew 50.4 ps at TT, port skew 40.8 ps at SS
+   slack fail   nothing fails under the pending row ptw_top:slack:hold/*: remove the row
+   record fail  hold_slack_ns 0.011427, recorded as -0.012786
+
+   SIGNOFF FAIL ptw_top (not signed off): 27 passed; failed: slack, record; open: electrical
+
+The shift mode read the same. The hold row was removed from ``signoff/pending`` and ``runs/signoff.csv`` took this
+run's figures; ``signoff run signoff/ptw_top.toml --only slack,record,electrical`` (its own ``--out`` folder) then
+read slack and record passing and electrical open (SIGNOFF PARTIAL). The slice's sign-off beside it read SIGNOFF
+PASS again. Flat timing read the whole design at SS +7.4 / +15.6 ps and at FF +173.7 / +7.2 ps (setup / hold),
+across the slices' boundary +31.3 / +30.2 ps and +379.4 / +25.0 ps. The power report read every target within its
+bound (top idle 12.5% of full load, 3.15% SLVT cells, 90.90% of flops behind clock gates).
+
+What was not done
+-----------------
+
+- The top is not signed off: data slew stays open (case L22). A global route that keeps such runs off M2, or pins
+  placed so that the wires cross a slice on M6, has not been tried.
+- The final global route still straightens clock nets after it sizes its delay cells (case L13).
+- The whole ``signoff run`` at the top was not run again after the pending row and the recorded figures changed;
+  only the three groups named above were.

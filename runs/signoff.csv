@@ -27,16 +27,16 @@ ptw_top,bench_power_end_ns,14350.2
 ptw_top,bench_power_start_ns,5462.2
 ptw_top,bench_round_trip_cycles,640
 ptw_top,bench_translations_per_kcycle,302
-ptw_top,cell_area_um2,6806.03
+ptw_top,cell_area_um2,6806.57
 ptw_top,core_area_um2,78075.6
 ptw_top,die_area_um2,79595.6
 ptw_top,excepted_endpoints,2714
 ptw_top,exceptions,20
-ptw_top,hold_slack_ns,-0.012786
+ptw_top,hold_slack_ns,0.011427
 ptw_top,max_delays_ns,11.111
 ptw_top,period_ns,1.111
 ptw_top,power_mw,225.817
-ptw_top,setup_slack_ns,0.007428
+ptw_top,setup_slack_ns,0.007397
 ptw_top,synth_cells,21991
 ptw_top,timed_endpoints,36349
-ptw_top,wire_length_um,984888
+ptw_top,wire_length_um,984901

@@ -11,15 +11,13 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
 The slice is **signed off**: its whole sign-off run reads SIGNOFF PASS at the 54% outline of the RTL freeze, and
-did so again at commit `9401513` in a build folder that started empty on a new machine, with the same figures. The
-design as a whole is **not signed off**. The [eighth pass](runs/2026-12-22-eighth-pass.rst), the first top built
-with its hold delay cells sized by the shortfall (case L21 of the review), was built by the same `make signoff` and
-met setup at every corner at sign-off (+7.4 ps at SS) with 0 routing violations, DRC, LVS, IR drop and clocks
-passing. It read SIGNOFF FAIL on `record` (the recorded figures were the fifth pass's; they are now this run's)
-and stayed open on hold (three `miss_vpn` inputs, -12.8 ps at FF) and data slew (nine port wires that run along
-the channel between the slices on M2, 365.4 ps at SS, case L22). The routed ECO now delays such input ports at
-their input buffers, which routed clean and met hold on a scratch copy; `make signoff` was started again from the
-ECO stage at commit `e31ca89`. The RTL is
+did so again in the [eighth pass](runs/2026-12-22-eighth-pass.rst), one `make signoff` in a build folder that
+started empty on a new machine, with the same figures. The design as a whole is **not signed off**: the eighth
+pass's top meets setup and hold at every corner and passes routing, DRC, LVS, IR drop, clocks and crossings, and
+stays open on data slew alone, nine pins over the limit at SS (365.4 ps at worst) and five at TT, on port wires that
+run along the channel between the slices on M2 (case L22 of the review). Its hold delay cells are sized by the
+shortfall (case L21), and the routed ECO delays the input ports that still miss at their input buffers (commit
+`e31ca89`). Release 1.0 ([release notes](doc/release.rst)) is cut from this pass's databases. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
 to the arbiter they replace (`make check-arbiter-equiv`).
@@ -28,12 +26,11 @@ to the arbiter they replace (`make check-arbiter-equiv`).
 
 ## Targets and results
 
-The figures come from the working build, at SS, TT and FF with sign-off's own extraction: the slice's from its
-sign-off run at commit `58a2854` on the build of commit `321c837`, whose netlist and databases every later flow
-change left byte-identical (the clean clone's sign-off at `290999c` read the same figures), the top's from its
-sign-off run on the build of commit `dabf200`, as the [fifth pass](runs/2026-12-21-fifth-pass.rst) describes, and
-from the project's scripts run on them. The top's figures were judged with slice views that had no slew limit at
-their pins. The SRAM views are typical only, so paths through them are estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
+The figures come from the eighth pass, at SS, TT and FF with sign-off's own extraction: one `make signoff` in an
+empty build folder, started at commit `9401513`, whose top ECO was run again at commit `e31ca89` (every earlier
+stage's stamp unchanged), and the project's scripts run on it. The slice's figures equal those of its earlier
+sign-off runs. The SRAM views are typical only, so paths through them are estimates. The recorded figures are in
+[runs/signoff.csv](runs/signoff.csv).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -47,29 +44,29 @@ their pins. The SRAM views are typical only, so paths through them are estimates
 | Slice clock slew and port-register skew | at most 60 ps; 5% of the period | 51.2 ps; 53.4 ps | `signoff run`, slice |
 | Slice IR drop | at most 0.6% | 0.499% on VDD, 0.476% on VSS | `signoff run`, slice |
 | Slice data slew | at most 320 ps | passes | `signoff run`, slice |
-| Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.5 mW | `signoff run` |
+| Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.8 mW | `signoff run` |
 | Scan chains | near 600 flops, one clock each | slice 9 chains, 5,556 flops; 48 chains and 29,175 flops with the top, every shift simulation passes | `make check-scan-slice`, `check-scan-top` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 16, top 26 and 20; the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run --only mutants` |
-| Top global route | no overflow | 3 congested gcells after the first route; the count after the final route read a report file that the router never writes there, so "none" is not established; the seventh pass (not signed off) ended with 157 ([seventh pass](runs/2026-12-22-seventh-pass.rst)) | [fifth pass](runs/2026-12-21-fifth-pass.rst) |
-| Top setup and hold slack | not negative, every mode and corner | setup +10.2 ps (SS), +126.0 ps (TT), +187.0 ps (FF); hold -12.6 ps (SS, 5 endpoints), -8.0 ps (TT, 6), -12.5 ps (FF, 19) | `signoff run`, top |
+| Top global route | no overflow | 29 congested gcells after the first route, 142 after the final slew route; detailed routing cleared them (0 violations after 31 passes) | global route and route stages ([eighth pass](runs/2026-12-22-eighth-pass.rst)) |
+| Top setup and hold slack | not negative, every mode and corner | setup +7.4 ps (SS), +114.5 ps (TT), +173.8 ps (FF); hold +15.6 ps (SS), +15.7 ps (TT), +11.4 ps (FF) | `signoff run`, top |
 | Top routing, DRC, LVS and crossings | clean | 0 router violations; DRC, LVS and crossings pass | `signoff run`, top |
-| Top IR drop | at most 1.8% | 1.44% on VDD, 1.58% on VSS, with the slices' current (225.7 mW in all) | `signoff run`, top |
-| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 49.9 ps; 35.1 ps | `signoff run`, top |
-| Top data slew | at most 320 ps | 24 pins over at SS, worst 492.6 ps; 3 at TT, none at FF, on views without a limit at the slices' pins; 347 at SS (worst 616.0 ps) with the slices' pins judged | `signoff run`, top; a timer session with the new views ([sixth pass](runs/2026-12-22-sixth-pass.rst)) |
-| Flat timing across the slices' boundary (setup / hold) | not negative | SS +31.6 / +44.1 ps, FF +362.6 / +24.1 ps; whole design as the top's own (setup +9.9 ps, hold -12.6 ps) | `make flat-timing` |
+| Top IR drop | at most 1.8% | 1.42% on VDD, 1.57% on VSS, with the slices' current (225.8 mW in all) | `signoff run`, top |
+| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 50.4 ps; 40.8 ps | `signoff run`, top |
+| Top data slew | at most 320 ps | 9 pins over at SS (worst `output2510/A`, 365.4 ps), 5 at TT, none at FF, with the slices' pins judged (case L22) | `signoff run`, top |
+| Flat timing across the slices' boundary (setup / hold) | not negative | SS +31.3 / +30.2 ps, FF +379.4 / +25.0 ps; whole design SS +7.4 / +15.6 ps, FF +173.7 / +7.2 ps | `make flat-timing` |
 | Four-state reset | no unknown control output | slice 7 and top 11 outputs known after reset | `make check-four-state-slice`, `check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 
 The power targets come from the power runs of both levels (`make power-runs-slice`, `power-runs-top`), the enable
-simulations and the report (`make power-enables-top`, `power-report-top`) on the fifth pass's databases, with the
-bench of commit `f056672`; standard-cell power only, at TT.
+simulations and the report (`make power-enables-top`, `power-report-top`) on the eighth pass's databases, run by its `make signoff`;
+standard-cell power only, at TT.
 
 | Target | Bound | Slice | Top | Block |
 |---|---|---|---|---|
-| Idle against full load | at most 15% | 3.4% (0.235 of 6.88 mW) | 12.6% (2.68 of 21.26 mW) | 7.4% (3.62 of 48.80 mW) |
+| Idle against full load | at most 15% | 3.4% (0.235 of 6.88 mW) | 12.5% (2.68 of 21.42 mW) | 7.4% (3.62 of 48.96 mW) |
 | Partial load against full load | at most 40% | block figure only | 14.7% | 22.4%, idle slices estimated |
 | Flops behind clock gates | at least 90% a level | 99.96% (5,554 of 5,556) | 90.90% (6,322 of 6,955) | |
-| SLVT cells | at most 32% | 0.99% | 3.32% (1,564 of 47,096) | |
+| SLVT cells | at most 32% | 0.99% | 3.15% (1,441 of 45,684) | |
 | SRAM enables in idle cycles | none | 0, and 0 in idle slices under partial load | 0 | |
 
 ![Slice IR drop, VDD](doc/images/ptw_slice_ir_VDD.png)
@@ -95,7 +92,6 @@ Closed:
   change of function, hold delay cells were taken back from failing setup paths before detailed routing, and the
   ECO timed every net with its wires ([fifth pass](runs/2026-12-21-fifth-pass.rst)); its IR drop with the slices'
   current on both rails, clock slew, port skew, DRC, LVS and routing; the router marker.
-- Flat timing across the slices' boundary at SS and FF (`make flat-timing` on the fifth pass).
 - Each level's own ECO and clock files, and `make handoff` with resolved SDC, reports and a manifest
   ([hand-off](runs/2026-12-21-handoff.rst)).
 - The project's own checks: scan shift, four-state reset simulation (Icarus), flat timing, clock report, IR feed
@@ -103,17 +99,18 @@ Closed:
 - Timing views that give every pin the cells' slew limit, so that the top's repair and sign-off judge the wires
   into the slices (case L20, [sixth pass](runs/2026-12-22-sixth-pass.rst)).
 - The slice rebuilt by `make signoff` in a clean clone, byte-identical to the working build, and signed off there.
+- The top's setup and hold at every corner in one `make signoff` from an empty build folder: delay cells sized by
+  the shortfall (case L21), and delay cells in front of the input buffers of the ports that still missed hold after
+  routing, which the routed ECO routes clean ([eighth pass](runs/2026-12-22-eighth-pass.rst)). Flat timing across
+  the slices' boundary and over the whole design at SS and FF (`make flat-timing` on the eighth pass).
 
 Open:
-- The top's hold, as the eighth pass's first sign-off left it: -0.1, -5.9 and -12.8 ps at SS, TT and FF on three
-  `miss_vpn` inputs, whose registers took no delay cell on the final global route, which straightens the port
-  clock's root after it sizes its cells (case L13). Delay cells at the ports' input buffers closed them on a scratch copy (+11.4 ps at FF) and are now the
-  routed ECO's step; the rebuilt ECO's sign-off had not finished when this was written.
 - The top's data slew: 9 pins over the limit at SS and 5 at TT on port wires that run 100 to 123 um along the
   channel between the slices on M2 (case L22). The routed ECO could not route their drivers sized up.
 - The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
   arbiter's select chain of OA211 gates along the spine (case L17).
-- `make handoff` on the eighth pass and release 1.0.
+- Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
+  ([release notes](doc/release.rst)).
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
