@@ -12,6 +12,7 @@ the protocol models and the floorplan with its budgets.
    spec
    interface
    integration
+   release
    protocol_model
    floorplan_and_budgets
    design_review

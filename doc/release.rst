@@ -22,11 +22,14 @@ The release is **not signed off** at the top. It is cut from the best routed dat
      - SIGNOFF PASS
      - none
    * - ``ptw_top``
-     - RELEASE_TOP_VERDICT
-     - RELEASE_TOP_OPEN
+     - not signed off: setup, hold, routing, DRC, LVS, IR drop, clocks and
+       crossings pass; data slew open
+     - data slew, 9 pins over 320 ps at SS (worst 365.4 ps at
+       ``output2510/A``) and 5 at TT, on port wires that run along the
+       channel between the slices on M2 (case L22)
 
 Every open item stands in ``signoff/pending`` with its figure and cause, and in the design review's later table
-(:doc:`design_review`, cases L13, L17 and L22).
+(:doc:`design_review`, case L22; cases L13 and L17 name flow and logic work that no check fails on).
 
 Contents
 --------
@@ -40,4 +43,11 @@ repository; they are rebuilt by ``make signoff`` and ``make handoff`` from the r
 How the release was made
 ------------------------
 
-RELEASE_HOW
+#. ``make signoff`` in an empty build folder, started at commit ``9401513``. The top's ECO stages were run again
+   at commit ``e31ca89``, which changed only the routed ECO's files, and every earlier stage's stamp was unchanged.
+#. ``signoff run`` at each level, from that ``make signoff``: SIGNOFF PASS at the slice, and at the top the
+   verdict above. The recorded figures (``runs/signoff.csv``) and the pending rows were then brought to the run,
+   and the top's ``slack``, ``record`` and ``electrical`` groups were run again on their own.
+#. ``make handoff``, which wrote both levels' views, reports and manifests from those databases and runs.
+
+The figures are those of :doc:`/runs/2026-12-22-eighth-pass`. The README names the commit of the release.

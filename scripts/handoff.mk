@@ -28,7 +28,8 @@ handoff:
 	echo "handoff: both levels in $(HANDOFF_DIR)"
 
 # Start a level afresh, then run every item even after a failed one
-handoff-slice handoff-top: handoff-%:
+# The level's abstract and timing views are made first, since make signoff makes only the slice's, for the top.
+handoff-slice handoff-top: handoff-%: build/ptw_$$*/ptw_$$*.lef
 	@rm -rf $(HANDOFF_DIR)/ptw_$* $(HANDOFF_SCRATCH)/ptw_$*
 	@failed=""; \
 	for item in $(HANDOFF_ITEMS_ptw_$*); do \

@@ -133,7 +133,11 @@ The slice's run goes beside the top's build, and the top's beside the scripts th
 runs log to `build/logs`. It runs outside CI; at commit `ac4d54d`, with every step in turn, it took 17,876 s (about
 five hours) on this machine beside a second build of the top. In the clean clone at commit `290999c` the slice's
 build from its global route and its sign-off took about half an hour beside the top's build, whose global route
-took 3,178 s. It fails while the top's sign-off and flat timing do.
+took 3,178 s. In the eighth pass, from an empty build folder on a new machine, the slice reached its GDS in
+about 30 minutes and the top its first sign-off verdict about 3 hours 50 minutes after the start; the top's
+global route took 1,994 s and its detailed route 3,435 s. That run failed only on the top's sign-off, whose
+`slack` and `record` groups pass on the recorded figures and pending rows that followed it; every script passed.
+`make signoff` does not make the top's abstract; `make handoff` makes each level's first.
 
 | Target | What it does |
 |---|---|
