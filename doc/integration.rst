@@ -13,6 +13,11 @@ The design is not signed off. The views are those of the best routed
 databases, and every open item is listed at the end of this page with its
 figure. Each figure below names the run that made it:
 
+* "Top eighth pass" is the top's sign-off run of
+  :doc:`/runs/2026-12-22-eighth-pass`, built with the slice by one
+  ``make signoff`` in an empty build folder; release 1.0 is cut from it. The
+  open items below and the tables that name it refer to it; tables that name
+  an earlier pass were not measured again on it.
 * "Top fifth pass" is the top's sign-off run of
   :doc:`/runs/2026-12-21-fifth-pass` on the working build at commit
   ``dabf200``, built on the signed-off slice. It is the build that the open
@@ -95,7 +100,7 @@ placement stage places the pins level with their registers, so the miss and
 fill pins of one port stand together and the bits of a bus are not in index
 order along the edge. The per-pin places are in the LEF.
 
-.. list-table:: Top pins by edge (database, top third pass)
+.. list-table:: Top pins by edge (hand-off LEF, top eighth pass)
    :header-rows: 1
    :widths: 10 40 10 18 22
 
@@ -108,39 +113,39 @@ order along the edge. The per-pin places are in the LEF.
      - ``miss_valid``, ``miss_ready``, ``miss_vpn``, ``miss_tag``
      - 672
      - M6
-     - y 7.7 to 236.9
+     - y 7.8 to 237.1
    * - West
      - ``fill_valid``, ``fill_tag``, ``fill_ppn``, ``fill_size``,
        ``fill_perm``, ``fill_fault``
      - 800
      - M6
-     - y 1.0 to 231.1
+     - y 1.2 to 231.7
    * - East
      - ``l2_req_*``, ``l2_rsp_*``
      - 578
      - M6
-     - y 72.3 to 156.5
+     - y 71.9 to 150.4
    * - South
      - ``pass_in``
      - 544
-     - M5 (297), M7 (247)
-     - x 137.3 to 175.3
+     - M5 (290), M7 (254)
+     - x 132.0 to 172.9
    * - North
      - ``pass_out``
      - 544
-     - M5 (325), M7 (219)
-     - x 138.7 to 174.7
+     - M5 (301), M7 (243)
+     - x 134.3 to 173.4
    * - North
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
        ``ring_out_valid``, ``ring_out_data``
      - 36
      - M7
-     - x 147.2 to 174.4
+     - x 151.0 to 172.6
    * - North
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``
      - 4
-     - M5 (3), M7 (1)
-     - x 159.4 to 174.7
+     - M5
+     - x 145.3 to 161.8
    * - North
      - ``scan_in``, ``scan_out``
      - 96
@@ -176,15 +181,15 @@ the insertion delay in the table.
      - FF
      - Run
    * - ``core_clk`` of ``ptw_top``
-     - 507.8
-     - 378.8
-     - 311.3
-     - Top third pass
+     - 578.5
+     - 420.8
+     - 335.5
+     - Top eighth pass
    * - ``ring_clk`` of ``ptw_top``
-     - 134.0
-     - 97.7
-     - 79.3
-     - Top third pass
+     - 144.5
+     - 105.5
+     - 85.8
+     - Top eighth pass
    * - ``core_clk`` of ``ptw_slice``
      - 357.4
      - 261.7
@@ -613,35 +618,25 @@ Open items
    * - Item
      - Figure and run
      - Pending row
-   * - Top hold
-     - -12.6 ps at SS, -8.0 ps at TT, -12.5 ps at FF, 5, 6 and 19
-       endpoints, on the ``miss_tag`` and ``miss_vpn`` inputs and two register paths
-       (top fifth pass)
-     - ``ptw_top:slack:hold/*``
    * - Top data slew
-     - 24 pins over 320 ps at SS, worst 492.6 ps; 3 at TT, none at FF (top
-       fifth pass)
+     - 9 pins over 320 ps at SS, worst 365.4 ps at ``output2510/A``; 5 at
+       TT, none at FF, on port wires that run along the channel between the
+       slices on M2 (top eighth pass, case L22)
      - ``ptw_top:electrical:slew/*``
-   * - Top on the slice views with pin slew limits
-     - routed clean, routed ECO and sign-off not finished (top seventh pass,
-       :doc:`/runs/2026-12-22-seventh-pass`)
-     - the two rows above
 
-The views of this page come from the fifth pass, whose slice views had no
-slew limit at the slices' pins. The top is being rebuilt on views that carry
-it, and those views are the ones ``make handoff`` now writes.
-
-The top's fifth pass (:doc:`/runs/2026-12-21-fifth-pass`) was built on the
-signed-off slice. Its setup passes at every corner (+10.2 ps at SS), and its
-IR drop with the slices' current (1.44% on VDD, 1.58% on VSS), clock slew,
-port skew, DRC and LVS pass. Flat timing across the slices' boundary reads
-+31.6 ps of setup and +44.1 ps of hold at SS, and +362.6 ps and +24.1 ps at
-FF (``make flat-timing`` on the fifth pass's sign-off folders); the whole
-design timed flat misses hold by the top's own 12.6 ps. Most hold misses
-start at the ``miss_tag`` and ``miss_vpn`` inputs, which at least 13 ps of
-external hold from your side would cover; two register paths inside the top
-(from ``_32587_`` and ``_39163_``) miss too, and only a routed ECO that
-inserts delay cells closes them.
+The views of release 1.0 (:doc:`release`) come from the eighth pass
+(:doc:`/runs/2026-12-22-eighth-pass`), built on slice views that carry the
+cells' slew limit at the slices' pins. Its top meets setup and hold at every
+corner (+7.4 ps of setup and +15.6 ps of hold at SS, +11.4 ps of hold at FF);
+its IR drop with the slices' current (1.42% on VDD, 1.57% on VSS), clock
+slew, port skew, routing, DRC and LVS pass. Flat timing reads +31.3 ps of
+setup and +30.2 ps of hold across the slices' boundary at SS, and +379.4 ps
+and +25.0 ps at FF; the whole design timed flat reads +7.4 / +15.6 ps at SS
+and +173.7 / +7.2 ps at FF (``make flat-timing`` on the eighth pass's
+sign-off folders). The nine slew misses lie on wires inside the block,
+between the buffers at the die's west and east edges and the spine, behind
+the pins' own buffers, so the way you drive or load the pins does not change
+them.
 :doc:`design_review`, section Cases found
 later, gives the cause of each layout, timing and crossing item and the fix
 where one exists.
