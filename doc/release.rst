@@ -48,6 +48,9 @@ How the release was made
 #. ``signoff run`` at each level, from that ``make signoff``: SIGNOFF PASS at the slice, and at the top the
    verdict above. The recorded figures (``runs/signoff.csv``) and the pending rows were then brought to the run,
    and the top's ``slack``, ``record`` and ``electrical`` groups were run again on their own.
-#. ``make handoff``, which wrote both levels' views, reports and manifests from those databases and runs.
+#. ``make handoff``, which wrote both levels' views, reports and manifests from those databases and runs: every
+   item of both levels passed, 29 files for the slice and 28 for the top.
+
+The release commit carries the tag ``v1.0``.
 
 The figures are those of :doc:`/runs/2026-12-22-eighth-pass`. The README names the commit of the release.

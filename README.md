@@ -17,7 +17,8 @@ pass's top meets setup and hold at every corner and passes routing, DRC, LVS, IR
 stays open on data slew alone, nine pins over the limit at SS (365.4 ps at worst) and five at TT, on port wires that
 run along the channel between the slices on M2 (case L22 of the review). Its hold delay cells are sized by the
 shortfall (case L21), and the routed ECO delays the input ports that still miss at their input buffers (commit
-`e31ca89`). Release 1.0 ([release notes](doc/release.rst)) is cut from this pass's databases. The RTL is
+`e31ca89`). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from this pass's databases, and `make handoff`
+wrote both levels' hand-off sets from them. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
 to the arbiter they replace (`make check-arbiter-equiv`).
