@@ -53,4 +53,7 @@ How the release was made
 
 The release commit carries the tag ``v1.0``.
 
+``signoff run --release`` at each level read SIGNOFF PASS at the slice and SIGNOFF FAIL at the top, on the data
+slew alone (:doc:`/runs/2026-12-22-release-1.0`).
+
 The figures are those of :doc:`/runs/2026-12-22-eighth-pass`. The README names the commit of the release.

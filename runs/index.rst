@@ -237,6 +237,7 @@ Synthesis and function runs are recorded apart from the placement table:
   build with its slice reproduced byte for byte.
 - :doc:`2026-12-22-seventh-pass`: hold margins split between the input ports and the other paths, a converged
   detailed route, the routed ECO's RSZ-3003 stop, and delay cells that were sized by the margin.
+- :doc:`2026-12-22-release-1.0`: release 1.0, its verdicts under ``--release`` and the scripts' lines.
 - :doc:`2026-12-22-eighth-pass`: delay cells sized by the shortfall, built from an empty build folder; setup met
   at sign-off, hold closed by delay cells at the input buffers, and the slew of port wires that run along the
   channel on M2.

@@ -115,6 +115,12 @@ Open:
 
 Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
 
+## Release 1.0
+
+Release 1.0 (tag `v1.0`, [release notes](doc/release.rst), [release record](runs/2026-12-22-release-1.0.rst)) hands
+both levels over from the eighth pass. `signoff run --release` read SIGNOFF PASS at `ptw_slice` and SIGNOFF FAIL at
+`ptw_top` (29 groups passed, `electrical` failed on data slew, case L22): the top is **not signed off**.
+
 ## Building and testing
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command, which judges
