@@ -165,9 +165,11 @@ proc report_figures {label corners report_dir {attempt ""}} {
 # On the top's eighth pass the hold misses after detailed routing were three miss_vpn inputs, whose registers stand
 # where the spine meets the channel between the slices; delay cells at those registers left 26 routing violations
 # there. The input buffers stand at the die's edge, where a cell in front of one changes only the short port net.
-# A cell is sized by the shortfall at its fast-corner delay, as on the final global route, and a port keeps its
-# net unless its setup slack covers four times the shortfall, about the cell's delay at the slow corner, and the
-# setup margin.
+# A cell is sized by the shortfall at its fast-corner delay, as on the final global route. It stays where the port's
+# setup slack keeps the setup margin with it in place, and otherwise gives way to the next smaller cell, which
+# leaves hold short by less. The ninth pass judged setup before the cell, as four times the shortfall: the delay
+# cells take about twice their fast-corner delay at the slow corner (HB1xp67 to HB4xp67 at 10 ps and 0.72 fF, 14.8
+# to 37.8 ps at FF and 28.3 to 74.8 ps at SS), so it left three ports short that a cell would have served.
 proc delay_input_ports {margin setup_margin} {
   set block [ord::get_db_block]
   set shortfalls [dict create]
@@ -182,6 +184,7 @@ proc delay_input_ports {margin setup_margin} {
       dict set shortfalls $name $needed
     }
   }
+  set masters {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set delayed 0
   dict for {name needed} $shortfalls {
     set bterm [$block findBTerm $name]
@@ -191,23 +194,38 @@ proc delay_input_ports {margin setup_margin} {
       puts "eco_route: $name left short of hold, its net has [llength $loads] loads"
       continue
     }
-    if {[get_property [get_ports $name] slack_max] < 4 * $needed + $setup_margin} {
-      puts "eco_route: $name left short of hold, setup allows no delay cell"
+    set load [lindex $loads 0]
+    set box [$load getBBox]
+    set sized [expr {$needed <= 12 ? 0 : $needed <= 19 ? 1 : $needed <= 27 ? 2 : 3}]
+    set kept ""
+    for {set size $sized} {$size >= 0} {incr size -1} {
+      set master [lindex $masters $size]
+      set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_R] \
+                        eco_port_hold_$delayed]
+      set delay_net [odb::dbNet_create $block eco_port_hold_net_$delayed]
+      $load disconnect
+      [$delay_cell findITerm A] connect $net
+      [$delay_cell findITerm Y] connect $delay_net
+      $load connect $delay_net
+      $delay_cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $delay_cell setPlacementStatus PLACED
+      set setup [get_property [get_ports $name] slack_max]
+      if {$setup >= $setup_margin} {
+        set kept $master
+        break
+      }
+      $load disconnect
+      odb::dbInst_destroy $delay_cell
+      odb::dbNet_destroy $delay_net
+      $load connect $net
+    }
+    if {$kept eq ""} {
+      puts [format "eco_route: %s left short of hold, %.1f ps short of the margin: setup allows no delay cell" \
+        $name $needed]
       continue
     }
-    set master [expr {$needed <= 12 ? "HB1xp67" : $needed <= 19 ? "HB2xp67" : $needed <= 27 ? "HB3xp67" : "HB4xp67"}]
-    set load [lindex $loads 0]
-    set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_R] eco_port_hold_$delayed]
-    set delay_net [odb::dbNet_create $block eco_port_hold_net_$delayed]
-    $load disconnect
-    [$delay_cell findITerm A] connect $net
-    [$delay_cell findITerm Y] connect $delay_net
-    $load connect $delay_net
-    set box [$load getBBox]
-    $delay_cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $delay_cell setPlacementStatus PLACED
-    puts [format "eco_route: %s delayed by %s before %s, %.1f ps short of the margin" $name $master \
-      [[$load getInst] getName] $needed]
+    puts [format "eco_route: %s delayed by %s before %s, %.1f ps short of the margin, setup %.1f ps with it%s" $name \
+      $kept [[$load getInst] getName] $needed $setup [expr {$size < $sized ? ", a smaller cell than the shortfall asks" : ""}]]
     incr delayed
   }
   return $delayed

@@ -33,3 +33,10 @@ set eco_route_setup_tolerance 2.0
 # port wires could be routed.
 set eco_route_steps {port_hold}
 set eco_route_retry_steps {}
+
+# Route the whole design again from its guides once the cells are in, rather than the changed nets among the kept wires
+# On the ninth pass the input ports' delay cells were refused twice: among the kept wires the router stopped on pins
+# of two untouched scan enable nets without access points, and routed afresh, one of them was left with seven
+# violations at its pin. A route from the guides alone has no such pins; it takes about as long as the route stage.
+set eco_route_all_nets 1
+

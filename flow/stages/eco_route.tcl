@@ -184,10 +184,25 @@ if {[dict size $nets] == 0} {
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route${attempt}_congestion.rpt
 step_done "global_route -end_incremental"
 
-# Remove the changed nets' wires, so that detailed routing routes them afresh on their new guides
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Remove the changed nets' wires, so that detailed routing routes them afresh on their new guides, or every signal
+# net's wires where the level's eco_route.tcl asks to route the whole design again from its guides
+# With some wires kept, the router runs its first passes in incremental mode, in which a pin at a worker's edge can
+# lose its access points (DRT-1231, below). On the top's ninth pass two untouched scan enable nets stopped it so, and
+# once routed afresh among the kept wires one of them was left with seven violations at its pin.
+if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco_route: the wires of all $cleared routed signal nets removed, to be routed again from their guides"
+} else {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 
@@ -237,8 +252,21 @@ if {$violations != 0} {
   keep_swapped "$violations routing violations were left (see $report_dir/eco_route${attempt}_drc.rpt)"
 }
 
-# Check the antenna ratio of the new wires
+# Check the antenna ratio of the new wires, and where the whole design was routed again, repair it as the route stage
+# does
 set antenna_nets [check_antennas -report_file $report_dir/eco_route${attempt}_antennas.txt]
+if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
+  for {set round 0} {$round < 3 && $antenna_nets} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $report_dir/eco_route${attempt}_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco_route: antenna round [expr {$round + 1}], $violations routing violations"
+    if {$violations != 0} {
+      keep_swapped "$violations routing violations were left after antenna repair (see $report_dir/eco_route${attempt}_drc.rpt)"
+    }
+    set antenna_nets [check_antennas -report_file $report_dir/eco_route${attempt}_antennas.txt]
+  }
+}
 puts "eco_route: $antenna_nets nets break the antenna ratio"
 if {$antenna_nets != 0} {
   keep_swapped "$antenna_nets nets break the antenna ratio (see $report_dir/eco_route${attempt}_antennas.txt)"
