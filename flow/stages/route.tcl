@@ -100,8 +100,8 @@ if {[info exists route_cut_spacing]} {
   }
 }
 
-# Keep vias off the edges of the hardened blocks, where setup.tcl sets a keep-out
-# A blockage on each cut layer, in a strip of the given width outside each edge of each block.
+# Keep vias off the edges of the macros and hardened blocks, where setup.tcl sets a keep-out
+# A blockage on each cut layer that it names, in a strip of the given width outside each edge of each block.
 if {[info exists route_block_via_keepout]} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -128,9 +128,9 @@ if {[info exists route_block_via_keepout]} {
     }
   }
   if {$strips == 0} {
-    error "route: a via keep-out is set, and the level has no hardened block"
+    error "route: a via keep-out is set, and the level has no macro or hardened block"
   }
-  puts "route: $strips via keep-out strips of [dict get $route_block_via_keepout width] um beside the hardened blocks"
+  puts "route: $strips via keep-out strips of [dict get $route_block_via_keepout width] um beside the macros and hardened blocks"
 }
 
 # Route in detail
