@@ -708,8 +708,10 @@ Cases found later
        ``lvs`` and ``ir`` checks failed on it
        (:doc:`/runs/2026-12-22-ninth-pass`).
      - serious
-     - Fixed in the route stage, which now keeps the cell's orientation;
-       the top has not been routed again with it.
+     - Fixed in the route stage, which now keeps the cell's orientation.
+       The tenth pass's route stage ran with it and kept one cell for hold
+       (:doc:`/runs/2026-12-23-tenth-pass`); its detailed route had not
+       ended when that record was written, so no sign-off run has read it.
      - the ``grid``, ``routing``, ``lvs`` and ``ir`` checks of the top's
        sign-off run
    * - L24
@@ -721,5 +723,18 @@ Cases found later
        north-east slice's edge, which the ECO could not clear by routing
        its net afresh (:doc:`/runs/2026-12-22-ninth-pass`).
      - serious
-     - Open.
+     - Open. Tenth pass (:doc:`/runs/2026-12-23-tenth-pass`): the hold
+       paths were read (the port registers stand 71.8 ps after the
+       budgets' reference at FF, and the guides' estimate of the straight
+       port wires is slow by about a quarter, so only extracted wires judge
+       them); the routed ECO now routes the whole top again from its guides
+       once its cells are in, and keeps a port's delay cell where the
+       port's setup keeps its margin with the cell in place (12 ports on
+       the ninth pass's design, no hold miss left on the estimate). The
+       marker's cause: a V2 via on the M3 track beside the slice's pin
+       edge, whose M2 enclosure stood 13 nm from the slice's obstruction.
+       Cut blockages beside the blocks' edges on V1 to V5 held detailed
+       routing at 46 violations and were stopped; on V1 and V2 alone the
+       route stood at 5 after 50 passes. Neither has been judged by
+       sign-off.
      - the ``slack`` and ``routing`` checks of the top's sign-off run

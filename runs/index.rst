@@ -230,6 +230,22 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 142 congested gcells after the final slew route
      - 1 router marker and 1 short; DRC passes, LVS fails
      - not read
+   * - :doc:`2026-12-23-tenth-pass`, via keep-outs on V1 to V5 beside the blocks (``f0caf9e``, ninth pass's guides)
+     - detailed route (stopped)
+     - -44.3 (route stage, guides)
+     - not read
+     - -16.1 (route stage, guides)
+     - 142 congested gcells after the final slew route (unchanged guides)
+     - 46 router violations after 24 passes
+     - not read
+   * - :doc:`2026-12-23-tenth-pass`, via keep-outs on V1 and V2 (``dccad30``, ninth pass's guides)
+     - detailed route (not ended at the record)
+     - -44.3 (route stage, guides)
+     - not read
+     - -16.1 (route stage, guides)
+     - 142 congested gcells after the final slew route (unchanged guides)
+     - 5 router violations after 50 passes
+     - not read
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -257,6 +273,8 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-22-release-1.0`: release 1.0, its verdicts under ``--release`` and the scripts' lines.
 - :doc:`2026-12-22-ninth-pass`: why repair left the port wires' slew, a strip adjustment tried and dropped, slow
   nets laid straight on the final global route, and the slice rebuilt in a clean clone.
+- :doc:`2026-12-23-tenth-pass`: why the input ports miss hold, the routed ECO's port cells judged by setup and its
+  reroute from the guides, and cut blockages beside the blocks' edges for the marker.
 - :doc:`2026-12-22-eighth-pass`: delay cells sized by the shortfall, built from an empty build folder; setup met
   at sign-off, hold closed by delay cells at the input buffers, and the slew of port wires that run along the
   channel on M2.

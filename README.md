@@ -20,9 +20,12 @@ run along the channel between the slices on M2 (case L22 of the review). The nin
 route lays slow nets straight, reads no pin over the slew limit at any corner, but its routed ECO was refused and it
 misses hold on input ports (-15.4 ps at FF), keeps one routing marker at a slice's edge and has one delay cell upside
 down in its row, which fails grid, shorts, LVS and IR (cases L23 and L24); its sign-off reads SIGNOFF FAIL, and it
-is not the release's database. Its hold delay cells are sized by the
+is not the release's database. The [tenth pass](runs/2026-12-23-tenth-pass.rst) reads why those ports miss hold,
+makes the routed ECO route the whole top again from its guides with the ports' delay cells judged by setup with the
+cell in place, and keeps M1-M2 and M2-M3 vias off the blocks' edges, where the ninth pass's marker stood; its
+detailed route of the top had not ended at this commit, and no sign-off run has read it. The top's hold delay cells are sized by the
 shortfall (case L21), and the routed ECO delays the input ports that still miss at their input buffers (commit
-`e31ca89`). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from this pass's databases, and `make handoff`
+`e31ca89`). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth pass's databases, and `make handoff`
 wrote both levels' hand-off sets from them. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
@@ -118,7 +121,9 @@ Open:
 - The ninth pass's top: hold on input ports (-2.8, -8.5 and -15.4 ps at SS, TT and FF), because its routed ECO
   was refused on the nets that it routes again for pin access (case L24); one M2 marker at the north-east slice's
   edge; and one hold delay cell that the route stage put back upside down, which fails the grid, shorts, LVS and
-  IR checks (case L23, fixed in the route stage and not yet built). Each stands in signoff/pending.
+  IR checks (case L23, fixed in the route stage). Each stands in signoff/pending. The tenth pass's fixes (the
+  routed ECO's full reroute and port cells judged by setup, cut blockages beside the blocks) have not been through
+  a finished route, ECO or sign-off run ([tenth pass](runs/2026-12-23-tenth-pass.rst)).
 - The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
