@@ -50,18 +50,6 @@ set route_clock_reach 10
 # (281 V6.S.1-2-3 markers, all on signal nets).
 set route_cut_spacing {V6 0.045}
 
-# Keep M2 to M3 vias 0.108 um off the edges of the slices and the leaf-cache arrays
-# On the ninth pass detailed routing ended with an M2 spacing marker 13 nm from the north-east slice's pin edge: a
-# net that global routing sent round the slice's corner ran up the M3 track beside the edge (x = 177.525 um) and
-# dropped to M2 there, whose enclosure then stood 13 nm from the slice's M2 obstruction, and the router held it
-# through its last passes. A via centre needs about 45 nm from the edge for the metal's end-to-end spacing; a cut
-# blockage of 0.108 um (three M3 tracks) beside each edge leaves the tracks free for wires and keeps vias from them.
-# Blockages on V1 to V5 were tried first and held detailed routing at 46 violations after 24 passes (the ninth pass
-# had 15 after 16); that run was stopped before it wrote its markers, so where they stood was not read. The slices'
-# and the arrays' pins are on M4 at their edges, and cuts on V3 to V5 join the stacks down to them; V1 and V2 join
-# none.
-set route_block_via_keepout {layers {V1 V2} width 0.108}
-
 # Hold is repaired at the clock stage and by the ECO, because hold repair on the top's routed guides found 1,675
 # endpoints and ran for over 20 minutes on one thread without finishing
 set route_hold_repair 0

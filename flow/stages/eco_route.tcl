@@ -164,11 +164,17 @@ set marker_nets {}
 set stream [open $report_dir/route_drc.rpt]
 set markers [read $stream]
 close $stream
+# The ECO stage renames a net that shares its name with a cell to NAME_net (rename_nets_apart), so a marker's net
+# is looked up under both names: on the tenth pass the route stage's marker on spine_port3652 stopped this stage.
 foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco_route: no net $name, named in $report_dir/route_drc.rpt"
+    set net [$block findNet ${name}_net]
   }
+  if {$net eq "NULL"} {
+    error "eco_route: no net $name or ${name}_net, named in $report_dir/route_drc.rpt"
+  }
+  set name [$net getName]
   if {![dict exists $nets $name]} {
     dict set nets $name $net
     lappend marker_nets $name

@@ -100,39 +100,6 @@ if {[info exists route_cut_spacing]} {
   }
 }
 
-# Keep vias off the edges of the macros and hardened blocks, where setup.tcl sets a keep-out
-# A blockage on each cut layer that it names, in a strip of the given width outside each edge of each block.
-if {[info exists route_block_via_keepout]} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set width [ord::microns_to_dbu [dict get $route_block_via_keepout width]]
-  set strips 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    foreach name [dict get $route_block_via_keepout layers] {
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
-        error "route: $name is not a cut layer"
-      }
-      foreach rect [list [list [expr {$x0 - $width}] [expr {$y0 - $width}] $x0 [expr {$y1 + $width}]] \
-                      [list $x1 [expr {$y0 - $width}] [expr {$x1 + $width}] [expr {$y1 + $width}]] \
-                      [list $x0 [expr {$y0 - $width}] $x1 $y0] \
-                      [list $x0 $y1 $x1 [expr {$y1 + $width}]]] {
-        odb::dbObstruction_create $block $layer {*}$rect
-        incr strips
-      }
-    }
-  }
-  if {$strips == 0} {
-    error "route: a via keep-out is set, and the level has no macro or hardened block"
-  }
-  puts "route: $strips via keep-out strips of [dict get $route_block_via_keepout width] um beside the macros and hardened blocks"
-}
-
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
 
