@@ -710,8 +710,8 @@ Cases found later
      - serious
      - Fixed in the route stage, which now keeps the cell's orientation.
        The tenth pass's route stage ran with it and kept one cell for hold
-       (:doc:`/runs/2026-12-23-tenth-pass`); its detailed route had not
-       ended when that record was written, so no sign-off run has read it.
+       (:doc:`/runs/2026-12-23-tenth-pass`); that route was not taken to
+       sign-off, so no sign-off run has read the fix.
      - the ``grid``, ``routing``, ``lvs`` and ``ir`` checks of the top's
        sign-off run
    * - L24
@@ -733,8 +733,9 @@ Cases found later
        the ninth pass's design, no hold miss left on the estimate). The
        marker's cause: a V2 via on the M3 track beside the slice's pin
        edge, whose M2 enclosure stood 13 nm from the slice's obstruction.
-       Cut blockages beside the blocks' edges on V1 to V5 held detailed
-       routing at 46 violations and were stopped; on V1 and V2 alone the
-       route stood at 5 after 50 passes. Neither has been judged by
-       sign-off.
+       Cut blockages beside the blocks' edges were tried and taken out: on
+       V1 to V5 they held detailed routing at 46 violations; on V1 and V2
+       the route ended at four Cut Short markers, vias that the router put
+       inside the blockages. The ECO's changes have not been through a
+       finished routed ECO or sign-off.
      - the ``slack`` and ``routing`` checks of the top's sign-off run

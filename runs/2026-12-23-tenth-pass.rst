@@ -85,12 +85,23 @@ violations after 24 passes (the ninth pass had 15 after 16) and was stopped; tha
 they stood was not read. The slices' and arrays' pins are on M4 at their edges, and cuts on V3 to V5 join the
 stacks down to them. Commit ``dccad30`` keeps the blockages on V1 and V2 only. With them the route went 42,835, 12,073 and 11,342
 violations over its first passes (the ninth pass: 42,694, 12,116, 11,137), stood at 53 after its sixteenth, 12
-after its 28th and 5 from its 43rd, and its 53rd pass had run over 30 minutes on one worker when this record was
-written. A second sample, the routed ECO's reroute from the guides on a scratch copy of the ninth pass's swapped
-design with the same blockages and ``port_hold_162`` turned to its row's orientation (six threads), read 239,
-126, 80, 65, 61, 43, 41, 40 and 57 violations over its 10th to 18th passes. Both converge more slowly than the
-ninth pass's route without blockages, so on this evidence the blockages do not serve, and the marker's fix is
-still open.
+after its 28th and 5 from its 43rd; its 53rd pass ran about 40 minutes on one worker, and the route ended after
+8,552 s (the ninth pass: 4,024 s) with four markers, every one a Cut Short between a V2 via and a blockage strip:
+
+.. code-block:: text
+
+   Cut Short  obstruction, net:_07113_         (122.112, 149.652) um  V2
+   Cut Short  obstruction, net:net7565         (122.076, 121.104) um  V2
+   Cut Short  obstruction, net:spine_port3652  (69.732, 138.186) um   V2
+   Cut Short  obstruction, net:net7152         (177.480, 116.748) um  V2
+
+The router treats the cut blockages as shapes that a via shorts, to be paid for, not as places that it may not
+use, so it put vias in the strips where it found no other way, and its search round them slowed every later pass. A
+second sample, the routed ECO's reroute from the guides on a scratch copy of the ninth pass's swapped design with
+the same blockages and ``port_hold_162`` turned to its row's orientation (six threads), read 239, 126, 80, 65, 61,
+43, 41, 40 and 57 violations over its 10th to 18th passes, where the ninth pass's route had 15 after 16; it was
+stopped there. Commit ``edb054b`` takes the blockages out again, which leaves the route stage as at ``61ca202``,
+and the marker's fix is still open.
 
 Build
 -----
@@ -107,9 +118,27 @@ build/ptw_top/7_global_route.odb build/ptw_top/8_route.odb``. The stamps from sy
           -16.1 ps on the guides
    route: 56 via keep-out strips of 0.108 um beside the macros and hardened blocks
 
-The route stage's detailed route had not ended when this record was written, so the ECO, the finish stage and
-sign-off were not run on it. The chain after it (``make -o build/ptw_slice/abstract.stamp -o
-build/ptw_slice/final.gds -o build/ptw_top/7_global_route.odb build/ptw_top/final.gds``) was waiting on it.
+The ECO stages then ran (``make -o build/ptw_slice/abstract.stamp -o build/ptw_slice/final.gds -o
+build/ptw_top/7_global_route.odb build/ptw_top/final.gds``): the swaps took 206 s (695 cells to SLVT, setup
++15.9 ps), the extraction 35 s, and the routed ECO, on its own extraction, judged and delayed the ports and
+stopped on reading the route's markers:
+
+.. code-block:: text
+
+   eco_route: before, slow, setup 10.0 ps (0, total 0.0), hold -2.5 ps (1, total -2.5), slew - ps (0)
+   eco_route: before, typical, setup 142.7 ps (0, total 0.0), hold -8.5 ps (5, total -24.6), slew - ps (0)
+   eco_route: before, fast, setup 198.0 ps (0, total 0.0), hold -15.2 ps (7, total -70.7), slew - ps (0)
+   eco_route: miss_vpn[313] delayed by HB2xp67 before input841, 19.2 ps short of the margin, setup 28.9 ps with
+              it, a smaller cell than the shortfall asks
+   eco_route: miss_vpn[299] left short of hold, 4.4 ps short of the margin: setup allows no delay cell
+   eco_route: 11 input ports delayed for hold
+   Error: eco_route.tcl, 176 eco_route: no net spine_port3652, named in build/ptw_top/reports/route_drc.rpt
+
+``miss_vpn[299]`` was at +5.6 ps of hold, under the margin and not a miss.
+
+The ECO stage renames a net that shares its name with a cell to ``NAME_net`` (``rename_nets_apart``), and the
+marker's net was one of those. Commit ``edb054b`` looks the name up in both forms. The route with the blockages was
+not taken further, since its four markers stand in the blockages that the ECO's reroute would meet again.
 
 What was not done
 -----------------

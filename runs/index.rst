@@ -239,12 +239,12 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 46 router violations after 24 passes
      - not read
    * - :doc:`2026-12-23-tenth-pass`, via keep-outs on V1 and V2 (``dccad30``, ninth pass's guides)
-     - detailed route (not ended at the record)
-     - -44.3 (route stage, guides)
-     - not read
-     - -16.1 (route stage, guides)
+     - routed ECO (stopped on a renamed marker net)
+     - +10.0 (ECO, own extraction, SS, swapped)
+     - 0.0
+     - -15.2 (ECO, own extraction, FF, swapped)
      - 142 congested gcells after the final slew route (unchanged guides)
-     - 5 router violations after 50 passes
+     - 4 router markers (Cut Short, vias in the blockages)
      - not read
 
 Synthesis and function runs are recorded apart from the placement table:

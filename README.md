@@ -22,8 +22,8 @@ misses hold on input ports (-15.4 ps at FF), keeps one routing marker at a slice
 down in its row, which fails grid, shorts, LVS and IR (cases L23 and L24); its sign-off reads SIGNOFF FAIL, and it
 is not the release's database. The [tenth pass](runs/2026-12-23-tenth-pass.rst) reads why those ports miss hold,
 makes the routed ECO route the whole top again from its guides with the ports' delay cells judged by setup with the
-cell in place, and keeps M1-M2 and M2-M3 vias off the blocks' edges, where the ninth pass's marker stood; its
-detailed route of the top had not ended at this commit, and no sign-off run has read it. The top's hold delay cells are sized by the
+cell in place, and finds the marker's cause (a via beside a slice's pin edge); cut blockages tried for it made the
+router put vias inside them, and were taken out again. No sign-off run has read this pass's changes. The top's hold delay cells are sized by the
 shortfall (case L21), and the routed ECO delays the input ports that still miss at their input buffers (commit
 `e31ca89`). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth pass's databases, and `make handoff`
 wrote both levels' hand-off sets from them. The RTL is
@@ -121,9 +121,9 @@ Open:
 - The ninth pass's top: hold on input ports (-2.8, -8.5 and -15.4 ps at SS, TT and FF), because its routed ECO
   was refused on the nets that it routes again for pin access (case L24); one M2 marker at the north-east slice's
   edge; and one hold delay cell that the route stage put back upside down, which fails the grid, shorts, LVS and
-  IR checks (case L23, fixed in the route stage). Each stands in signoff/pending. The tenth pass's fixes (the
-  routed ECO's full reroute and port cells judged by setup, cut blockages beside the blocks) have not been through
-  a finished route, ECO or sign-off run ([tenth pass](runs/2026-12-23-tenth-pass.rst)).
+  IR checks (case L23, fixed in the route stage). Each stands in signoff/pending. The tenth pass's changes to the
+  routed ECO (a reroute of the whole top from its guides, port cells judged by setup) have not been through a
+  finished routed ECO or sign-off run, and the marker's fix is open ([tenth pass](runs/2026-12-23-tenth-pass.rst)).
 - The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
