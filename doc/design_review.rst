@@ -736,6 +736,8 @@ Cases found later
        Cut blockages beside the blocks' edges were tried and taken out: on
        V1 to V5 they held detailed routing at 46 violations; on V1 and V2
        the route ended at four Cut Short markers, vias that the router put
-       inside the blockages. The ECO's changes have not been through a
-       finished routed ECO or sign-off.
+       inside the blockages. The ECO's reroute from the guides, run once on
+       a scratch copy of the ninth pass, cleared that marker and ended at
+       two V6 cut spacing markers on another net, so it was refused too; the
+       last markers need a repair on the routed design.
      - the ``slack`` and ``routing`` checks of the top's sign-off run

@@ -69,6 +69,23 @@ routed again from its guides, with the route stage's antenna repair after it; th
 guides alone has no kept wires and so none of those pins. It costs a full detailed route (about 67 minutes at eight
 threads).
 
+One such reroute was run on a scratch copy of the ninth pass's swapped design, with ``port_hold_162`` turned to
+its row's orientation (MX) by a script and no blockages, at twelve threads (``FLOW_BUILD_DIR`` on the scratch
+folder): the stage delayed the same 12 ports as the timer session above, found every pin's access points in 165 s,
+and routed the whole design in one round of 3,450 s, with no pin left without an access point. It ended at two
+violations, both on one net:
+
+.. code-block:: text
+
+   Cut Spacing  net:spine_port3484_net  (14.784, 90.948) um  V6
+   Cut Spacing  net:spine_port3484_net  (32.448, 90.948) um  V6
+   eco_route: 25 nets routed (0 for pin access), 2 routing violations
+
+so the stage kept the swapped design. The ninth pass's marker on ``net13168`` did not recur. Both markers are V6
+cuts of one net closer than the 45 nm that the route stage adds to the technology's 34 nm (``route_cut_spacing``);
+where they stand and which vias the router chose there was not read. A full reroute is thus a second draw of the
+route's last markers, not a cure for them: the last few markers need a repair on the routed design.
+
 The marker at the slice's edge
 ------------------------------
 
@@ -143,9 +160,11 @@ not taken further, since its four markers stand in the blockages that the ECO's 
 What was not done
 -----------------
 
-- The top is not signed off, and no sign-off run has read this pass's changes. The routed ECO's reroute from the
-  guides and its port cells judged by setup were run in a timer session (the port cells) and in the scratch run
-  above (the reroute, not ended); their effect on the routed design is not known.
+- The top is not signed off, and no sign-off run has read this pass's changes. The routed ECO's port cells judged by
+  setup were run in a timer session and twice in the ECO stage; its reroute from the guides ran once, on a scratch
+  copy, and ended at two V6 cut spacing markers on one net, so its routed timing was not extracted or read.
+- The route's last markers (one on the ninth pass, two on the scratch reroute) need a scripted repair on the routed
+  design that does not disturb the wires around them; none exists yet.
 - The marker at the slice's edge: its cause is read, and the cut blockages tried for it slowed detailed routing in
   both samples. The next attempt should leave the blockages out and mend the one net after routing, or keep the
   router off the M3 track beside the pin edge by a narrower means, judged on the saved route.

@@ -246,6 +246,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 142 congested gcells after the final slew route (unchanged guides)
      - 4 router markers (Cut Short, vias in the blockages)
      - not read
+   * - :doc:`2026-12-23-tenth-pass`, routed ECO rerouting the whole top from its guides (scratch copy of the ninth pass)
+     - routed ECO (refused: 2 router markers)
+     - +10.3 (ECO, own extraction, SS, before the reroute)
+     - 0.0
+     - +2.3 (ECO, placement estimate on the new nets, FF)
+     - 142 congested gcells after the final slew route (unchanged guides)
+     - 2 router markers (V6 cut spacing, one net)
+     - not read
 
 Synthesis and function runs are recorded apart from the placement table:
 

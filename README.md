@@ -123,7 +123,9 @@ Open:
   edge; and one hold delay cell that the route stage put back upside down, which fails the grid, shorts, LVS and
   IR checks (case L23, fixed in the route stage). Each stands in signoff/pending. The tenth pass's changes to the
   routed ECO (a reroute of the whole top from its guides, port cells judged by setup) have not been through a
-  finished routed ECO or sign-off run, and the marker's fix is open ([tenth pass](runs/2026-12-23-tenth-pass.rst)).
+  sign-off run: the one reroute, on a scratch copy, cleared the ninth pass's marker and ended at two V6 cut spacing
+  markers on another net, so the last markers need a repair on the routed design
+  ([tenth pass](runs/2026-12-23-tenth-pass.rst)).
 - The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
