@@ -59,3 +59,15 @@ proc read_abstracts {} {
   }
 }
 
+
+# Add the cut spacing that the level's tracks need beyond the technology file's, where setup.tcl sets
+# route_cut_spacing (layer and spacing in um)
+proc add_cut_spacing {} {
+  if {![info exists ::route_cut_spacing]} {
+    return
+  }
+  foreach {layer spacing} $::route_cut_spacing {
+    set rule [odb::dbTechLayerSpacingRule_create [[ord::get_db_tech] findLayer $layer]]
+    $rule setSpacing [ord::microns_to_dbu $spacing]
+  }
+}

@@ -34,9 +34,10 @@ set eco_route_setup_tolerance 2.0
 set eco_route_steps {port_hold}
 set eco_route_retry_steps {}
 
-# Route the whole design again from its guides once the cells are in, rather than the changed nets among the kept wires
+# Route the changed nets and the route stage's marker nets with every other net's wires held
 # On the ninth pass the input ports' delay cells were refused twice: among the kept wires the router stopped on pins
 # of two untouched scan enable nets without access points, and routed afresh, one of them was left with seven
-# violations at its pin. A route from the guides alone has no such pins; it takes about as long as the route stage.
-set eco_route_all_nets 1
-
+# violations at its pin. On the tenth pass a route of the whole design from its guides ended at two V6 cut spacing
+# markers on a net that the ECO had not touched. With the other nets held as special nets, the router touches only
+# the named nets (flow/lib/held_route.tcl).
+set eco_route_held 1

@@ -3,6 +3,7 @@
 source flow/lib/views.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
+source flow/lib/held_route.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/eco_route.tcl
 set build_dir [level_build_dir $design]
@@ -175,7 +176,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
     error "eco_route: no net $name or ${name}_net, named in $report_dir/route_drc.rpt"
   }
   set name [$net getName]
-  if {![dict exists $nets $name]} {
+  if {![$net isSpecial] && ![dict exists $nets $name]} {
     dict set nets $name $net
     lappend marker_nets $name
   }
@@ -190,89 +191,75 @@ if {[dict size $nets] == 0} {
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route${attempt}_congestion.rpt
 step_done "global_route -end_incremental"
 
-# Remove the changed nets' wires, so that detailed routing routes them afresh on their new guides, or every signal
-# net's wires where the level's eco_route.tcl asks to route the whole design again from its guides
-# With some wires kept, the router runs its first passes in incremental mode, in which a pin at a worker's edge can
-# lose its access points (DRT-1231, below). On the top's ninth pass two untouched scan enable nets stopped it so, and
-# once routed afresh among the kept wires one of them was left with seven violations at its pin.
-if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "eco_route: the wires of all $cleared routed signal nets removed, to be routed again from their guides"
+# Route the changed nets with every other net's wires held, where the level's eco_route.tcl asks for it
+# Among kept wires the router reroutes neighbours and can lose the access points of untouched pins (DRT-1231), and a
+# route of the whole design from its guides is a new draw of its last markers: on the top's tenth pass one such
+# reroute ended at two V6 cut spacing markers on a net that the ECO had not touched.
+set access_nets {}
+if {[info exists eco_route_held] && $eco_route_held} {
+  set violations [route_held_nets $nets $build_dir/held $report_dir/eco_route${attempt}_drc.rpt \
+                    $build_dir/logs/eco_route${attempt}_held]
+  step_done "held route"
 } else {
+  # Remove the changed nets' wires, so that detailed routing routes them afresh on their new guides
+  # With some wires kept, the router runs its first passes in incremental mode, in which a pin at a worker's edge can
+  # lose its access points (DRT-1231, below). On the top's ninth pass two untouched scan enable nets stopped it so, and
+  # once routed afresh among the kept wires one of them was left with seven violations at its pin.
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
 
-# Find every pin's access points once, so that a round of detailed routing that stops costs no second search
-pin_access
-step_done "pin_access"
+  # Find every pin's access points once, so that a round of detailed routing that stops costs no second search
+  pin_access
+  step_done "pin_access"
 
-# Route in detail, routing afresh any net whose pin the router finds without an access point
-# The router's first pass takes every routed net into each worker from its wires, with a pin wherever a wire ends on
-# it. Wires that earlier passes split at a worker's edge end there, so a pin that crosses the edge is taken into the
-# worker beyond it, which holds none of its access points, and the router stops with DRT-1231 on a net that the ECO
-# never touched (net9401 at _32939_/SE here). Such a net routes from its guides, so each round drops the named nets'
-# wires and runs again.
-set access_nets {}
-for {set round 1} {1} {incr round} {
-  set route_log $build_dir/logs/eco_route${attempt}_drt_$round.log
-  set failed [catch {
-    tee -file $route_log [list detailed_route -no_pin_access -output_drc $report_dir/eco_route${attempt}_drc.rpt -verbose 1]
-  } message]
-  step_done "detailed_route round $round"
-  if {!$failed} {
-    break
-  }
-  set stream [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  if {[llength $pins] == 0 || $round == $eco_route_access_rounds} {
-    keep_swapped "detailed routing failed in round $round: $message"
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco_route: no net found for pin $pin"
+  # Route in detail, routing afresh any net whose pin the router finds without an access point
+  # The router's first pass takes every routed net into each worker from its wires, with a pin wherever a wire ends on
+  # it. Wires that earlier passes split at a worker's edge end there, so a pin that crosses the edge is taken into the
+  # worker beyond it, which holds none of its access points, and the router stops with DRT-1231 on a net that the ECO
+  # never touched (net9401 at _32939_/SE here). Such a net routes from its guides, so each round drops the named nets'
+  # wires and runs again.
+  set access_nets {}
+  for {set round 1} {1} {incr round} {
+    set route_log $build_dir/logs/eco_route${attempt}_drt_$round.log
+    set failed [catch {
+      tee -file $route_log [list detailed_route -no_pin_access -output_drc $report_dir/eco_route${attempt}_drc.rpt -verbose 1]
+    } message]
+    step_done "detailed_route round $round"
+    if {!$failed} {
+      break
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set stream [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {[llength $pins] == 0 || $round == $eco_route_access_rounds} {
+      keep_swapped "detailed routing failed in round $round: $message"
     }
-    dict set nets [$net getName] $net
-    lappend access_nets [$net getName]
-    puts "eco_route: round $round stopped at pin $pin, whose net [$net getName] is routed again"
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_route: no net found for pin $pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set nets [$net getName] $net
+      lappend access_nets [$net getName]
+      puts "eco_route: round $round stopped at pin $pin, whose net [$net getName] is routed again"
+    }
   }
+  set violations [detailed_route_num_drvs]
 }
-set violations [detailed_route_num_drvs]
 puts "eco_route: [dict size $nets] nets routed ([llength $access_nets] for pin access), $violations routing violations"
 if {$violations != 0} {
   keep_swapped "$violations routing violations were left (see $report_dir/eco_route${attempt}_drc.rpt)"
 }
 
-# Check the antenna ratio of the new wires, and where the whole design was routed again, repair it as the route stage
-# does
+# Check the antenna ratio of the new wires
 set antenna_nets [check_antennas -report_file $report_dir/eco_route${attempt}_antennas.txt]
-if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
-  for {set round 0} {$round < 3 && $antenna_nets} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $report_dir/eco_route${attempt}_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "eco_route: antenna round [expr {$round + 1}], $violations routing violations"
-    if {$violations != 0} {
-      keep_swapped "$violations routing violations were left after antenna repair (see $report_dir/eco_route${attempt}_drc.rpt)"
-    }
-    set antenna_nets [check_antennas -report_file $report_dir/eco_route${attempt}_antennas.txt]
-  }
-}
 puts "eco_route: $antenna_nets nets break the antenna ratio"
 if {$antenna_nets != 0} {
   keep_swapped "$antenna_nets nets break the antenna ratio (see $report_dir/eco_route${attempt}_antennas.txt)"

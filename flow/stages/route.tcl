@@ -93,12 +93,7 @@ if {[info exists route_hold_takeback] && $route_hold_takeback} {
 }
 
 # Add the cut spacing that the level's tracks need beyond the technology file's
-if {[info exists route_cut_spacing]} {
-  foreach {layer spacing} $route_cut_spacing {
-    set rule [odb::dbTechLayerSpacingRule_create [[ord::get_db_tech] findLayer $layer]]
-    $rule setSpacing [ord::microns_to_dbu $spacing]
-  }
-}
+add_cut_spacing
 
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
