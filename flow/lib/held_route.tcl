@@ -341,3 +341,65 @@ proc route_held_nets {nets dir drc_report log_prefix} {
   }
   return $violations
 }
+
+# Check the given nets' wires in the session's design with the router's rule check, each in a box 1 um round its
+# wire, write the markers to the report file and return them as {type layer xMin yMin xMax yMax nets}, the box in
+# database units
+# The scratch route reads the held wires as special shapes, and the router does not judge every rule against those:
+# on the eleventh pass a delay cell's net routed there without a marker, and sign-off read a corner spacing marker
+# on M3 between its pin's via and a held port wire's line end. Here every wire is a regular wire, as sign-off reads
+# it. The check runs in a scratch session of its own (the step "check" of flow/stages/held_route.tcl), because the
+# router keeps the design that it read at its first check and judges later wires on it.
+proc check_held_wires {nets dir report_file log} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set boxes {}
+  dict for {name net} $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach shape [wire_shapes $net] {
+      lassign $shape kind a b c d
+      if {$kind in {tech_via block_via}} {
+        lappend xs $b
+        lappend ys $c
+      } else {
+        lappend xs $a $c
+        lappend ys $b $d
+      }
+    }
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $units}] [expr {[tcl::mathfunc::min {*}$ys] - $units}] \
+                     [expr {[tcl::mathfunc::max {*}$xs] + $units}] [expr {[tcl::mathfunc::max {*}$ys] + $units}]]
+  }
+  foreach file [glob -nocomplain $dir/held_check*] {
+    file delete -force $file
+  }
+  set stream [open $dir/held_check_boxes.txt w]
+  puts $stream $boxes
+  close $stream
+  write_db $dir/held_check.odb
+  exec env LEVEL=$::env(LEVEL) HELD_DIR=$dir HELD_STEP=check ROUTE_THREADS=$::env(ROUTE_THREADS) \
+    openroad -exit -no_init -threads $::env(ROUTE_THREADS) flow/stages/held_route.tcl >& $log
+  set stream [open $dir/held_check.rpt]
+  set text [read $stream]
+  close $stream
+  file copy -force $dir/held_check.rpt $report_file
+  set number {([-0-9.]+)}
+  set pattern "violation type: (\[^\n\]+)\n\\s*srcs:(\[^\n\]*)\n\\s*"
+  append pattern "bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)"
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] / 8 != [regexp -all {violation type} $text]} {
+    error "held_route: a marker in $dir/held_check.rpt was not read"
+  }
+  set markers {}
+  foreach {match type sources x1 y1 x2 y2 layer} $found {
+    set marker_nets [lsort -unique [lmap {match net} [regexp -all -inline {net:(\S+)} $sources] {set net}]]
+    set marker [list $type $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] $marker_nets]
+    if {$marker ni $markers} {
+      lappend markers $marker
+    }
+  }
+  return $markers
+}

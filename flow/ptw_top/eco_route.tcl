@@ -41,3 +41,6 @@ set eco_route_retry_steps {}
 # markers on a net that the ECO had not touched. With the other nets held as special nets, the router touches only
 # the named nets (flow/lib/held_route.tcl).
 set eco_route_held 1
+
+# Rounds of the held route: a rule check of the routed nets that finds markers adds the held nets that they name
+set eco_route_held_rounds 3

@@ -183,6 +183,8 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
 }
 puts "eco_route: [regexp -all {violation type} $markers] routing markers in $report_dir/route_drc.rpt,\
   [llength $marker_nets] more nets to route: [join $marker_nets {, }]"
+
+
 if {[dict size $nets] == 0} {
   keep_swapped "no cell was added, resized or moved, and no net carries a marker" 0
 }
@@ -191,15 +193,56 @@ if {[dict size $nets] == 0} {
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route${attempt}_congestion.rpt
 step_done "global_route -end_incremental"
 
+# Route every other signal net that has lost its wire
+# Global routing takes the wires of the nets whose pins changed: on the eleventh pass the two ports whose trial delay
+# cells setup did not allow (miss_vpn[299] and [309]), taken out again and their input buffers joined back, were left
+# without wires, and sign-off read both open.
+set bare_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![dict exists $nets [$net getName]]} {
+    dict set nets [$net getName] $net
+    lappend bare_nets [$net getName]
+  }
+}
+puts "eco_route: [llength $bare_nets] more nets without wires to route: [join $bare_nets {, }]"
+
 # Route the changed nets with every other net's wires held, where the level's eco_route.tcl asks for it
 # Among kept wires the router reroutes neighbours and can lose the access points of untouched pins (DRT-1231), and a
 # route of the whole design from its guides is a new draw of its last markers: on the top's tenth pass one such
 # reroute ended at two V6 cut spacing markers on a net that the ECO had not touched.
 set access_nets {}
 if {[info exists eco_route_held] && $eco_route_held} {
-  set violations [route_held_nets $nets $build_dir/held $report_dir/eco_route${attempt}_drc.rpt \
-                    $build_dir/logs/eco_route${attempt}_held]
-  step_done "held route"
+  # Check the routed nets as regular wires, and route them again together with the held nets that the markers name,
+  # until no marker is left, no held net is named or the rounds are spent
+  for {set round 1} {1} {incr round} {
+    set violations [route_held_nets $nets $build_dir/held $report_dir/eco_route${attempt}_drc.rpt \
+                      $build_dir/logs/eco_route${attempt}_held_$round]
+    step_done "held route round $round"
+    if {$violations != 0} {
+      break
+    }
+    set checked [check_held_wires $nets $build_dir/held $report_dir/eco_route${attempt}_check.rpt \
+                   $build_dir/logs/eco_route${attempt}_held_${round}_check.log]
+    step_done "rule check round $round"
+    puts "eco_route: held route round $round, [llength $checked] markers in the rule check of the routed nets"
+    set more {}
+    foreach marker $checked {
+      puts "eco_route: marker $marker"
+      foreach name [lindex $marker end] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets $name]} {
+          dict set nets $name $net
+          lappend more $name
+        }
+      }
+    }
+    set violations [llength $checked]
+    if {$violations == 0 || [llength $more] == 0 || $round == $eco_route_held_rounds} {
+      break
+    }
+    puts "eco_route: [llength $more] held nets named by the markers to route as well: [join $more {, }]"
+  }
 } else {
   # Remove the changed nets' wires, so that detailed routing routes them afresh on their new guides
   # With some wires kept, the router runs its first passes in incremental mode, in which a pin at a worker's edge can

@@ -1,9 +1,10 @@
 # Detailed routing of a few nets with every other net held, in scratch sessions that the routed ECO runs
 # HELD_DIR holds the design (held_in.odb) and the nets to route (held_nets.txt). The step "hold" turns every other
 # net into a special net from the database and writes the design as DEF; the step "route" reads that DEF, routes
-# the nets globally and in detail, and writes their wire codes (held_wires.txt) and the router's markers. The router
-# stops with a crash while it writes the access points into a database read from .odb whose nets were made special,
-# and not in one read from DEF.
+# the nets globally and in detail, and writes their wire codes (held_wires.txt) and the router's markers. The step
+# "check" runs the router's rule check on the routed design (held_check.odb) in the boxes of held_check_boxes.txt.
+# The router stops with a crash while it writes the access points into a database read from .odb whose nets were
+# made special, and not in one read from DEF.
 
 source flow/lib/views.tcl
 source flow/lib/held_route.tcl
@@ -61,7 +62,27 @@ switch -- $::env(HELD_STEP) {
     close $stream
     puts "held_route: [llength $names] nets routed, $violations routing violations"
   }
+  check {
+    set_thread_count $::env(ROUTE_THREADS)
+    read_db $dir/held_check.odb
+    set stream [open $dir/held_check_boxes.txt]
+    set boxes [read $stream]
+    close $stream
+    set reports {}
+    set index 0
+    foreach box $boxes {
+      incr index
+      drt::check_drc -box $box -output_file $dir/held_check_$index.rpt -marker_name held_check_$index
+      set stream [open $dir/held_check_$index.rpt]
+      append reports [read $stream]
+      close $stream
+    }
+    set stream [open $dir/held_check.rpt w]
+    puts -nonewline $stream $reports
+    close $stream
+    puts "held_route: $index boxes checked, [regexp -all {violation type} $reports] markers"
+  }
   default {
-    error "held_route: HELD_STEP must be hold or route"
+    error "held_route: HELD_STEP must be hold, route or check"
   }
 }
