@@ -710,8 +710,9 @@ Cases found later
      - serious
      - Fixed in the route stage, which now keeps the cell's orientation.
        The tenth pass's route stage ran with it and kept one cell for hold
-       (:doc:`/runs/2026-12-23-tenth-pass`); that route was not taken to
-       sign-off, so no sign-off run has read the fix.
+       (:doc:`/runs/2026-12-23-tenth-pass`). The eleventh pass's clean
+       build's sign-off passes ``grid``, ``routing``, ``lvs`` and ``ir``
+       (:doc:`/runs/2026-12-23-eleventh-pass`).
      - the ``grid``, ``routing``, ``lvs`` and ``ir`` checks of the top's
        sign-off run
    * - L24
@@ -723,21 +724,22 @@ Cases found later
        north-east slice's edge, which the ECO could not clear by routing
        its net afresh (:doc:`/runs/2026-12-22-ninth-pass`).
      - serious
-     - Open. Tenth pass (:doc:`/runs/2026-12-23-tenth-pass`): the hold
-       paths were read (the port registers stand 71.8 ps after the
-       budgets' reference at FF, and the guides' estimate of the straight
-       port wires is slow by about a quarter, so only extracted wires judge
-       them); the routed ECO now routes the whole top again from its guides
-       once its cells are in, and keeps a port's delay cell where the
-       port's setup keeps its margin with the cell in place (12 ports on
-       the ninth pass's design, no hold miss left on the estimate). The
-       marker's cause: a V2 via on the M3 track beside the slice's pin
-       edge, whose M2 enclosure stood 13 nm from the slice's obstruction.
-       Cut blockages beside the blocks' edges were tried and taken out: on
-       V1 to V5 they held detailed routing at 46 violations; on V1 and V2
-       the route ended at four Cut Short markers, vias that the router put
-       inside the blockages. The ECO's reroute from the guides, run once on
-       a scratch copy of the ninth pass, cleared that marker and ended at
-       two V6 cut spacing markers on another net, so it was refused too; the
-       last markers need a repair on the routed design.
+     - Fixed in the routed ECO (eleventh pass,
+       :doc:`/runs/2026-12-23-eleventh-pass`). Tenth pass: the hold paths
+       were read (the port registers stand 71.8 ps after the budgets'
+       reference at FF, and the guides' estimate of the straight port
+       wires is slow by about a quarter, so only extracted wires judge
+       them), and a port's delay cell is kept where the port's setup keeps
+       its margin with the cell in place; cut blockages beside the blocks'
+       edges and a reroute of the whole top from its guides were tried for
+       the marker and dropped. Eleventh pass: the ECO routes its nets, the
+       route stage's marker nets and any net left without a wire in
+       scratch sessions where every other net is held as a special net,
+       so that no other wire moves; it then checks the routed nets with
+       the router's rule check as regular wires and routes again with any
+       held net that a marker names. On a copy of the ninth pass's design
+       ``net13168`` routed clean on fresh guides; on the eleventh pass's
+       top the route stage ended clean, and the ECO routed 22 nets and one
+       port wire named by its check. The clean build's sign-off reads
+       SIGNOFF PASS at the top (hold +4.2 ps at FF).
      - the ``slack`` and ``routing`` checks of the top's sign-off run

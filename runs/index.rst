@@ -254,6 +254,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 142 congested gcells after the final slew route (unchanged guides)
      - 2 router markers (V6 cut spacing, one net)
      - not read
+   * - :doc:`2026-12-23-eleventh-pass`, held routed ECO (``bdaea7b``, clean clone)
+     - signed off: SIGNOFF PASS at both levels; ``make flat-timing`` fails (-14.7 ps at SS across the slices)
+     - +10.5 (sign-off, SS)
+     - 0.0
+     - +4.2 (sign-off, FF)
+     - 142 congested gcells after the final slew route
+     - 0 router violations; DRC and LVS pass
+     - 6,808 um2 cells
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -283,6 +291,8 @@ Synthesis and function runs are recorded apart from the placement table:
   nets laid straight on the final global route, and the slice rebuilt in a clean clone.
 - :doc:`2026-12-23-tenth-pass`: why the input ports miss hold, the routed ECO's port cells judged by setup and its
   reroute from the guides, and cut blockages beside the blocks' edges for the marker.
+- :doc:`2026-12-23-eleventh-pass`: the routed ECO routes its nets with every other net held, checks them as regular
+  wires, and the clean build's ``make signoff``.
 - :doc:`2026-12-22-eighth-pass`: delay cells sized by the shortfall, built from an empty build folder; setup met
   at sign-off, hold closed by delay cells at the input buffers, and the slew of port wires that run along the
   channel on M2.

@@ -10,22 +10,13 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The slice is **signed off**: its whole sign-off run reads SIGNOFF PASS at the 54% outline of the RTL freeze, and
-did so again in the [eighth pass](runs/2026-12-22-eighth-pass.rst), one `make signoff` in a build folder that
-started empty on a new machine, and in the [ninth pass](runs/2026-12-22-ninth-pass.rst), `make signoff-slice` in
-a clean clone at commit `3b0c6e9`, with the same figures. The design as a whole is **not signed off**: the eighth
-pass's top meets setup and hold at every corner and passes routing, DRC, LVS, IR drop, clocks and crossings, and
-stays open on data slew alone, nine pins over the limit at SS (365.4 ps at worst) and five at TT, on port wires that
-run along the channel between the slices on M2 (case L22 of the review). The ninth pass's top, whose final global
-route lays slow nets straight, reads no pin over the slew limit at any corner, but its routed ECO was refused and it
-misses hold on input ports (-15.4 ps at FF), keeps one routing marker at a slice's edge and has one delay cell upside
-down in its row, which fails grid, shorts, LVS and IR (cases L23 and L24); its sign-off reads SIGNOFF FAIL, and it
-is not the release's database. The [tenth pass](runs/2026-12-23-tenth-pass.rst) reads why those ports miss hold,
-makes the routed ECO route the whole top again from its guides with the ports' delay cells judged by setup with the
-cell in place, and finds the marker's cause (a via beside a slice's pin edge); cut blockages tried for it made the
-router put vias inside them, and were taken out again. No sign-off run has read this pass's changes. The top's hold delay cells are sized by the
-shortfall (case L21), and the routed ECO delays the input ports that still miss at their input buffers (commit
-`e31ca89`). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth pass's databases, and `make handoff`
+Both levels read **SIGNOFF PASS** from the `signoff` command in the [eleventh pass](runs/2026-12-23-eleventh-pass.rst):
+`make signoff` in a clean clone at commit `bdaea7b` (the clone was first built at `17b1f77`, and the second
+invocation ran the top's ECO, finish, stream, both sign-off runs and the scripts again). The routed ECO now routes
+its nets with every other net held, checks them as regular wires, and routes again with any held net that a marker
+names (case L24). That `make signoff` still **failed** on one project script: `make flat-timing` reads setup
+-14.7 ps at SS across the slices' boundary, on the reset path from `u_core_reset.stage2_reg` into `u_slice_se`,
+where each level's own sign-off passes; its cause is open. Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth pass's databases, and `make handoff`
 wrote both levels' hand-off sets from them. The RTL is
 frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
 ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
@@ -34,6 +25,10 @@ to the arbiter they replace (`make check-arbiter-equiv`).
 ![Routed top](doc/images/ptw_top_routed.png)
 
 ## Targets and results
+
+The table below is the eighth pass's, from which release 1.0 was cut. The eleventh pass's sign-off at `bdaea7b`
+reads, at the top: setup +10.5 ps (SS), hold +4.2 ps (FF), 225.8 mW, 980,490 um of wire, 0 router violations, DRC,
+LVS, IR, grid and clocks passing; the slice's figures are unchanged (setup +15.8 ps, hold +7.2 ps).
 
 The figures come from the eighth pass, at SS, TT and FF with sign-off's own extraction: one `make signoff` in an
 empty build folder, started at commit `9401513`, whose top ECO was run again at commit `e31ca89` (every earlier
@@ -118,20 +113,16 @@ Closed:
   [ninth pass](runs/2026-12-22-ninth-pass.rst)).
 
 Open:
-- The ninth pass's top: hold on input ports (-2.8, -8.5 and -15.4 ps at SS, TT and FF), because its routed ECO
-  was refused on the nets that it routes again for pin access (case L24); one M2 marker at the north-east slice's
-  edge; and one hold delay cell that the route stage put back upside down, which fails the grid, shorts, LVS and
-  IR checks (case L23, fixed in the route stage). Each stands in signoff/pending. The tenth pass's changes to the
-  routed ECO (a reroute of the whole top from its guides, port cells judged by setup) have not been through a
-  sign-off run: the one reroute, on a scratch copy, cleared the ninth pass's marker and ended at two V6 cut spacing
-  markers on another net, so the last markers need a repair on the routed design
-  ([tenth pass](runs/2026-12-23-tenth-pass.rst)).
+- `make flat-timing` fails at SS: setup -14.7 ps across the slices' boundary on the reset path from
+  `u_core_reset.stage2_reg` to `u_slice_se/_46199_` ([eleventh pass](runs/2026-12-23-eleventh-pass.rst)).
+- No single `make signoff` invocation at one commit has passed, and the top's `--release` run, the hand-off set and
+  a release from the signed-off databases are not made.
 - The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
   ([release notes](doc/release.rst)).
 
-Every open item that a sign-off check judges stands in [signoff/pending](signoff/pending) with its figure.
+No sign-off check fails at either level, so [signoff/pending](signoff/pending) is empty.
 
 ## Release 1.0
 
