@@ -78,6 +78,7 @@ module ptw_slice_batch
   logic [WALKS-1:0]     effective_match;
   logic [WALKS-1:0]     same_old;
   logic [WALKS-1:0]     join_open;
+  logic [WALKS-1:0]     join_first;
   logic [WALKS-1:0]     join_accept;
   logic [WALKS-1:0]     join_staged;
   logic [WALKS-1:0]     member;
@@ -175,7 +176,9 @@ module ptw_slice_batch
   assign any_open = (join_open != '0);
   assign any_accept = (join_accept != '0);
   assign any_staged = (join_staged != '0);
-  assign join_head = encode(join_open);
+  // Name one head only: after two close flushes a line can have two open heads with the same old bit
+  assign join_first = join_open & ~below(join_open);
+  assign join_head = encode(join_first);
 
   // Join an open read, join the line being accepted, add a word to the staged line, or become a head
   assign decide_join = request_valid && any_open;
