@@ -301,13 +301,13 @@ Resets
      - Requirement on you
    * - ``core_rst_n``
      - Asynchronous. ``miss_ready`` and ``l2_rsp_ready`` fall at once.
-     - At the second ``core_clk`` edge after the pin rises
+     - At the second rising edge of ``core_clk`` after the pin rises
      - ``core_clk`` must run while it is asserted, because every other flop
        has a synchronous reset. The neighbouring L2 block and the L1 TLBs
        must be reset with it.
    * - ``ring_rst_n``
      - Asynchronous
-     - At the second ``ring_clk`` edge after the pin rises
+     - At the second rising edge of ``ring_clk`` after the pin rises
      - ``ring_clk`` must run while it is asserted.
 
 You bring the block up in this order, which the testbench uses:
@@ -521,7 +521,8 @@ of the final netlists of the top second pass (48 chains, 29,171 flops).
      - 0
      - 1
      - Bypasses both reset synchronizers, so the reset pins reach the flops
-       directly and act at the next edge of each clock.
+       directly and act at the next rising edge of each clock (one
+       ``core_clk`` edge later inside the slices).
    * - ``scan_en``
      - 0
      - 1

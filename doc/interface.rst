@@ -360,8 +360,10 @@ the register's value after the write. A reserved packet with hop count 0 is
 forwarded unchanged, as a response is, so the host must never send one. The host keeps at most one request in flight on
 the ring, so a response never meets forwarded traffic.
 
-An access takes 18 ``ring_clk`` cycles at this node in ``func`` mode, from
-the request's header flit to the last flit of its response.
+The last flit of the response leaves 17 ``ring_clk`` cycles after the
+request's header flit arrives, in ``func`` mode. Each phase of the handshake
+is answered by the core domain within one ``ring_clk`` cycle, so the count
+does not depend on the phase between the two clocks.
 
 Registers
 ---------
@@ -555,11 +557,11 @@ the whole cycle less uncertainty. The slice's pins lie on its inner edge.
      - As at the top.
    * - ``scan_in``
      - in
-     - 8
+     - 9
      - Chain inputs (``SLICE_CHAINS``).
    * - ``scan_out``
      - out
-     - 8
+     - 9
      - Chain outputs.
    * - ``wake``
      - in
@@ -782,8 +784,9 @@ Where requests meet
 
 The table gives the outcome, or says that the order is free, wherever two
 requests can meet on one address or resource. A translation is correct when
-it matches the page tables as they stood at some time while its walk was in
-flight.
+every entry that it uses held that value at some time between its fill and the
+start of the last flush (FLUSH or ROOT write) that was done before its miss was
+accepted. Its levels may come from different times.
 
 .. list-table:: Outcomes
    :header-rows: 1
@@ -924,13 +927,13 @@ Resets
      - Applied whole in the core domain or dropped, never in part. Its
        response is lost, and the host times out and reads again.
 
-Each synchronizer releases its reset at the second edge of its clock after
-the reset input rises. ``l2_rsp_ready`` rises at that release edge, and from
-the first ``core_clk`` cycle after it the core side of the ring handshake can
-take a request. ``miss_ready`` stays low until ROOT has been written. It rises
-on every port at the edge that sets ``root_valid``, and a miss offered in the
-cycle after that edge transfers at the next edge. In the first ``ring_clk``
-cycle after release, the ring node takes a header flit.
+Each synchronizer releases its reset at the second rising edge of its clock
+after the reset input rises. ``l2_rsp_ready`` rises at that release edge, and
+from the first ``core_clk`` cycle after it the core side of the ring handshake
+can take a request. ``miss_ready`` stays low until ROOT has been written. It
+rises on every port at the edge that sets ``root_valid``, and a miss offered
+in the cycle after that edge transfers at the next edge. In the first
+``ring_clk`` cycle after release, the ring node takes a header flit.
 
 A FAULT read whose response is lost to a ring reset also loses its record,
 and the walk stays parked. You can recover it by writing a retry to RESUME
@@ -938,4 +941,6 @@ for every slice and walk. Walks that are not parked ignore it, and every
 parked walk walks again and, if it faults again, reports a new record.
 
 With ``test_mode`` at 1 the reset ports reach the flops without
-synchronizers, so a reset then takes effect at the next edge of each clock.
+synchronizers, so a reset then takes effect at the next rising edge of each
+clock. Each slice registers ``core_rst_n`` once more, so inside the slices it
+takes effect one ``core_clk`` edge later.

@@ -76,10 +76,11 @@ Step model
 
 The model contains one slice's walk states, pending lines, ready and staged
 bits, member records, staging register, line-buffer slots and their written
-words, and one set of the page walk cache with its valid, tag and LRU flops, its
-data word and the insert in flight. One rule is one clock cycle. In each cycle
-the environment may send a new walk and may return the line of any open head,
-and the walk in the check stage takes any outcome, next line and word.
+words, and one set of the page walk cache with its valid, tag and pseudo-LRU
+flops, its data word and the insert in flight. One rule is one clock cycle. In
+each cycle the environment may send a new walk and may return the line of any
+open head, and the walk in the check stage takes any outcome, next line and
+word.
 
 The pipeline has these stages:
 
@@ -97,7 +98,7 @@ The pipeline has these stages:
      - entry check, line compare, join, add or new head recorded, walk state
        written, insert read
    * - (next cycle)
-     - insert write of the merged word, tag, valid and LRU
+     - insert write of the merged word, tag, valid and pseudo-LRU
 
 .. list-table:: Step model sizes
    :header-rows: 1
@@ -258,11 +259,12 @@ The models make these choices where the walk rules leave one open:
   the cycle after its last needed word is written.
 * A line is accepted only with an empty staging register and a free slot at the
   start of the cycle. The line credit's delay is not modelled.
-* The page walk cache victim is the first invalid way, else the LRU way. With one
-  set, every access meets the insert in flight, so it takes the forwarded word
-  and no port stall is needed. The RTL does not forward. It queues inserts and
-  picks no lookup while one is queued, so no access reads the set before the
-  write lands, which gives every access the same contents as forwarding.
+* The page walk cache victim is the first invalid way, else the pseudo-LRU
+  way. With one set, every access meets the insert in flight, so it takes the
+  forwarded word and no port stall is needed. The RTL does not forward. It
+  queues inserts and picks no lookup while one is queued, so no access reads
+  the set before the write lands, which gives every access the same contents
+  as forwarding.
 * The slice sees a flush, a new walk and a resume in the order the top sent them.
   The host writes a second FLUSH only after the slices have seen the first,
   because ring writes are far slower than the slice's input registers.

@@ -445,8 +445,11 @@ write mask. It reads the tag word only in a cycle with no lookup read, writes
 it in the next cycle, and holds the arbiter in between, so no lookup meets the
 set between the read and the write. A valid bit that is still on its way to
 its flop is forwarded to the next access, so a second insert of the same tag
-finds the first. The insert picks an invalid way, or else the LRU way. It is
-dropped in these cases:
+finds the first. The insert picks an invalid way, or else the LRU way, and
+makes its way the most recently used. The replacement bit is read with the tag
+word, so a hit whose update has not yet been written does not count, and the
+insert can then replace the way that has just hit. It is dropped in these
+cases:
 
 * its tag already hits,
 * the insert register is busy,
@@ -498,8 +501,10 @@ lookup, and writes the victim way's tag and the merged data word in the next
 cycle. Each read-modify-write therefore owns the arrays for its read and its
 write, and no later access reaches the set before the write lands. This
 serialization takes the place of forwarding the merged word. The victim is the
-first invalid way, or else the pseudo-LRU way. An insert is dropped in these
-cases:
+first invalid way, or else the pseudo-LRU way. Each set keeps a three-bit
+tree pseudo-LRU, which every hit and insert points away from its way. When a
+hit's update and an insert's write reach one set in the same cycle, only the
+insert's update is made. An insert is dropped in these cases:
 
 * its tag already hits when it reads the set,
 * it finds the queue full,
@@ -641,7 +646,7 @@ the RTL follows them:
 * A staged walk clears its staged bit when its line-buffer read is issued.
 * The staging register writes the needed words lowest first.
 * A line is accepted only with an empty staging register and a free slot.
-* The walk-cache victim is the first invalid way, or else the LRU way.
+* The walk-cache victim is the first invalid way, or else the pseudo-LRU way.
 * A leaf fill that may come from before a flush is dropped, and the 8-cycle
   window after the pulse covers the path from the slice.
 

@@ -38,7 +38,7 @@ sign-off runs. The SRAM views are typical only, so paths through them are estima
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Throughput, every translation reading its own leaf line | at least 300 translations per kilocycle (0.4 a cycle at 48 walks) | 302.0 (seed 1; 302.9 and 301.4 at seeds 2 and 3) | bench `+test=full_load`, second phase ([stagger](runs/2026-12-21-throughput-stagger.rst)) |
+| Throughput, every translation reading its own leaf line | at least 300 translations per kilocycle (0.4 a cycle at 64 walks, scaled to the 48 built) | 302.0 (seed 1; 302.9 and 301.4 at seeds 2 and 3) | bench `+test=full_load`, second phase ([stagger](runs/2026-12-21-throughput-stagger.rst)) |
 | Round trip, uncontended, upper levels hitting | 640 cycles from miss acceptance to fill | 640, of which 27 are the walker's own | bench `+test=idle` |
 | Large-page leaf hit, uncontended | at most 6 cycles | 5 cycles from the acceptance edge to `fill_valid` (the bench's figure, 6, counts the acceptance cycle too) | bench `+test=idle` |
 | Die area | slice at most 14,532 um2, top at most 79,596 um2 | 14,531 and 79,596 | `signoff run`, goals |
