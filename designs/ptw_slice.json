@@ -66,7 +66,8 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=faults +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=two_heads +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_nw"

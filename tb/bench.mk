@@ -8,7 +8,7 @@ BENCH_SIM := $(sort $(wildcard sim/macros/*.sv)) sim/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_TB := model/ptw_ref_model.sv tb/ptw_tb_env.sv tb/ptw_tb_ports.sv tb/ptw_tb_l2.sv tb/ptw_tb_ring.sv \
 	tb/ptw_tb_pass.sv tb/ptw_tb.sv
 BENCH_RUNS := full_load:1 partial_load:2 idle:3 stream:4 batching:5 caches:6 flush:7 core_reset:8 \
-	ring_reset:9 faults:10 registers:11
+	ring_reset:9 faults:10 registers:11 two_heads:12
 
 .PHONY: bench bench-build
 

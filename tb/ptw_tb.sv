@@ -594,6 +594,7 @@ module ptw_tb;
       "ring_reset": test_ring_reset();
       "faults": test_faults();
       "registers": test_registers();
+      "two_heads": test_two_heads();
       default: report_error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
@@ -2153,6 +2154,148 @@ module ptw_tb;
       report_error($sformatf("walk taken after the flush shared the read of line %h from before it", line));
     end
   endtask
+
+  // Two flushes leave walks 1 and 2 of slice 3 as old open heads of one PT line, and old walk 3 then needs that line.
+  // Walk 0 waits on a held line of its own, so that the three walks take indices 1 to 3. Each miss must fill once with
+  // its own translation, and the flush must finish.
+  task automatic test_two_heads();
+    localparam int SLICE = 3;
+    localparam int DECIDE_CYCLES = 60;
+    localparam int FILL_CYCLES = 400;
+    logic [35:0] vpns [3] = '{36'ha48c7e4c8, 36'ha48c7e4c9, 36'ha48c7e4ca};
+    logic [35:0] holder;
+    logic [45:0] holder_line;
+    logic [45:0] line;
+    logic [45:0] pd_line;
+    logic [48:0] address;
+    page_memory memory;
+    int line_start;
+    int pd_start;
+    int version;
+    int waited;
+    build_tables(2, 0);
+    memory = reference.live();
+    void'(tables.map_region(memory, root, {vpns[0][35:9], 9'd0}, 1, PERM_ALL));
+    reference.restart(root);
+    foreach (vpns[k]) begin
+      if (slice_of(vpns[k]) != 2'(SLICE)) begin
+        report_error($sformatf("vpn %h steers to slice %0d, expected %0d", vpns[k], slice_of(vpns[k]), SLICE));
+      end
+    end
+    line = leaf_line_at(vpns[0]);
+    address = tables.entry_address(memory, root, 1, vpns[0], PERM_ALL);
+    pd_line = address[48:3];
+    holder = steer(small_regions[0] + 36'(random_below(512)), SLICE);
+    holder_line = leaf_line(0, holder);
+    bring_up();
+    u_pass.mode = 2;
+    u_l2.latency = L2_FAST;
+
+    // Switch the page walk cache off, so that every walk reads all four levels
+    write_register(REG_CONTROL, 64'd1, 64'd1, '1);
+    board.clear_port_statistics();
+
+    // Hold walk 0 on a line of its own
+    progress($sformatf("walk 0 of slice %0d held on line %h", SLICE, holder_line));
+    u_l2.hold(holder_line);
+    board.push(0, holder);
+    wait_reads(holder_line, 1, "held walk");
+    expect_walk(holder_line, SLICE, 0);
+
+    // Start the first head of the shared line, then flush
+    progress($sformatf("vpn %h heads a held read of line %h", vpns[0], line));
+    u_l2.hold(line);
+    line_start = u_l2.reads_of(line);
+    board.push(1, vpns[0]);
+    wait_reads(line, line_start + 1, "first head");
+    expect_walk(line, SLICE, 1);
+    flush(1'b0);
+
+    // Start the second head, which cannot join the old read
+    progress($sformatf("vpn %h heads a second held read of line %h after the flush", vpns[1], line));
+    board.push(2, vpns[1]);
+    wait_reads(line, line_start + 2, "second head");
+    expect_walk(line, SLICE, 2);
+
+    // Hold the third walk on its PD line, then flush again so that both heads and the walk are old
+    progress($sformatf("vpn %h held on PD line %h, then a second flush", vpns[2], pd_line));
+    u_l2.hold(pd_line);
+    pd_start = u_l2.reads_of(pd_line);
+    board.push(3, vpns[2]);
+    wait_reads(pd_line, pd_start + 1, "third walk");
+    expect_walk(pd_line, SLICE, 3);
+    version = reference.current_version();
+    flush(1'b0);
+
+    // Return the PD line, and let the third walk join an open read of the shared line
+    wait_cycles(L2_FAST);
+    u_l2.release_line(pd_line);
+    waited = 0;
+    while (u_l2.returned_at(pd_line) < 0 && waited < FILL_CYCLES) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    wait_cycles(DECIDE_CYCLES);
+    if (u_l2.reads_of(line) - line_start != 2) begin
+      report_error($sformatf("line %h read %0d times before its return, expected 2 with the third walk joined", line,
+                             u_l2.reads_of(line) - line_start));
+    end
+
+    // Return both reads of the shared line, and require each of the three walks to fill once
+    progress($sformatf("returning both reads of line %h", line));
+    u_l2.release_line(line);
+    waited = 0;
+    while (board.outstanding[1] + board.outstanding[2] + board.outstanding[3] != 0 && waited < FILL_CYCLES) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (board.outstanding[1 + k] != 0) begin
+        report_error($sformatf("vpn %h on walk %0d has no fill %0d cycles after line %h was returned", vpns[k],
+                               k + 1, FILL_CYCLES, line));
+      end
+    end
+    progress($sformatf("%0d of 3 walks on line %h filled within %0d cycles", board.port_fills[1] +
+                       board.port_fills[2] + board.port_fills[3], line, waited));
+
+    // Release walk 0, and require the flush to finish with every miss filled once
+    u_l2.release_line(holder_line);
+    u_ports.drain(FILL_CYCLES, "walks on the shared line and the held walk");
+    wait_flush(version);
+    wait_cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      if (board.port_fills[p] != 1) begin
+        report_error($sformatf("port %0d got %0d fills, expected 1", p, board.port_fills[p]));
+      end
+    end
+    if (u_l2.reads_of(line) - line_start != 2) begin
+      report_error($sformatf("line %h read %0d times, expected 2", line, u_l2.reads_of(line) - line_start));
+    end
+    u_l2.latency = L2_LATENCY;
+  endtask
+
+  // Wait until the L2 has taken a number of reads of a line
+  task automatic wait_reads(input logic [45:0] line, input int count, input string what);
+    int waited;
+    waited = 0;
+    while (u_l2.reads_of(line) < count && waited < 3000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    if (u_l2.reads_of(line) < count) begin
+      report_error($sformatf("%s: line %h read %0d times, expected %0d", what, line, u_l2.reads_of(line), count));
+    end
+  endtask
+
+  // Check the slice and walk of the last read of a line
+  function automatic void expect_walk(logic [45:0] line, int slice, int walk);
+    logic [7:0] id;
+    id = u_l2.seen_id[line];
+    if (id != {2'(slice), 6'(walk)}) begin
+      report_error($sformatf("line %h read by slice %0d walk %0d, expected slice %0d walk %0d", line, id[7:6],
+                             id[5:0], slice, walk));
+    end
+  endfunction
 
   // Core reset alone in mid-traffic, three times
   task automatic test_core_reset();
