@@ -44,7 +44,7 @@ The outline was fixed at the RTL freeze from the planned 54% utilization. Utiliz
 included, fill and decap not), buffers and macros over the core area. On the first routed slice, taps, scan flops,
 the clock tree and repair buffers added a quarter to the synthesized cell area, so the core area is
 (1.25 x cell area + macro area) / 0.54. The height is the column's, and the width follows from the area on the
-0.216 um site grid. The figures below are those of the routed slice of :doc:`/runs/2026-12-20-slice-54`.
+0.216 um site grid, capped so that the die stays within its 14,532 um2 limit. The figures below are those of the routed slice of :doc:`/runs/2026-12-20-slice-54`.
 
 .. list-table::
    :header-rows: 1

@@ -139,11 +139,16 @@ proc balance_port_clocks {} {
     if {abs($arrival - $mean) <= 40} {
       continue
     }
+    # Walk back three buffers, and on along a chain of single-load buffers, such as the tree's balance chain
+    # above the registers that core_clk clocks straight
     set buffers {}
     set net [get_nets -of_objects [get_pins $name/CLK]]
-    while {[llength $net] == 1 && [llength $buffers] < 3} {
+    while {[llength $net] == 1 && [llength $buffers] < 32} {
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} {
+        break
+      }
+      if {[llength $buffers] >= 3 && [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
         break
       }
       lappend buffers [$driver instance]

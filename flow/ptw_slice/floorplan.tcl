@@ -19,6 +19,13 @@ foreach inst $column {
 set margin 2.16
 set core_height $column_height
 set core_width [expr {ceil($core_area / $core_height / 0.216) * 0.216}]
+
+# Cap the width at the die-area limit of 14,532 um2
+# A few more synthesized cells widen the core by a site column or two, and the limit is fixed, so the core is then a
+# little denser than planned instead.
+set die_budget 14532.0
+set budget_width [expr {floor(($die_budget / ($core_height + 2 * $margin) - 2 * $margin) / 0.216) * 0.216}]
+set core_width [expr {min($core_width, $budget_width)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "slice: die %.3f x %.3f um" $die_width $die_height]
