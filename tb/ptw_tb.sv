@@ -2155,79 +2155,141 @@ module ptw_tb;
     end
   endtask
 
-  // Two flushes leave walks 1 and 2 of slice 3 as old open heads of one PT line, and old walk 3 then needs that line.
-  // Walk 0 waits on a held line of its own, so that the three walks take indices 1 to 3. Each miss must fill once with
-  // its own translation, and the flush must finish.
+  // Two flushes leave two walks of slice 3 as old open heads of one PT line, and an old joiner then needs that line.
+  // The first round puts the heads on walks 1 and 2 and the joiner on walk 3, so the head indices OR to the joiner's
+  // own. The second puts them on walks 11 and 13 with a filler on walk 12 and the joiner on walk 14, so the head
+  // indices OR to walk 15, which heads nothing. Each round uses a 2 MB region of its own.
   task automatic test_two_heads();
     localparam int SLICE = 3;
-    localparam int DECIDE_CYCLES = 60;
-    localparam int FILL_CYCLES = 400;
-    logic [35:0] vpns [3] = '{36'ha48c7e4c8, 36'ha48c7e4c9, 36'ha48c7e4ca};
-    logic [35:0] holder;
-    logic [45:0] holder_line;
-    logic [45:0] line;
-    logic [45:0] pd_line;
-    logic [48:0] address;
+    localparam int LOW_HOLDERS = 11;
+    logic [35:0] first_vpns [3] = '{36'ha48c7e4c8, 36'ha48c7e4c9, 36'ha48c7e4ca};
+    logic [35:0] second_vpns [3] = '{36'h5bd69c76b, 36'h5bd69c76d, 36'h5bd69c76e};
+    logic [35:0] holders [$];
+    logic [35:0] fillers [$];
     page_memory memory;
-    int line_start;
-    int pd_start;
-    int version;
-    int waited;
     build_tables(2, 0);
     memory = reference.live();
-    void'(tables.map_region(memory, root, {vpns[0][35:9], 9'd0}, 1, PERM_ALL));
+    void'(tables.map_region(memory, root, {first_vpns[0][35:9], 9'd0}, 1, PERM_ALL));
+    holders.push_back(steer(small_regions[0] + 36'(random_below(512)), SLICE));
+    void'(tables.map_region(memory, root, {second_vpns[0][35:9], 9'd0}, 1, PERM_ALL));
     reference.restart(root);
-    foreach (vpns[k]) begin
-      if (slice_of(vpns[k]) != 2'(SLICE)) begin
-        report_error($sformatf("vpn %h steers to slice %0d, expected %0d", vpns[k], slice_of(vpns[k]), SLICE));
-      end
-    end
-    line = leaf_line_at(vpns[0]);
-    address = tables.entry_address(memory, root, 1, vpns[0], PERM_ALL);
-    pd_line = address[48:3];
-    holder = steer(small_regions[0] + 36'(random_below(512)), SLICE);
-    holder_line = leaf_line(0, holder);
     bring_up();
     u_pass.mode = 2;
     u_l2.latency = L2_FAST;
 
     // Switch the page walk cache off, so that every walk reads all four levels
     write_register(REG_CONTROL, 64'd1, 64'd1, '1);
+
+    // Run heads on walks 1 and 2, joiner on walk 3
+    two_heads_round(first_vpns, holders, fillers, 0);
+
+    // Skip the second round while a first-round miss has no fill, since its walk would shift every index
+    if (board.unfilled() != 0) begin
+      progress("second round skipped, since a walk of the first round is still live");
+    end else begin
+      // Run heads on walks 11 and 13, filler on walk 12, joiner on walk 14
+      holders.delete();
+      for (int k = 0; k < LOW_HOLDERS; k++) begin
+        holders.push_back(steer(small_regions[1] + 36'(32 * k + random_below(8)), SLICE));
+      end
+      fillers.push_back(steer(small_regions[1] + 36'(32 * LOW_HOLDERS + random_below(8)), SLICE));
+      two_heads_round(second_vpns, holders, fillers, 4);
+    end
+    u_l2.latency = L2_LATENCY;
+  endtask
+
+  // One round of two old heads and an old joiner in slice 3. The holders take the lowest walks and the fillers the
+  // walks between the heads, each on a held leaf line of its own. Holders use a port of their own, the three walks on
+  // the shared line the next three ports, and the fillers the port after those.
+  task automatic two_heads_round(input logic [35:0] vpns [3], input logic [35:0] holders [$],
+                                 input logic [35:0] fillers [$], input int port);
+    localparam int SLICE = 3;
+    localparam int DECIDE_CYCLES = 60;
+    localparam int FILL_CYCLES = 400;
+    logic [45:0] holder_lines [$];
+    logic [45:0] filler_lines [$];
+    logic [45:0] line;
+    logic [45:0] pd_line;
+    logic [48:0] address;
+    int expected_fills [16];
+    int first_head;
+    int second_head;
+    int joiner;
+    int line_start;
+    int pd_start;
+    int version;
+    int waited;
+    first_head = holders.size();
+    second_head = first_head + fillers.size() + 1;
+    joiner = second_head + 1;
+    foreach (vpns[k]) begin
+      if (slice_of(vpns[k]) != 2'(SLICE)) begin
+        report_error($sformatf("vpn %h steers to slice %0d, expected %0d", vpns[k], slice_of(vpns[k]), SLICE));
+      end
+    end
+    line = leaf_line_at(vpns[0]);
+    address = tables.entry_address(reference.live(), root, 1, vpns[0], PERM_ALL);
+    pd_line = address[48:3];
+    foreach (holders[k]) begin
+      holder_lines.push_back(leaf_line_at(holders[k]));
+    end
+    foreach (fillers[k]) begin
+      filler_lines.push_back(leaf_line_at(fillers[k]));
+    end
     board.clear_port_statistics();
 
-    // Hold walk 0 on a line of its own
-    progress($sformatf("walk 0 of slice %0d held on line %h", SLICE, holder_line));
-    u_l2.hold(holder_line);
-    board.push(0, holder);
-    wait_reads(holder_line, 1, "held walk");
-    expect_walk(holder_line, SLICE, 0);
+    // Hold the walks below the first head on lines of their own
+    if (holders.size() == 1) begin
+      progress($sformatf("walk 0 of slice %0d held on line %h", SLICE, holder_lines[0]));
+    end else begin
+      progress($sformatf("walks 0 to %0d of slice %0d held on lines of their own", first_head - 1, SLICE));
+    end
+    foreach (holders[k]) begin
+      u_l2.hold(holder_lines[k]);
+      board.push(port, holders[k]);
+    end
+    foreach (holders[k]) begin
+      wait_reads(holder_lines[k], 1, "held walk");
+      expect_walk(holder_lines[k], SLICE, k);
+    end
 
-    // Start the first head of the shared line, then flush
-    progress($sformatf("vpn %h heads a held read of line %h", vpns[0], line));
+    // Start the first head of the shared line
+    progress($sformatf("vpn %h heads a held read of line %h on walk %0d", vpns[0], line, first_head));
     u_l2.hold(line);
     line_start = u_l2.reads_of(line);
-    board.push(1, vpns[0]);
+    board.push(port + 1, vpns[0]);
     wait_reads(line, line_start + 1, "first head");
-    expect_walk(line, SLICE, 1);
+    expect_walk(line, SLICE, first_head);
+
+    // Hold the fillers above the first head, then flush
+    foreach (fillers[k]) begin
+      progress($sformatf("filler vpn %h held on line %h on walk %0d", fillers[k], filler_lines[k],
+                         first_head + 1 + k));
+      u_l2.hold(filler_lines[k]);
+      board.push(port + 4, fillers[k]);
+      wait_reads(filler_lines[k], 1, "filler");
+      expect_walk(filler_lines[k], SLICE, first_head + 1 + k);
+    end
     flush(1'b0);
 
     // Start the second head, which cannot join the old read
-    progress($sformatf("vpn %h heads a second held read of line %h after the flush", vpns[1], line));
-    board.push(2, vpns[1]);
+    progress($sformatf("vpn %h heads a second held read of line %h on walk %0d after the flush", vpns[1], line,
+                       second_head));
+    board.push(port + 2, vpns[1]);
     wait_reads(line, line_start + 2, "second head");
-    expect_walk(line, SLICE, 2);
+    expect_walk(line, SLICE, second_head);
 
-    // Hold the third walk on its PD line, then flush again so that both heads and the walk are old
-    progress($sformatf("vpn %h held on PD line %h, then a second flush", vpns[2], pd_line));
+    // Hold the joiner on its PD line, then flush again so that both heads and the joiner are old
+    progress($sformatf("vpn %h held on PD line %h on walk %0d, then a second flush", vpns[2], pd_line, joiner));
     u_l2.hold(pd_line);
     pd_start = u_l2.reads_of(pd_line);
-    board.push(3, vpns[2]);
-    wait_reads(pd_line, pd_start + 1, "third walk");
-    expect_walk(pd_line, SLICE, 3);
+    board.push(port + 3, vpns[2]);
+    wait_reads(pd_line, pd_start + 1, "joiner");
+    expect_walk(pd_line, SLICE, joiner);
     version = reference.current_version();
     flush(1'b0);
 
-    // Return the PD line, and let the third walk join an open read of the shared line
+    // Return the PD line, and let the joiner join an open read of the shared line
     wait_cycles(L2_FAST);
     u_l2.release_line(pd_line);
     waited = 0;
@@ -2237,41 +2299,52 @@ module ptw_tb;
     end
     wait_cycles(DECIDE_CYCLES);
     if (u_l2.reads_of(line) - line_start != 2) begin
-      report_error($sformatf("line %h read %0d times before its return, expected 2 with the third walk joined", line,
+      report_error($sformatf("line %h read %0d times before its return, expected 2 with the joiner joined", line,
                              u_l2.reads_of(line) - line_start));
     end
 
-    // Return both reads of the shared line, and require each of the three walks to fill once
+    // Return both reads of the shared line, and require each of its three walks to fill once
     progress($sformatf("returning both reads of line %h", line));
     u_l2.release_line(line);
     waited = 0;
-    while (board.outstanding[1] + board.outstanding[2] + board.outstanding[3] != 0 && waited < FILL_CYCLES) begin
+    while (board.outstanding[port + 1] + board.outstanding[port + 2] + board.outstanding[port + 3] != 0 &&
+           waited < FILL_CYCLES) begin
       wait_cycles(1);
       waited = waited + 1;
     end
     for (int k = 0; k < 3; k++) begin
-      if (board.outstanding[1 + k] != 0) begin
+      if (board.outstanding[port + 1 + k] != 0) begin
         report_error($sformatf("vpn %h on walk %0d has no fill %0d cycles after line %h was returned", vpns[k],
-                               k + 1, FILL_CYCLES, line));
+                               (k == 0) ? first_head : second_head + k - 1, FILL_CYCLES, line));
       end
     end
-    progress($sformatf("%0d of 3 walks on line %h filled within %0d cycles", board.port_fills[1] +
-                       board.port_fills[2] + board.port_fills[3], line, waited));
+    progress($sformatf("%0d of 3 walks on line %h filled within %0d cycles", board.port_fills[port + 1] +
+                       board.port_fills[port + 2] + board.port_fills[port + 3], line, waited));
 
-    // Release walk 0, and require the flush to finish with every miss filled once
-    u_l2.release_line(holder_line);
-    u_ports.drain(FILL_CYCLES, "walks on the shared line and the held walk");
+    // Release the holders and fillers, and require the flush to finish with every miss filled once
+    foreach (holder_lines[k]) begin
+      u_l2.release_line(holder_lines[k]);
+    end
+    foreach (filler_lines[k]) begin
+      u_l2.release_line(filler_lines[k]);
+    end
+    u_ports.drain(FILL_CYCLES, "walks on the shared line, the holders and the fillers");
     wait_flush(version);
     wait_cycles(100);
-    for (int p = 0; p < 4; p++) begin
-      if (board.port_fills[p] != 1) begin
-        report_error($sformatf("port %0d got %0d fills, expected 1", p, board.port_fills[p]));
+    expected_fills = '{default: 0};
+    expected_fills[port] = holders.size();
+    expected_fills[port + 1] = 1;
+    expected_fills[port + 2] = 1;
+    expected_fills[port + 3] = 1;
+    expected_fills[port + 4] = fillers.size();
+    for (int p = 0; p < 16; p++) begin
+      if (board.port_fills[p] != expected_fills[p]) begin
+        report_error($sformatf("port %0d got %0d fills, expected %0d", p, board.port_fills[p], expected_fills[p]));
       end
     end
     if (u_l2.reads_of(line) - line_start != 2) begin
       report_error($sformatf("line %h read %0d times, expected 2", line, u_l2.reads_of(line) - line_start));
     end
-    u_l2.latency = L2_LATENCY;
   endtask
 
   // Wait until the L2 has taken a number of reads of a line
