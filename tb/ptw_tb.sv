@@ -2723,11 +2723,14 @@ module ptw_tb;
     park_every_walk(0);
   endtask
 
-  // Park every walk of one slice, flush while they wait to report and again once all are reported, and then resume
-  // each walk in a random order, so that every walk index takes a resume meant for it and no other
+  // Park every walk of one slice, lowest index first, each after it has held a flush alone among parked walks. Flush
+  // while they wait to report and again once all are reported, and then resume each walk in a random order, so that
+  // every walk index takes a resume meant for it and no other.
   task automatic park_every_walk(input int slice);
     page_memory memory;
+    logic [35:0] region;
     logic [35:0] vpns [WALKS];
+    logic [45:0] pml4_line;
     logic [1:0] slices [$];
     logic [5:0] walks [$];
     int ports [$];
@@ -2735,20 +2738,29 @@ module ptw_tb;
     int found;
     int reported [WALKS];
     int order [WALKS];
-    int waited;
-    progress($sformatf("every walk of slice %0d parked", slice));
+    int reads;
+    progress($sformatf("every walk of slice %0d parked, one at a time", slice));
     board.set_limits(16);
     u_l2.latency = L2_FAST;
 
-    // Send one miss a walk under the PML4 entry that is not present
-    for (int i = 0; i < WALKS; i++) begin
-      vpns[i] = steer(vpn_of(5, i, random_below(512), random_below(512)), slice);
-      board.push(i % 16, vpns[i]);
-    end
-    waited = 0;
-    while (board.pending() != 0 && waited < 2000) begin
-      wait_cycles(1);
-      waited = waited + 1;
+    // Map a region of 4 KB pages that no other traffic walks
+    memory = reference.live();
+    region = vpn_of(1, 2, 101, 0);
+    void'(tables.map_region(memory, root, region, 1, PERM_ALL));
+
+    // Flush behind each walk in turn, then park it under the PML4 entry that is not present. Walks are allocated
+    // lowest index first, so each miss lands on the walk after the parked ones.
+    for (int w = 0; w < WALKS; w++) begin
+      flush_behind_walk(slice, w, steer(region + 36'(32 * (w % 16) + w / 16), slice));
+      vpns[w] = steer(vpn_of(5, w, random_below(512), random_below(512)), slice);
+      pml4_line = {root, vpns[w][35:30]};
+      reads = u_l2.reads_of(pml4_line);
+      board.push(w % 16, vpns[w]);
+      wait_reads(pml4_line, reads + 1, $sformatf("walk %0d parking", w));
+      expect_walk(pml4_line, slice, w);
+      if (w % 16 == 15) begin
+        progress($sformatf("walks 0 to %0d of slice %0d parked, each after holding a flush alone", w, slice));
+      end
     end
     wait_cycles(300);
     progress($sformatf("slice %0d holds %0d misses, which wait to report", slice, board.slice_outstanding[slice]));
@@ -2810,6 +2822,43 @@ module ptw_tb;
     u_ports.drain(4000, "resumes to every walk");
     u_l2.latency = L2_LATENCY;
     check_register(REG_FAULT, 64'd0, "fault record after every walk was resumed");
+  endtask
+
+  // Run one walk on a held leaf line while a flush starts, with the walks below it parked and those above it free.
+  // FLUSH must read pending while the line is held, and done once the walk's fill has left.
+  task automatic flush_behind_walk(input int slice, input int walk, input logic [35:0] vpn);
+    logic [45:0] line;
+    logic [63:0] data;
+    int reads;
+    longint total;
+    int version;
+    int waited;
+
+    // Send the miss on a held line and wait for the first read of its walk
+    line = leaf_line_at(vpn);
+    reads = u_l2.reads_of(line);
+    total = u_l2.reads_total;
+    u_l2.hold(line);
+    board.push(walk % 16, vpn);
+    waited = 0;
+    while (u_l2.reads_total == total && waited < 2000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+
+    // Flush while the walk waits for its line
+    version = reference.current_version();
+    flush(1'b0);
+    read_register(REG_FLUSH, data);
+    if (!data[0]) begin
+      report_error($sformatf("FLUSH reads done while walk %0d of slice %0d waits for its line", walk, slice));
+    end
+    wait_reads(line, reads + 1, $sformatf("walk %0d behind a flush", walk));
+    expect_walk(line, slice, walk);
+
+    // Return the line and wait for flush done
+    u_l2.release_line(line);
+    wait_flush(version);
   endtask
 
   // Register values, ring forwarding, and the CONTROL switches
