@@ -743,3 +743,45 @@ Cases found later
        port wire named by its check. The clean build's sign-off reads
        SIGNOFF PASS at the top (hold +4.2 ps at FF).
      - the ``slack`` and ``routing`` checks of the top's sign-off run
+   * - L25
+     - After two flushes close together, one PT line could have two open
+       heads with the old bit set, one allocated before each flush. A walk
+       that needed the line matched both, and the batch's OR encoder
+       recorded the OR of their indices as its head: with heads 1 and 2 the
+       walk named itself (walk 3) and never filled, so the flush never
+       finished; with other indices it took another walk's line.
+     - serious
+     - Fixed in the batch: the join takes the first matching head before
+       it encodes (twelfth pass, :doc:`/runs/2026-12-24-twelfth-pass`). The
+       other OR encoders and OR multiplexers of both levels take first-set
+       masks or cache hits whose inserts drop a tag that is present.
+     - the bench's ``two_heads`` run, which fails on the RTL before the fix
+   * - L26
+     - The slices' timing views leave out on-chip variation, because
+       ``write_timing_model`` ignores ``set_timing_derate``: the SS view
+       read the same arcs with and without the derates. On the twelfth
+       pass's slice, the view gives ``core_rst_n`` 39.3 ps more setup slack
+       at SS than the netlist with its parasitics and the derates (9.9 ps
+       more than the netlist without derates), and 14.7 ps more hold slack,
+       so the top's repair and sign-off judge the paths into the slices as
+       better than they are. ``make flat-timing``
+       read -14.7 ps at SS on the top's reset path into ``u_slice_se`` on
+       the eleventh pass, where each level's own sign-off passed.
+     - serious
+     - Open. The views need their arcs corrected pin by pin from the
+       netlist timed with the derates, or the top must meet the slices'
+       own port budgets. Listed in ``signoff/pending`` while
+       ``make flat-timing`` fails.
+     - ``make flat-timing``
+   * - L27
+     - The slice's die was sized from the synthesized cell area, so the
+       batch fix's few more cells widened it by two site columns, to
+       14,586 um2 against the 14,532 um2 limit. The tree builder's balance
+       chain above the two registers that ``core_clk`` clocks straight left
+       them 65.0 ps after the port registers' mean at SS, and the ECO's
+       port-clock balance walked back three buffers only.
+     - serious
+     - Fixed in the slice's floorplan, which caps the width at the limit,
+       and in the ECO, which goes on along single-load buffers (twelfth
+       pass).
+     - the ``goals`` and ``clocks`` checks of the slice's sign-off run

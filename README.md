@@ -10,31 +10,28 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-Both levels read **SIGNOFF PASS** from the `signoff` command in the [eleventh pass](runs/2026-12-23-eleventh-pass.rst):
-`make signoff` in a clean clone at commit `bdaea7b` (the clone was first built at `17b1f77`, and the second
-invocation ran the top's ECO, finish, stream, both sign-off runs and the scripts again). The routed ECO now routes
-its nets with every other net held, checks them as regular wires, and routes again with any held net that a marker
-names (case L24). That `make signoff` still **failed** on one project script: `make flat-timing` reads setup
--14.7 ps at SS across the slices' boundary, on the reset path from `u_core_reset.stage2_reg` into `u_slice_se`,
-where each level's own sign-off passes; its cause is open. Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth pass's databases, and `make handoff`
-wrote both levels' hand-off sets from them. The RTL is
-frozen at commit `87dfb1d`, with two changes since: commit `fe6222a` lets the miss ports' 32 status flops run
-ungated, and commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function
-to the arbiter they replace (`make check-arbiter-equiv`).
+The twelfth pass ([record](runs/2026-12-24-twelfth-pass.rst)) mends the batch's join after two close flushes
+(case L25) and builds both levels again from an empty build folder. The slice reads **SIGNOFF PASS** from the
+`signoff` command on the layout of commit `8d2490d`, run at commit `89fd48b` (setup +16.2 ps, hold +3.9 ps). The top
+is being rebuilt on that slice, and has no sign-off verdict from this pass yet; its figures below are the eighth
+pass's, on the slice before the fix. The eleventh pass's top read SIGNOFF PASS on that earlier slice, and its
+`make flat-timing` failed at SS (-14.7 ps on the reset path into `u_slice_se`): the slices' timing views leave out
+on-chip variation (case L26). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth
+pass's databases, and `make handoff` wrote both levels' hand-off sets from them. The RTL was frozen at commit
+`87dfb1d`, with four changes since: commit `fe6222a` lets the miss ports' 32 status flops run ungated, commits
+`76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function to the arbiter they
+replace (`make check-arbiter-equiv`), and commit `7bc1a1e` makes a joining walk name one head.
 
 ![Routed top](doc/images/ptw_top_routed.png)
 
 ## Targets and results
 
-The table below is the eighth pass's, from which release 1.0 was cut. The eleventh pass's sign-off at `bdaea7b`
-reads, at the top: setup +10.5 ps (SS), hold +4.2 ps (FF), 225.8 mW, 980,490 um of wire, 0 router violations, DRC,
-LVS, IR, grid and clocks passing; the slice's figures are unchanged (setup +15.8 ps, hold +7.2 ps).
-
-The figures come from the eighth pass, at SS, TT and FF with sign-off's own extraction: one `make signoff` in an
-empty build folder, started at commit `9401513`, whose top ECO was run again at commit `e31ca89` (every earlier
-stage's stamp unchanged), and the project's scripts run on it. The slice's figures equal those of its earlier
-sign-off runs. The SRAM views are typical only, so paths through them are estimates. The recorded figures are in
-[runs/signoff.csv](runs/signoff.csv).
+The slice's rows come from the twelfth pass's sign-off run at `89fd48b`; the top's rows, and the rows that
+judge both levels together, are still the eighth pass's, at SS, TT and FF with sign-off's own extraction (one
+`make signoff` in an empty build folder started at commit `9401513`, whose top ECO was run again at `e31ca89`), on
+the slice before the batch fix. The eleventh pass's top, on that same slice, read at sign-off: setup +10.5 ps (SS),
+hold +4.2 ps (FF), 225.8 mW, 980,490 um of wire. The SRAM views are typical only, so paths through them are
+estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -42,15 +39,15 @@ sign-off runs. The SRAM views are typical only, so paths through them are estima
 | Round trip, uncontended, upper levels hitting | 640 cycles from miss acceptance to fill | 640, of which 27 are the walker's own | bench `+test=idle` |
 | Large-page leaf hit, uncontended | at most 6 cycles | 5 cycles from the acceptance edge to `fill_valid` (the bench's figure, 6, counts the acceptance cycle too) | bench `+test=idle` |
 | Die area | slice at most 14,532 um2, top at most 79,596 um2 | 14,531 and 79,596 | `signoff run`, goals |
-| Cells per slice | about 24,000 (estimate) | 25,533 at synthesis | `signoff run`, slice |
-| Slice setup and hold slack | not negative, every mode and corner | setup +15.8 ps, hold +7.2 ps | `signoff run`, slice |
+| Cells per slice | about 24,000 (estimate) | 25,882 at synthesis | `signoff run`, slice |
+| Slice setup and hold slack | not negative, every mode and corner | setup +16.2 ps, hold +3.9 ps | `signoff run`, slice |
 | Slice routing, DRC and LVS | clean | 0 router violations, DRC and LVS pass | `signoff run`, slice |
-| Slice clock slew and port-register skew | at most 60 ps; 5% of the period | 51.2 ps; 53.4 ps | `signoff run`, slice |
+| Slice clock slew and port-register skew | at most 60 ps; 5% of the period | 53.0 ps; 35.6 ps | `signoff run`, slice |
 | Slice IR drop | at most 0.6% | 0.499% on VDD, 0.476% on VSS | `signoff run`, slice |
 | Slice data slew | at most 320 ps | passes | `signoff run`, slice |
-| Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.8 mW | `signoff run` |
+| Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.8 mW (eighth pass) | `signoff run` |
 | Scan chains | near 600 flops, one clock each | slice 9 chains, 5,556 flops; 48 chains and 29,175 flops with the top, every shift simulation passes | `make check-scan-slice`, `check-scan-top` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 16, top 26 and 20; the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 16 (twelfth pass), top 26 and 20 (eighth pass); the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run`, mutants |
 | Top global route | no overflow | 29 congested gcells after the first route, 142 after the final slew route; detailed routing cleared them (0 violations after 31 passes) | global route and route stages ([eighth pass](runs/2026-12-22-eighth-pass.rst)) |
 | Top setup and hold slack | not negative, every mode and corner | setup +7.4 ps (SS), +114.5 ps (TT), +173.8 ps (FF); hold +15.6 ps (SS), +15.7 ps (TT), +11.4 ps (FF) | `signoff run`, top |
 | Top routing, DRC, LVS and crossings | clean | 0 router violations; DRC, LVS and crossings pass | `signoff run`, top |
@@ -112,17 +109,22 @@ Closed:
   on M6 and M7, and the ninth pass's sign-off reads no pin over the limit (case L22,
   [ninth pass](runs/2026-12-22-ninth-pass.rst)).
 
+- The batch's join after two close flushes (case L25): a joining walk names one head, and the bench's `two_heads`
+  run fails on the RTL before the fix. The slice is signed off with it ([twelfth pass](runs/2026-12-24-twelfth-pass.rst)).
+
 Open:
-- `make flat-timing` fails at SS: setup -14.7 ps across the slices' boundary on the reset path from
-  `u_core_reset.stage2_reg` to `u_slice_se/_46199_` ([eleventh pass](runs/2026-12-23-eleventh-pass.rst)).
-- No single `make signoff` invocation at one commit has passed, and the top's `--release` run, the hand-off set and
-  a release from the signed-off databases are not made.
+- The top on the twelfth pass's slice: its build, sign-off, hand-off views and integration figures.
+- `make flat-timing` fails at SS on the eleventh pass (setup -14.7 ps on the reset path from
+  `u_core_reset.stage2_reg` into `u_slice_se`). The slices' timing views leave out on-chip variation, because
+  `write_timing_model` ignores the derates: the view gives the slice's `core_rst_n` 39.3 ps more setup slack than
+  the netlist does (case L26). The views are not corrected yet. The row stands in [signoff/pending](signoff/pending).
 - The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
   ([release notes](doc/release.rst)).
 
-No sign-off check fails at either level, so [signoff/pending](signoff/pending) is empty.
+No check of the `signoff` command fails at either level; the one row in [signoff/pending](signoff/pending) is the
+project's own, for `make flat-timing`.
 
 ## Release 1.0
 
@@ -157,7 +159,7 @@ global route took 1,994 s and its detailed route 3,435 s. That run failed only o
 
 | Target | What it does |
 |---|---|
-| `make -f tb/bench.mk bench` | builds the testbench in Verilator and runs its eleven runs |
+| `make -f tb/bench.mk bench` | builds the testbench in Verilator and runs its twelve runs |
 | `make model` | runs the two Murphi protocol models (outside CI) |
 | `make gds-slice`, `gds-top` | a level's flow from synthesis to GDS, one stage a session |
 | `make abstract-slice` | abstract LEF, one timing view a corner and the registers' mean clock arrival |
