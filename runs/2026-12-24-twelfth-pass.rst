@@ -49,7 +49,8 @@ to w-1, which is parked but still waiting to report, is not reached by this step
 Slice
 -----
 
-The slice was built from an empty build folder. Its first sign-off run, on the layout built at ``7bc1a1e``, failed on two groups:
+The slice was built from an empty build folder. Its first sign-off run, on the layout built at ``7bc1a1e``, failed
+on two groups:
 
 .. code-block:: text
 
@@ -74,7 +75,8 @@ the ECO:
    eco: before, setup -50.0 ps, hold 6.0 ps, 0 slew and capacitance violations
    eco: 279 cells swapped to SLVT, setup 16.2 ps
    eco: 194 hold path drivers slowed, setup 16.2 ps, hold 3.9 ps
-   eco: 847 port registers, mean clock arrival core_clk 373.2 ps, 14 clock buffers sped up and 0 slowed, widest 39.8 ps from its mean
+   eco: 847 port registers, mean clock arrival core_clk 373.2 ps, 14 clock buffers sped up and 0 slowed,
+        widest 39.8 ps from its mean
 
 Its sign-off at ``89fd48b`` (``signoff run signoff/ptw_slice.toml -j 7``, 19 minutes):
 

@@ -262,6 +262,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 142 congested gcells after the final slew route
      - 0 router violations; DRC and LVS pass
      - 6,808 um2 cells
+   * - :doc:`2026-12-24-twelfth-pass`, slice with the batch fix (``8d2490d``, empty build folder)
+     - signed off: SIGNOFF PASS at ``89fd48b``
+     - +16.2 (sign-off, SS)
+     - 0.0
+     - +3.9 (sign-off)
+     - not read
+     - 0 router violations; DRC and LVS pass
+     - 4,664 um2 cells
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -293,6 +301,8 @@ Synthesis and function runs are recorded apart from the placement table:
   reroute from the guides, and cut blockages beside the blocks' edges for the marker.
 - :doc:`2026-12-23-eleventh-pass`: the routed ECO routes its nets with every other net held, checks them as regular
   wires, and the clean build's ``make signoff``.
+- :doc:`2026-12-24-twelfth-pass`: the batch's join after two close flushes, the slice's die cap and port-clock
+  balance, the views that leave out the derates, and both levels built again.
 - :doc:`2026-12-22-eighth-pass`: delay cells sized by the shortfall, built from an empty build folder; setup met
   at sign-off, hold closed by delay cells at the input buffers, and the slew of port wires that run along the
   channel on M2.

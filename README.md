@@ -59,15 +59,16 @@ estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 
 The power targets come from the power runs of both levels (`make power-runs-slice`, `power-runs-top`), the enable
-simulations and the report (`make power-enables-top`, `power-report-top`) on the eighth pass's databases, run by its `make signoff`;
-standard-cell power only, at TT.
+simulations and the report (`make power-enables-top`, `power-report-top`), standard-cell power only, at TT. The
+slice's column is the twelfth pass's (`make power-slice`); the top and block columns are the eighth pass's, run by
+its `make signoff`.
 
 | Target | Bound | Slice | Top | Block |
 |---|---|---|---|---|
-| Idle against full load | at most 15% | 3.4% (0.235 of 6.88 mW) | 12.5% (2.68 of 21.42 mW) | 7.4% (3.62 of 48.96 mW) |
+| Idle against full load | at most 15% | 3.6% (0.249 of 6.89 mW) | 12.5% (2.68 of 21.42 mW) | 7.4% (3.62 of 48.96 mW) |
 | Partial load against full load | at most 40% | block figure only | 14.7% | 22.4%, idle slices estimated |
 | Flops behind clock gates | at least 90% a level | 99.96% (5,554 of 5,556) | 90.90% (6,322 of 6,955) | |
-| SLVT cells | at most 32% | 0.99% | 3.15% (1,441 of 45,684) | |
+| SLVT cells | at most 32% | 0.96% (293 of 30,449) | 3.15% (1,441 of 45,684) | |
 | SRAM enables in idle cycles | none | 0, and 0 in idle slices under partial load | 0 | |
 
 ![Slice IR drop, VDD](doc/images/ptw_slice_ir_VDD.png)
