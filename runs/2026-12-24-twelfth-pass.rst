@@ -138,4 +138,12 @@ stage ended at setup -1.9 ps and hold +6.7 ps on the placement's estimate. The g
 with setup -149.1 ps and hold -79.9 ps on the guides. The route stage took back 109 delay cells from failing setup
 endpoints (setup -104.8 ps, hold -10.4 ps on the guides). Detailed routing converged more slowly than on the
 eleventh pass: 44,258 violations after the first pass, 1,556 after the eighth and 122 after the seventeenth, where
-the eleventh pass stood at 12.
+the eleventh pass stood at 12. It stood at 21 after the 35th pass, when this record was written.
+
+What was not done
+-----------------
+
+- The top on this slice has no sign-off run yet, so ``make flat-timing``, the clock report, the top's scripts, the
+  hand-off set and the integration figures were not run on this pass.
+- The slices' timing views are not corrected for on-chip variation (case L26).
+- ``make ci`` passed in a clean clone at ``9878c55`` with an empty ``HOME`` (``.ci/run``, 721 s).
