@@ -138,7 +138,11 @@ stage ended at setup -1.9 ps and hold +6.7 ps on the placement's estimate. The g
 with setup -149.1 ps and hold -79.9 ps on the guides. The route stage took back 109 delay cells from failing setup
 endpoints (setup -104.8 ps, hold -10.4 ps on the guides). Detailed routing converged more slowly than on the
 eleventh pass: 44,258 violations after the first pass, 1,556 after the eighth and 122 after the seventeenth, where
-the eleventh pass stood at 12. It stood at 21 after the 35th pass, when this record was written.
+the eleventh pass stood at 12. From the 40th pass on it stayed at 13, and each pass took longer (the 45th was still
+at 30% after ten minutes). The run was stopped there, about 4 hours 25 minutes after it started, because it was no
+longer converging and the session had no time left for the ECO and sign-off; no routed database was written. The
+next top run starts again from this pass's global route, and the stage's markers have to be read to find why the
+last 13 do not clear.
 
 What was not done
 -----------------
