@@ -95,13 +95,19 @@ if {[info exists route_hold_takeback] && $route_hold_takeback} {
 # Add the cut spacing that the level's tracks need beyond the technology file's
 add_cut_spacing
 
-# Route in detail
-detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
+# Route in detail, up to the level's last pass
+# The router's default is 64 passes. On the top's twelfth pass the markers fell to 13 by the 39th pass and stayed
+# there, while each later pass took longer (the 43rd took 46 minutes); the routed ECO routes the nets that the last
+# markers name among the held wires, which cleared the ninth pass's marker that 60 passes had kept.
+set route_passes [expr {$design eq "ptw_top" ? 40 : 64}]
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1 \
+  -droute_end_iter $route_passes
 
 # Repair antennas that the wires break, and route the diodes
 for {set round 0} {$round < 3 && [check_antennas -report_file $report_dir/route_antennas.txt]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1 \
+    -droute_end_iter $route_passes
 }
 check_antennas -report_file $report_dir/route_antennas.txt
 global_connect
