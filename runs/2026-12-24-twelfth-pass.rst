@@ -144,10 +144,52 @@ longer converging and the session had no time left for the ECO and sign-off; no 
 next top run starts again from this pass's global route, and the stage's markers have to be read to find why the
 last 13 do not clear.
 
+Top, routed again
+-----------------
+
+The route stage now ends the top at the router's iteration 40 (commit ``a17fa50``) and leaves its last markers to
+the routed ECO, whose held route takes up the nets that they name. Run from the saved global route at 8 threads, the
+draw repeated the stopped run's pass for pass (44,258 violations after the first pass, 232 after the 14th, 79 after
+the 21st, 16 after the 36th) and ended at 13 after 41 passes (the router's iterations 0 to 40), in 9,471 s; the
+antenna check found no violation. The 13 markers (six M3 spacing, four M2, two M4 and one M6 short) all lie in one
+patch of 4.6 x 11.6 um, from (163.5, 90.2) to (168.1, 101.8) um, on four bits of the slices' line-return bus
+(``line_data[105]``, ``[374]``, ``[424]``, ``[435]``), six nets of the global route's hold delay cells, a leaf net
+of the return clock branch and seven other signal nets, several against the VDD and VSS rails.
+
+The ECO on that ``8_route.odb``:
+
+.. code-block:: text
+
+   eco: before, setup -158.1 ps, hold -70.5 ps, 0 slew and capacitance violations
+   eco: 2038 nets named apart from cells, setup -158.1 ps, hold -10.6 ps
+   eco: 1089 cells swapped to SLVT, setup -22.3 ps
+   eco: 46 hold path drivers slowed, setup -22.3 ps, hold -10.6 ps
+   eco: 3340 port registers, mean clock arrival core_clk 598.9, ring_clk 158.3 ps, 20 clock buffers sped up and
+        1 slowed, widest 41.6 ps from its mean
+   eco_route: before, slow, setup -22.3 ps (6, total -59.9), hold 5.5 ps (0, total 0.0)
+   eco_route: before, typical, setup 138.5 ps (0, total 0.0), hold -1.7 ps (1, total -1.7)
+   eco_route: before, fast, setup 208.5 ps (0, total 0.0), hold -9.1 ps (5, total -25.7)
+   eco_route: 11 input ports delayed for hold
+   eco_route: 11 cells added, 0 resized or moved, 22 nets to route
+   eco_route: 13 routing markers in build/ptw_top/reports/route_drc.rpt, 18 more nets to route
+   eco_route: 1 more nets without wires to route: miss_vpn[258]
+
+``miss_vpn[258]`` was left 0.5 ps short of the hold margin, because setup allowed no delay cell. The six setup
+endpoints still under 0 ps at SS after the swaps were not read in this session. The held route of the 41 nets did
+not converge: 588 violations after its first pass, 75 at best, and 235 after its 53rd pass, with short, spacing
+and end-of-line markers on M2 to M7. The session had no time left for the rest of the stage, and the top has no
+``final.odb``, GDS or sign-off verdict from this pass. The swapped design, ``9_eco_swap.odb``, and the routed
+``8_route.odb`` are on the working build only.
+
+The held route moves none of the other wires, so it cannot clear markers that come from crowding in the patch.
+The patch's congestion on the global route's map and its cells were not read in this session; they decide the
+next step (room in the patch before the top is routed again, or a route of the patch with its neighbours free).
+
 What was not done
 -----------------
 
-- The top on this slice has no sign-off run yet, so ``make flat-timing``, the clock report, the top's scripts, the
-  hand-off set and the integration figures were not run on this pass.
+- The top on this slice has no sign-off run: its routed ECO did not converge on the route stage's 13 markers,
+  so ``make flat-timing``, the clock report, the top's scripts, the hand-off set and the integration figures were
+  not run on this pass. The six setup endpoints at -22.3 ps (SS) after the ECO's swaps were not read.
 - The slices' timing views are not corrected for on-chip variation (case L26).
 - ``make ci`` passed in a clean clone at ``9878c55`` with an empty ``HOME`` (``.ci/run``, 721 s).

@@ -270,6 +270,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - not read
      - 0 router violations; DRC and LVS pass
      - 4,664 um2 cells
+   * - :doc:`2026-12-24-twelfth-pass`, top on that slice (``a17fa50``, working build)
+     - routed ECO stopped: its held route of 41 nets did not converge; no sign-off
+     - -22.3 (ECO after swaps, SS)
+     - -59.9
+     - -9.1 (ECO, FF)
+     - 127 congested gcells after the final route
+     - 13 router markers after 41 passes, in one 4.6 x 11.6 um patch
+     - not read
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -302,7 +310,8 @@ Synthesis and function runs are recorded apart from the placement table:
 - :doc:`2026-12-23-eleventh-pass`: the routed ECO routes its nets with every other net held, checks them as regular
   wires, and the clean build's ``make signoff``.
 - :doc:`2026-12-24-twelfth-pass`: the batch's join after two close flushes, the slice's die cap and port-clock
-  balance, the views that leave out the derates, and both levels built again.
+  balance, the views that leave out the derates, both levels built again, and the top's route and ECO stopped at
+  13 markers in one patch.
 - :doc:`2026-12-22-eighth-pass`: delay cells sized by the shortfall, built from an empty build folder; setup met
   at sign-off, hold closed by delay cells at the input buffers, and the slew of port wires that run along the
   channel on M2.

@@ -96,9 +96,9 @@ if {[info exists route_hold_takeback] && $route_hold_takeback} {
 add_cut_spacing
 
 # Route in detail, up to the level's last pass
-# The router's default is 64 passes. On the top's twelfth pass the markers fell to 13 by the 39th pass and stayed
-# there, while each later pass took longer (the 43rd took 46 minutes); the routed ECO routes the nets that the last
-# markers name among the held wires, which cleared the ninth pass's marker that 60 passes had kept.
+# The router's default is 64 passes. On the top's twelfth pass the markers fell to 13 in the router's iteration 39
+# and stayed there, while each later pass took longer (iteration 43 took 46 minutes); the routed ECO routes the nets
+# that the last markers name among the held wires, which cleared the ninth pass's marker that 60 passes had kept.
 set route_passes [expr {$design eq "ptw_top" ? 40 : 64}]
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1 \
   -droute_end_iter $route_passes

@@ -13,8 +13,9 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 The twelfth pass ([record](runs/2026-12-24-twelfth-pass.rst)) mends the batch's join after two close flushes
 (case L25) and builds both levels again from an empty build folder. The slice reads **SIGNOFF PASS** from the
 `signoff` command on the layout of commit `8d2490d`, run at commit `89fd48b` (setup +16.2 ps, hold +3.9 ps). The top
-was built again on that slice up to detailed routing, which was stopped at 13 violations after 45 passes, so it has
-no sign-off verdict from this pass; its figures below are the eighth pass's, on the slice before the fix. The eleventh pass's top read SIGNOFF PASS on that earlier slice, and its
+was built again on that slice and routed in detail to 13 router markers in one 4.6 x 11.6 um patch, which the
+routed ECO's held route did not clear, so it has no sign-off verdict from this pass; its figures below are the
+eighth pass's, on the slice before the fix. The eleventh pass's top read SIGNOFF PASS on that earlier slice, and its
 `make flat-timing` failed at SS (-14.7 ps on the reset path into `u_slice_se`): the slices' timing views leave out
 on-chip variation (case L26). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth
 pass's databases, and `make handoff` wrote both levels' hand-off sets from them. The RTL was frozen at commit
@@ -114,8 +115,10 @@ Closed:
   run fails on the RTL before the fix. The slice is signed off with it ([twelfth pass](runs/2026-12-24-twelfth-pass.rst)).
 
 Open:
-- The top on the twelfth pass's slice: its detailed route did not converge (13 violations from the 40th pass on,
-  stopped), so its sign-off, hand-off views and integration figures are not made.
+- The top on the twelfth pass's slice: its detailed route ends at 13 markers in one patch of the spine, (163.5,
+  90.2) to (168.1, 101.8) um, and the routed ECO's held route of the 41 nets did not converge on them; after the
+  ECO's swaps six setup endpoints stay under 0 ps at SS (-22.3 ps). Its sign-off, hand-off views and integration
+  figures are not made, and the integration notes still give the earlier passes' figures.
 - `make flat-timing` fails at SS on the eleventh pass (setup -14.7 ps on the reset path from
   `u_core_reset.stage2_reg` into `u_slice_se`). The slices' timing views leave out on-chip variation, because
   `write_timing_model` ignores the derates: the view gives the slice's `core_rst_n` 39.3 ps more setup slack than
