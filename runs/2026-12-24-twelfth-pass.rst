@@ -174,12 +174,16 @@ The ECO on that ``8_route.odb``:
    eco_route: 13 routing markers in build/ptw_top/reports/route_drc.rpt, 18 more nets to route
    eco_route: 1 more nets without wires to route: miss_vpn[258]
 
-``miss_vpn[258]`` was left 0.5 ps short of the hold margin, because setup allowed no delay cell. The six setup
-endpoints still under 0 ps at SS after the swaps were not read in this session. The held route of the 41 nets did
-not converge: 588 violations after its first pass, 75 at best, and 235 after its 53rd pass, with short, spacing
-and end-of-line markers on M2 to M7. The session had no time left for the rest of the stage, and the top has no
-``final.odb``, GDS or sign-off verdict from this pass. The swapped design, ``9_eco_swap.odb``, and the routed
-``8_route.odb`` are on the working build only.
+``miss_vpn[258]`` was left 0.5 ps short of the hold margin, because setup allowed no delay cell. A timer session on
+the swapped design and its extraction at SS (``9_eco_swap.odb``, the level's SDC) read seven setup endpoints under 0
+ps. Four are clock-gate enables: the leaf cache's hit FIFO entries 3 and 1 (-22.3 and -14.8 ps) and entries 1 and 0
+of ``g_queue[3].u_done``'s FIFO (-8.8 and -8.0 ps); the other three are registers at -5.9, -0.2 and -0.1 ps. On the
+worst path every data cell is already SLVT, and the gate takes its clock at 376.2 ps while the launching register
+``_33702_`` takes it at 606.9 ps, 230.7 ps earlier. The held route of the 41 nets did not converge: 588 violations
+after its first pass, 75 at best, and 235 after its 53rd pass, with short, spacing and end-of-line markers on M2 to
+M7. The session had no time left for the rest of the stage, and the top has no ``final.odb``, GDS or sign-off
+verdict from this pass. The swapped design, ``9_eco_swap.odb``, and the routed ``8_route.odb`` are on the working
+build only.
 
 The held route moves none of the other wires, so it cannot clear markers that come from crowding in the patch.
 The patch's congestion on the global route's map and its cells were not read in this session; they decide the
@@ -190,6 +194,7 @@ What was not done
 
 - The top on this slice has no sign-off run: its routed ECO did not converge on the route stage's 13 markers,
   so ``make flat-timing``, the clock report, the top's scripts, the hand-off set and the integration figures were
-  not run on this pass. The six setup endpoints at -22.3 ps (SS) after the ECO's swaps were not read.
+  not run on this pass. The clock-gate enables that miss setup after the ECO's swaps have no fix yet.
 - The slices' timing views are not corrected for on-chip variation (case L26).
-- ``make ci`` passed in a clean clone at ``9878c55`` with an empty ``HOME`` (``.ci/run``, 721 s).
+- ``make ci`` passed in a clean clone at ``9878c55`` with an empty ``HOME`` (``.ci/run``, 721 s), and again at
+  ``a17fa50`` (704 s).

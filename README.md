@@ -117,7 +117,8 @@ Closed:
 Open:
 - The top on the twelfth pass's slice: its detailed route ends at 13 markers in one patch of the spine, (163.5,
   90.2) to (168.1, 101.8) um, and the routed ECO's held route of the 41 nets did not converge on them; after the
-  ECO's swaps six setup endpoints stay under 0 ps at SS (-22.3 ps). Its sign-off, hand-off views and integration
+  ECO's swaps setup misses at SS on clock-gate enables whose gates take the clock 231 ps before the launching
+  register (worst -22.3 ps, the leaf cache's hit FIFO). Its sign-off, hand-off views and integration
   figures are not made, and the integration notes still give the earlier passes' figures.
 - `make flat-timing` fails at SS on the eleventh pass (setup -14.7 ps on the reset path from
   `u_core_reset.stage2_reg` into `u_slice_se`). The slices' timing views leave out on-chip variation, because
