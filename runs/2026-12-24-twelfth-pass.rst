@@ -186,8 +186,11 @@ verdict from this pass. The swapped design, ``9_eco_swap.odb``, and the routed `
 build only.
 
 The held route moves none of the other wires, so it cannot clear markers that come from crowding in the patch.
-The patch's congestion on the global route's map and its cells were not read in this session; they decide the
-next step (room in the patch before the top is routed again, or a route of the patch with its neighbours free).
+Nine of the 127 congested gcells in the final global route's report (``global_route_congestion_final.rpt``) lie in
+it, in one column at x = 164.7 to 165.9 um from y = 89.5 to 99.2 um, each over its horizontal capacity by one or two
+tracks; the largest groups elsewhere are around (180, 130) um (25 gcells) and (120, 140) um (22). The patch's cells
+were not read in this session; they decide the next step (room in the patch before the top is routed again, or a
+route of the patch with its neighbours free).
 
 What was not done
 -----------------
