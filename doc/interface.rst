@@ -784,9 +784,9 @@ Where requests meet
 
 The table gives the outcome, or says that the order is free, wherever two
 requests can meet on one address or resource. A translation is correct when
-every entry that it uses held that value at some time between its fill and the
-start of the last flush (FLUSH or ROOT write) that was done before its miss was
-accepted. Its levels may come from different times.
+every entry that it uses held that value at some time between the start of the
+last flush (FLUSH or ROOT write) that was done before the fill and the fill.
+Its levels may come from different times.
 
 .. list-table:: Outcomes
    :header-rows: 1
