@@ -51,6 +51,98 @@ proc swap_setup_paths {{clock_cells 1} {margin 0}} {
   puts [format "eco: %d cells swapped to SLVT, setup %.1f ps" $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 
+# Hold at the moment: the worst slack and the number of endpoints under margin ps
+proc hold_figure {margin} {
+  list [sta::worst_slack_cmd min] \
+    [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]]
+}
+
+# Swap one cell for a trial and keep it only if the endpoint's setup slack and the worst setup slack gain and hold
+# keeps its figure; return whether it was kept
+proc try_swap {name master endpoint hold_margin} {
+  set inst [get_cells $name]
+  set old_master [get_property $inst ref_name]
+  set library_cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$library_cell eq ""} {
+    return 0
+  }
+  set slack [get_property [get_pins $endpoint] slack_max]
+  set worst [sta::worst_slack_cmd max]
+  lassign [hold_figure $hold_margin] hold hold_count
+  replace_cell $inst $library_cell
+  lassign [hold_figure $hold_margin] new_hold new_hold_count
+  if {[get_property [get_pins $endpoint] slack_max] > $slack && [sta::worst_slack_cmd max] >= $worst &&
+      $new_hold >= $hold - 0.05e-12 && $new_hold_count <= $hold_count} {
+    dict set ::eco_changes $name $master
+    return 1
+  }
+  replace_cell $inst [lindex [get_lib_cells */$old_master] 0]
+  return 0
+}
+
+# Swap the clock gates whose enable comes within margin ps of missing setup to SLVT, where hold keeps its figure
+# A gate's enable is checked at the gate's clock pin, which the tree builder puts early by the delay of the gated
+# branch below it, while the enable's logic launches at the full latency. The SLVT gate keeps the footprint and pins
+# and takes a shorter setup time; its gated branch takes the clock a little earlier.
+proc swap_clock_gates {margin hold_margin} {
+  set gates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set inst [[$path_end pin] instance]
+    if {$inst ne "" && [regexp {^(ICG.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> base]} {
+      dict set gates [get_full_name $inst] [list ${base}SL [get_full_name [$path_end pin]]]
+    }
+  }
+  set kept 0
+  dict for {name gate} $gates {
+    incr kept [try_swap $name {*}$gate $hold_margin]
+  }
+  puts [format "eco: %d of %d clock gates swapped to SLVT, setup %.1f ps, hold %.1f ps" $kept [dict size $gates] \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# Slow the capture clock of the worst endpoint under margin ps of setup slack by one threshold flavour, on the five
+# cells of its clock path nearest the register, one cell at a time, while each swap gains and hold keeps its figure
+# Swaps of the launch side are done by swap_setup_paths, and every data cell of what is left is already SLVT. A
+# cell near the register moves few other registers, so the cells are tried from the register up.
+proc delay_capture_clocks {margin hold_margin} {
+  set slower {SL L L R}
+  set kept 0
+  set tried {}
+  for {set round 0} {$round < 20} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -slack_max $margin] 0]
+    if {$path_end eq ""} {
+      break
+    }
+    set endpoint [get_full_name [$path_end pin]]
+    set cells {}
+    foreach pin [[$path_end target_clk_path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "" && [get_property $pin direction] eq "output" && [llength $cells] < 5} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    set gained 0
+    foreach name $cells {
+      if {[dict exists $tried $name] ||
+          ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property [get_cells $name] ref_name] -> base flavour]} {
+        continue
+      }
+      dict set tried $name 1
+      if {[try_swap $name ${base}[dict get $slower $flavour] $endpoint $hold_margin]} {
+        incr kept
+        set gained 1
+        break
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  puts [format "eco: %d capture clock cells slowed, setup %.1f ps, hold %.1f ps" $kept \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 # Slow the drivers of hold paths within 15 ps of failing by one threshold flavour, where setup keeps 50 ps
 # Sign-off extracts its own parasitics and also checks the typical corner, where such paths failed by up to 7 ps.
 proc slow_hold_drivers {} {

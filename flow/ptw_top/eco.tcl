@@ -24,6 +24,15 @@ puts [format "eco: %d nets named apart from cells, setup %.1f ps, hold %.1f ps" 
 # between this extraction and sign-off's.
 swap_setup_paths 0 15
 
+# Swap the clock gates whose enables come near missing setup to SLVT, then slow the capture clocks of what is left
+# On the twelfth pass the swaps above left setup at -22.3 ps (SS), on the enables of the leaf cache's hit FIFO gates
+# and the done FIFOs' entry gates: the gates took the clock 230.7 ps before the launching register, every cell of
+# the enable logic was SLVT, and the RVT gate's setup time was 68.0 ps. On that design the gate swaps left -5.9 ps on
+# a leaf read register clocked through the read gate, and two leaf buffers of the read clock slowed to RVT left
+# +1.9 ps, hold unchanged.
+swap_clock_gates 15 10
+delay_capture_clocks 15 10
+
 # Slow the drivers of near-failing hold paths
 slow_hold_drivers
 
