@@ -159,7 +159,8 @@ build/%/global_route.stamp: build/%/6_cts.odb flow/stages/global_route.tcl flow/
 build/%/7_global_route.odb: build/%/global_route.stamp
 	$(call flow_stage,global_route)
 
-build/%/route.stamp: build/%/7_global_route.odb flow/stages/route.tcl flow/%/setup.tcl $(FLOW_LIB) FORCE
+build/%/route.stamp: build/%/7_global_route.odb flow/stages/route.tcl flow/%/setup.tcl flow/lib/supply.tcl $(FLOW_LIB) \
+  FORCE
 	$(flow_stamp)
 
 build/%/8_route.odb: build/%/route.stamp
@@ -179,7 +180,7 @@ build/%/9_eco.odb: build/%/eco.stamp
 FLOW_ECO_ROUTE ?= $(TOP)/9_eco.odb
 
 $(FLOW_ECO_ROUTE:%/9_eco.odb=%/eco.stamp): build/%/eco.stamp: flow/stages/eco_extract.tcl flow/stages/eco_route.tcl flow/lib/eco_route.tcl \
-  flow/stages/held_route.tcl flow/lib/held_route.tcl flow/%/eco_route.tcl
+  flow/stages/held_route.tcl flow/lib/held_route.tcl flow/lib/supply.tcl flow/%/eco_route.tcl
 
 $(FLOW_ECO_ROUTE): build/%/9_eco.odb: build/%/eco.stamp
 	$(call flow_stage,eco)

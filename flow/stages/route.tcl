@@ -95,6 +95,17 @@ if {[info exists route_hold_takeback] && $route_hold_takeback} {
 # Add the cut spacing that the level's tracks need beyond the technology file's
 add_cut_spacing
 
+# Take the supply nets' via stacks from M2 to M5 out within one strap pitch (2.16 um) of each gcell that the final
+# global route left congested, on the top
+# On the top's twelfth pass the route stage's last 13 markers lay in one 4.6 x 11.6 um patch of the spine, eight of
+# them between signal wires and the M3 and M4 landings of such stacks, and nine of the final global route's 127
+# congested gcells ran through the patch. On that global route the trim takes out 644 stacks.
+if {$design eq "ptw_top"} {
+  source flow/lib/supply.tcl
+  set stacks [trim_supply_stacks [report_boxes $report_dir/global_route_congestion_final.rpt] 2.16]
+  puts "route: $stacks supply via stacks taken out round the final global route's congested gcells"
+}
+
 # Route in detail, up to the level's last pass
 # The router's default is 64 passes. On the top's twelfth pass the markers fell to 13 in the router's iteration 39
 # and stayed there, while each later pass took longer (iteration 43 took 46 minutes); the routed ECO routes the nets
