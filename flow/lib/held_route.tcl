@@ -343,17 +343,21 @@ proc route_held_nets {nets dir drc_report log_prefix} {
 }
 
 # Check the given nets' wires in the session's design with the router's rule check, each in a box 1 um round its
-# wire, write the markers to the report file and return them as {type layer xMin yMin xMax yMax nets}, the box in
+# wire, and the more boxes given (in database units) grown by 1 um, write the markers to the report file and return them as {type layer xMin yMin xMax yMax nets}, the box in
 # database units
 # The scratch route reads the held wires as special shapes, and the router does not judge every rule against those:
 # on the eleventh pass a delay cell's net routed there without a marker, and sign-off read a corner spacing marker
 # on M3 between its pin's via and a held port wire's line end. Here every wire is a regular wire, as sign-off reads
 # it. The check runs in a scratch session of its own (the step "check" of flow/stages/held_route.tcl), because the
 # router keeps the design that it read at its first check and judges later wires on it.
-proc check_held_wires {nets dir report_file log} {
+proc check_held_wires {nets dir report_file log {more_boxes {}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set boxes {}
+  foreach box $more_boxes {
+    lassign $box x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $units}] [expr {$y1 - $units}] [expr {$x2 + $units}] [expr {$y2 + $units}]]
+  }
   dict for {name net} $nets {
     if {[$net getWire] eq "NULL"} {
       continue

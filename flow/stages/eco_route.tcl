@@ -4,6 +4,7 @@ source flow/lib/views.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
 source flow/lib/held_route.tcl
+source flow/lib/supply.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/eco_route.tcl
 set build_dir [level_build_dir $design]
@@ -165,9 +166,32 @@ set marker_nets {}
 set stream [open $report_dir/route_drc.rpt]
 set markers [read $stream]
 close $stream
+# A marker between a signal wire and a supply net's via stack from M2 to M5 is mended by taking the stack out, and
+# the rule check of the held route judges its box again.
+set trimmed_boxes {}
+set trimmed_stacks 0
+set signal_markers {}
+set marker_boxes [report_boxes $report_dir/route_drc.rpt]
+set marker_texts [regexp -all -inline {violation type[^\n]*\n[^\n]*} $markers]
+if {[llength $marker_boxes] != [llength $marker_texts]} {
+  error "eco_route: [llength $marker_texts] markers in $report_dir/route_drc.rpt, with [llength $marker_boxes] boxes"
+}
+foreach box $marker_boxes marker $marker_texts {
+  set stacks 0
+  if {[regexp {net:VDD\M|net:VSS\M} $marker]} {
+    set stacks [trim_supply_stacks [list $box] 0.3]
+  }
+  if {$stacks > 0} {
+    lappend trimmed_boxes $box
+    incr trimmed_stacks $stacks
+  } else {
+    append signal_markers $marker "\n"
+  }
+}
+puts "eco_route: $trimmed_stacks supply via stacks taken out at [llength $trimmed_boxes] markers"
 # The ECO stage renames a net that shares its name with a cell to NAME_net (rename_nets_apart), so a marker's net
 # is looked up under both names: on the tenth pass the route stage's marker on spine_port3652 stopped this stage.
-foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+foreach {match name} [regexp -all -inline {net:(\S+)} $signal_markers] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [$block findNet ${name}_net]
@@ -223,7 +247,7 @@ if {[info exists eco_route_held] && $eco_route_held} {
       break
     }
     set checked [check_held_wires $nets $build_dir/held $report_dir/eco_route${attempt}_check.rpt \
-                   $build_dir/logs/eco_route${attempt}_held_${round}_check.log]
+                   $build_dir/logs/eco_route${attempt}_held_${round}_check.log $trimmed_boxes]
     step_done "rule check round $round"
     puts "eco_route: held route round $round, [llength $checked] markers in the rule check of the routed nets"
     set more {}
