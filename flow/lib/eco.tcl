@@ -57,8 +57,49 @@ proc hold_figure {margin} {
     [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]]
 }
 
+# The data inputs of the registers that a clock cell clocks, through buffers and gates
+proc clocked_data_pins {name} {
+  set pins {}
+  set cells [list $name]
+  while {[llength $cells]} {
+    set cells [lassign $cells cell]
+    foreach output [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set inst [$pin instance]
+        set master [get_property $inst ref_name]
+        if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+          lappend cells [get_full_name $inst]
+        } elseif {[regexp {^S?DF} $master]} {
+          foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] ne "CLK"} {
+              lappend pins $input
+            }
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# The least hold slack of the given pins, in ps
+proc least_hold {pins} {
+  set least 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set least [expr {min($least, $slack)}]
+    }
+  }
+  return $least
+}
+
 # Swap one cell for a trial and keep it only if the endpoint's setup slack and the worst setup slack gain and hold
 # keeps its figure; return whether it was kept
+# A clock cell's swap moves the registers that it clocks, so their data inputs must also keep hold at the margin, or
+# at their slack before the swap where that was less: on the thirteenth pass a leaf buffer of the leaf cache's read
+# clock, slowed to RVT, took a read register's hold at SS from under 10 ps to -8.9 ps while the worst hold, at a port
+# register, kept its figure.
 proc try_swap {name master endpoint hold_margin} {
   set inst [get_cells $name]
   set old_master [get_property $inst ref_name]
@@ -69,10 +110,13 @@ proc try_swap {name master endpoint hold_margin} {
   set slack [get_property [get_pins $endpoint] slack_max]
   set worst [sta::worst_slack_cmd max]
   lassign [hold_figure $hold_margin] hold hold_count
+  set clocked [expr {[drives_clock [sta::sta_to_db_inst $inst]] ? [clocked_data_pins $name] : {}}]
+  set least [least_hold $clocked]
   replace_cell $inst $library_cell
   lassign [hold_figure $hold_margin] new_hold new_hold_count
   if {[get_property [get_pins $endpoint] slack_max] > $slack && [sta::worst_slack_cmd max] >= $worst &&
-      $new_hold >= $hold - 0.05e-12 && $new_hold_count <= $hold_count} {
+      $new_hold >= $hold - 0.05e-12 && $new_hold_count <= $hold_count &&
+      [least_hold $clocked] >= min($least, $hold_margin) - 0.05} {
     dict set ::eco_changes $name $master
     return 1
   }
