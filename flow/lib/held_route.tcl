@@ -407,3 +407,31 @@ proc check_held_wires {nets dir report_file log {more_boxes {}}} {
   }
   return $markers
 }
+
+# Replace runs of a net's wire codes: each replacement is a pair of code lists, the run to find and the run to put in
+# its place. Every run must stand in the wire exactly once, and the wire may join no path to an earlier point, since
+# such a step names that point by its place in the list.
+proc patch_wire {net replacements} {
+  set ops [wire_ops $net]
+  if {[lsearch -regexp $ops {^(junction|short|vwire) }] >= 0} {
+    error "held_route: net [$net getName] joins paths to earlier points, which a patch would renumber"
+  }
+  foreach {old new} $replacements {
+    # Compare as lists, whatever the spacing of the level's file
+    set old [lmap op $old {list {*}$op}]
+    set new [lmap op $new {list {*}$op}]
+    set found {}
+    for {set index 0} {$index + [llength $old] <= [llength $ops]} {incr index} {
+      if {[lrange $ops $index [expr {$index + [llength $old] - 1}]] eq $old} {
+        lappend found $index
+      }
+    }
+    if {[llength $found] != 1} {
+      error "held_route: the run [list $old] stands [llength $found] times in the wire of net [$net getName]"
+    }
+    set index [lindex $found 0]
+    set ops [lreplace $ops $index [expr {$index + [llength $old] - 1}] {*}$new]
+  }
+  odb::dbWire_destroy [$net getWire]
+  encode_wire $net $ops
+}

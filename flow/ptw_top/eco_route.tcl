@@ -44,3 +44,26 @@ set eco_route_held 1
 
 # Rounds of the held route: a rule check of the routed nets that finds markers adds the held nets that they name
 set eco_route_held_rounds 3
+
+# Metal changes to the route stage's wires, by net, each a list of runs of wire codes and their replacements
+# (flow/lib/held_route.tcl, patch_wire); a marker whose nets are all patched is judged again by the held route's rule
+# check instead of being routed again
+# On the thirteenth pass the route stage left one V6 cut spacing marker on spine_port5003 at (11.28, 151.35) um, over
+# the north-west slice: the net ran west of x = 11.28 um on the M6 track at y = 151.384 um and east of it on the
+# track below, joined by a jog through M7 whose two V6 cuts stand 68 nm apart, where the rule deck asks 45 nm between
+# cuts and the cuts are 32 nm wide. Routed again among the held wires, the net kept one M6 short against
+# line_data[86] through 40 passes, and with line_data[86] routed too the router ended at 3 to 5 violations. No other
+# wire uses the lower track from x = 6.3 to 11.28 um, so the net's M5 riser at x = 6.3 um ends at the lower track,
+# its V5 cut moves there, and the net runs on that one track; the M7 jog and both V6 cuts go.
+set eco_route_metal_patches {
+  spine_port5003 {
+    {{path M5 ROUTED} {point 6300 150876} {point 6300 151384}}
+    {{path M5 ROUTED} {point 6300 150876} {point 6300 151316}}
+    {{path M7 ROUTED} {point 11280 151316} {point 11280 151384} {path M6 ROUTED} {point 6300 151384}
+      {point 11280 151384} {path M6 ROUTED} {point 11280 151316} {point 59856 151316}}
+    {{path M6 ROUTED} {point 6300 151316} {point 59856 151316}}
+    {{path M5 ROUTED} {point 6300 151384} {tech_via VIA56} {path M6 ROUTED} {point 11280 151384}
+      {tech_via VIA67} {path M6 ROUTED} {point 11280 151316} {tech_via VIA67}}
+    {{path M5 ROUTED} {point 6300 151316} {tech_via VIA56}}
+  }
+}

@@ -168,7 +168,7 @@ set markers [read $stream]
 close $stream
 # A marker between a signal wire and a supply net's via stack from M2 to M5 is mended by taking the stack out, and
 # the rule check of the held route judges its box again.
-set trimmed_boxes {}
+set mended_boxes {}
 set trimmed_stacks 0
 set signal_markers {}
 set marker_boxes [report_boxes $report_dir/route_drc.rpt]
@@ -176,19 +176,42 @@ set marker_texts [regexp -all -inline {violation type[^\n]*\n[^\n]*} $markers]
 if {[llength $marker_boxes] != [llength $marker_texts]} {
   error "eco_route: [llength $marker_texts] markers in $report_dir/route_drc.rpt, with [llength $marker_boxes] boxes"
 }
+# A marker whose nets the level's metal changes all patch is judged again in the same way.
+set patched {}
+if {[info exists eco_route_metal_patches]} {
+  dict for {name replacements} $eco_route_metal_patches {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet ${name}_net]
+    }
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name or ${name}_net to patch"
+    }
+    patch_wire $net $replacements
+    dict set patched $name 1
+    dict set patched [$net getName] 1
+  }
+  puts "eco_route: [dict size $eco_route_metal_patches] nets patched: [join [dict keys $eco_route_metal_patches] {, }]"
+}
 foreach box $marker_boxes marker $marker_texts {
+  set marker_nets_named [lmap {match name} [regexp -all -inline {net:(\S+)} $marker] {set name}]
+  if {[llength $marker_nets_named] > 0 &&
+      [llength [lmap name $marker_nets_named {if {[dict exists $patched $name]} continue; set name}]] == 0} {
+    lappend mended_boxes $box
+    continue
+  }
   set stacks 0
   if {[regexp {net:VDD\M|net:VSS\M} $marker]} {
     set stacks [trim_supply_stacks [list $box] 0.3]
   }
   if {$stacks > 0} {
-    lappend trimmed_boxes $box
+    lappend mended_boxes $box
     incr trimmed_stacks $stacks
   } else {
     append signal_markers $marker "\n"
   }
 }
-puts "eco_route: $trimmed_stacks supply via stacks taken out at [llength $trimmed_boxes] markers"
+puts "eco_route: $trimmed_stacks supply via stacks taken out, [llength $mended_boxes] markers mended in place"
 # The ECO stage renames a net that shares its name with a cell to NAME_net (rename_nets_apart), so a marker's net
 # is looked up under both names: on the tenth pass the route stage's marker on spine_port3652 stopped this stage.
 foreach {match name} [regexp -all -inline {net:(\S+)} $signal_markers] {
@@ -243,11 +266,30 @@ if {[info exists eco_route_held] && $eco_route_held} {
     set violations [route_held_nets $nets $build_dir/held $report_dir/eco_route${attempt}_drc.rpt \
                       $build_dir/logs/eco_route${attempt}_held_$round]
     step_done "held route round $round"
+    # Route again with the held nets that the router's own markers name
+    # On the thirteenth pass the route stage's V6 marker on spine_port5003 routed afresh to one M6 short against
+    # line_data[86], a held wire, which the router kept through its last 40 passes.
     if {$violations != 0} {
-      break
+      set stream [open $report_dir/eco_route${attempt}_drc.rpt]
+      set route_markers [read $stream]
+      close $stream
+      set more {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $route_markers] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+          dict set nets [$net getName] $net
+          lappend more [$net getName]
+        }
+      }
+      if {[llength $more] == 0 || $round == $eco_route_held_rounds} {
+        break
+      }
+      puts "eco_route: held route round $round left $violations violations, [llength $more] held nets named by its\
+        markers to route as well: [join $more {, }]"
+      continue
     }
     set checked [check_held_wires $nets $build_dir/held $report_dir/eco_route${attempt}_check.rpt \
-                   $build_dir/logs/eco_route${attempt}_held_${round}_check.log $trimmed_boxes]
+                   $build_dir/logs/eco_route${attempt}_held_${round}_check.log $mended_boxes]
     step_done "rule check round $round"
     puts "eco_route: held route round $round, [llength $checked] markers in the rule check of the routed nets"
     set more {}
