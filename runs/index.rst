@@ -278,6 +278,15 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 127 congested gcells after the final route
      - 13 router markers after 41 passes, in one 4.6 x 11.6 um patch
      - not read
+   * - :doc:`2026-12-24-thirteenth-pass`, top on that slice (``f5f0538``, working build)
+     - signed off: SIGNOFF PASS
+     - +4.4 (sign-off, SS)
+     - 0.0
+     - +7.2 (sign-off, FF)
+     - 127 congested gcells after the final route (the twelfth pass's global route)
+     - 1 router marker after 41 passes, mended by the routed ECO's metal change; 0 router violations; DRC and LVS
+       pass
+     - 6,802 um2 cells
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -309,6 +318,8 @@ Synthesis and function runs are recorded apart from the placement table:
   reroute from the guides, and cut blockages beside the blocks' edges for the marker.
 - :doc:`2026-12-23-eleventh-pass`: the routed ECO routes its nets with every other net held, checks them as regular
   wires, and the clean build's ``make signoff``.
+- :doc:`2026-12-24-thirteenth-pass`: the spine's supply stacks taken out round the congested gcells, the clock
+  gates' enables, a metal change for the last marker, and the top signed off on the twelfth pass's slice.
 - :doc:`2026-12-24-twelfth-pass`: the batch's join after two close flushes, the slice's die cap and port-clock
   balance, the views that leave out the derates, both levels built again, and the top's route and ECO stopped at
   13 markers in one patch.
