@@ -11,28 +11,27 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
 The twelfth pass ([record](runs/2026-12-24-twelfth-pass.rst)) mends the batch's join after two close flushes
-(case L25) and builds both levels again from an empty build folder. The slice reads **SIGNOFF PASS** from the
-`signoff` command on the layout of commit `8d2490d`, run at commit `89fd48b` (setup +16.2 ps, hold +3.9 ps). The top
-was built again on that slice and routed in detail to 13 router markers in one 4.6 x 11.6 um patch, which the
-routed ECO's held route did not clear, so it has no sign-off verdict from this pass; its figures below are the
-eighth pass's, on the slice before the fix. The eleventh pass's top read SIGNOFF PASS on that earlier slice, and its
-`make flat-timing` failed at SS (-14.7 ps on the reset path into `u_slice_se`): the slices' timing views leave out
-on-chip variation (case L26). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth
-pass's databases, and `make handoff` wrote both levels' hand-off sets from them. The RTL was frozen at commit
-`87dfb1d`, with four changes since: commit `fe6222a` lets the miss ports' 32 status flops run ungated, commits
-`76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in function to the arbiter they
-replace (`make check-arbiter-equiv`), and commit `7bc1a1e` makes a joining walk name one head.
+(case L25) and builds both levels again from an empty build folder; the thirteenth pass
+([record](runs/2026-12-24-thirteenth-pass.rst)) routes the top on that slice again. Both levels read
+**SIGNOFF PASS** from the `signoff` command: the slice on the layout of commit `8d2490d`, run at commit `89fd48b`
+(setup +16.2 ps, hold +3.9 ps), and the top on the layout built with the flow of commit `f5f0538`, run at that
+commit (setup +4.4 ps at SS, hold +7.2 ps at FF). `make flat-timing` passes on both runs' folders (setup +4.4 ps,
+hold +3.9 ps over the whole design). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the
+eighth pass's databases, which are not signed off at the top; `make handoff-top` wrote the top's hand-off set from
+the thirteenth pass. The RTL was frozen at commit `87dfb1d`, with four changes since: commit `fe6222a` lets the miss
+ports' 32 status flops run ungated, commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing,
+proved equal in function to the arbiter they replace (`make check-arbiter-equiv`), and commit `7bc1a1e` makes a
+joining walk name one head.
 
 ![Routed top](doc/images/ptw_top_routed.png)
 
 ## Targets and results
 
 The slice's rows come from the twelfth pass's sign-off run at `89fd48b`; the top's rows, and the rows that
-judge both levels together, are still the eighth pass's, at SS, TT and FF with sign-off's own extraction (one
-`make signoff` in an empty build folder started at commit `9401513`, whose top ECO was run again at `e31ca89`), on
-the slice before the batch fix. The eleventh pass's top, on that same slice, read at sign-off: setup +10.5 ps (SS),
-hold +4.2 ps (FF), 225.8 mW, 980,490 um of wire. The SRAM views are typical only, so paths through them are
-estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
+judge both levels together, from the thirteenth pass's sign-off run with the files of `f5f0538` and the project's
+scripts run on its folders, at SS, TT and FF with sign-off's own extraction. The SRAM views are typical only, so
+paths through them are estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv), which the
+thirteenth pass's run matched within the command's 2% (the `record` group passed), so it was not recorded again.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -46,30 +45,30 @@ estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv).
 | Slice clock slew and port-register skew | at most 60 ps; 5% of the period | 53.0 ps; 35.6 ps | `signoff run`, slice |
 | Slice IR drop | at most 0.6% | 0.499% on VDD, 0.476% on VSS | `signoff run`, slice |
 | Slice data slew | at most 320 ps | passes | `signoff run`, slice |
-| Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 225.8 mW (eighth pass) | `signoff run` |
+| Power, full load | reported | slice 48.1 mW (TT); the top with its four slices and arrays 226.0 mW | `signoff run` |
 | Scan chains | near 600 flops, one clock each | slice 9 chains, 5,556 flops; 48 chains and 29,175 flops with the top, every shift simulation passes | `make check-scan-slice`, `check-scan-top` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 16 (twelfth pass), top 26 and 20 (eighth pass); the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run`, mutants |
-| Top global route | no overflow | 29 congested gcells after the first route, 142 after the final slew route; detailed routing cleared them (0 violations after 31 passes) | global route and route stages ([eighth pass](runs/2026-12-22-eighth-pass.rst)) |
-| Top setup and hold slack | not negative, every mode and corner | setup +7.4 ps (SS), +114.5 ps (TT), +173.8 ps (FF); hold +15.6 ps (SS), +15.7 ps (TT), +11.4 ps (FF) | `signoff run`, top |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 30 and 16 (twelfth pass), top 26 and 20 (thirteenth pass); the survivors are listed with their reasons in the [bench record](runs/2026-12-21-bench-throughput-and-mutants.rst) | `signoff run`, mutants |
+| Top global route | no overflow | 127 congested gcells after the final slew route (twelfth pass's global route); with the supply stacks round them taken out, detailed routing left 1 marker after 41 passes, which the routed ECO's metal change mends | global route, route and ECO stages ([thirteenth pass](runs/2026-12-24-thirteenth-pass.rst)) |
+| Top setup and hold slack | not negative, every mode and corner | setup +4.4 ps (SS), +139.9 ps (TT), +209.1 ps (FF); hold +9.6 ps (SS), +9.8 ps (TT), +7.2 ps (FF) | `signoff run`, top |
 | Top routing, DRC, LVS and crossings | clean | 0 router violations; DRC, LVS and crossings pass | `signoff run`, top |
-| Top IR drop | at most 1.8% | 1.42% on VDD, 1.57% on VSS, with the slices' current (225.8 mW in all) | `signoff run`, top |
-| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 50.4 ps; 40.8 ps | `signoff run`, top |
-| Top data slew | at most 320 ps | eighth pass: 9 pins over at SS (worst `output2510/A`, 365.4 ps), 5 at TT, none at FF, with the slices' pins judged (case L22); ninth pass: none over at any corner | `signoff run`, top ([ninth pass](runs/2026-12-22-ninth-pass.rst)) |
-| Flat timing across the slices' boundary (setup / hold) | not negative | SS +31.3 / +30.2 ps, FF +379.4 / +25.0 ps; whole design SS +7.4 / +15.6 ps, FF +173.7 / +7.2 ps | `make flat-timing` |
+| Top IR drop | at most 1.8% | 1.44% on VDD, 1.59% on VSS, with the slices' current (226.0 mW in all) | `signoff run`, top |
+| Top clock slew and port-register skew | at most 60 ps; 5% of the period | 53.9 ps; 39.9 ps | `signoff run`, top |
+| Top data slew | at most 320 ps | none over at any corner, with the slices' pins judged (case L22) | `signoff run`, top |
+| Flat timing across the slices' boundary (setup / hold) | not negative | SS +58.2 / +49.4 ps, FF +392.4 / +36.5 ps; whole design SS +4.4 / +9.6 ps, FF +209.0 / +3.9 ps | `make flat-timing` |
 | Four-state reset | no unknown control output | slice 7 and top 11 outputs known after reset | `make check-four-state-slice`, `check-four-state-top` |
 | Plain channels between slices | at most 12 um | 10.776 um | `make check-floorplan-top` |
 
 The power targets come from the power runs of both levels (`make power-runs-slice`, `power-runs-top`), the enable
 simulations and the report (`make power-enables-top`, `power-report-top`), standard-cell power only, at TT. The
-slice's column is the twelfth pass's (`make power-slice`); the top and block columns are the eighth pass's, run by
-its `make signoff`.
+slice's column is the twelfth pass's (`make power-slice`); the top and block columns are the thirteenth pass's
+(`make power-top`).
 
 | Target | Bound | Slice | Top | Block |
 |---|---|---|---|---|
-| Idle against full load | at most 15% | 3.6% (0.249 of 6.89 mW) | 12.5% (2.68 of 21.42 mW) | 7.4% (3.62 of 48.96 mW) |
-| Partial load against full load | at most 40% | block figure only | 14.7% | 22.4%, idle slices estimated |
+| Idle against full load | at most 15% | 3.6% (0.249 of 6.89 mW) | 12.4% (2.66 of 21.54 mW) | 7.5% (3.66 of 49.10 mW) |
+| Partial load against full load | at most 40% | block figure only | 14.6% | 22.4%, idle slices estimated |
 | Flops behind clock gates | at least 90% a level | 99.96% (5,554 of 5,556) | 90.90% (6,322 of 6,955) | |
-| SLVT cells | at most 32% | 0.96% (293 of 30,449) | 3.15% (1,441 of 45,684) | |
+| SLVT cells | at most 32% | 0.96% (293 of 30,449) | 3.65% (1,657 of 45,415) | |
 | SRAM enables in idle cycles | none | 0, and 0 in idle slices under partial load | 0 | |
 
 ![Slice IR drop, VDD](doc/images/ptw_slice_ir_VDD.png)
@@ -114,23 +113,26 @@ Closed:
 - The batch's join after two close flushes (case L25): a joining walk names one head, and the bench's `two_heads`
   run fails on the RTL before the fix. The slice is signed off with it ([twelfth pass](runs/2026-12-24-twelfth-pass.rst)).
 
+- The top on the twelfth pass's slice, signed off: the route stage takes the supply via stacks out round the final
+  global route's congested gcells, the ECO swaps the clock gates whose enables near setup to SLVT and slows capture
+  clocks where hold allows, and the routed ECO mends the route's last marker by a listed metal change
+  ([thirteenth pass](runs/2026-12-24-thirteenth-pass.rst)). Flat timing passes on its folders, and the top's
+  hand-off set (`make handoff-top`) and the integration notes come from that run.
+
 Open:
-- The top on the twelfth pass's slice: its detailed route ends at 13 markers in one patch of the spine, (163.5,
-  90.2) to (168.1, 101.8) um, and the routed ECO's held route of the 41 nets did not converge on them; after the
-  ECO's swaps setup misses at SS on clock-gate enables whose gates take the clock 231 ps before the launching
-  register (worst -22.3 ps, the leaf cache's hit FIFO). Its sign-off, hand-off views and integration
-  figures are not made, and the integration notes still give the earlier passes' figures.
-- `make flat-timing` fails at SS on the eleventh pass (setup -14.7 ps on the reset path from
-  `u_core_reset.stage2_reg` into `u_slice_se`). The slices' timing views leave out on-chip variation, because
-  `write_timing_model` ignores the derates: the view gives the slice's `core_rst_n` 39.3 ps more setup slack than
-  the netlist does (case L26). The views are not corrected yet. The row stands in [signoff/pending](signoff/pending).
+- The slices' timing views leave out on-chip variation, because `write_timing_model` ignores the derates: on the
+  eleventh pass the view gave the slice's `core_rst_n` 39.3 ps more setup slack than the netlist (case L26), and
+  `make flat-timing` failed there at SS by 14.7 ps. On the thirteenth pass flat timing passes (the reset path
+  across the boundary has +58.2 ps of setup at SS, and the whole design +4.4 ps), but the views are not corrected.
 - The final global route still straightens clock nets after it sizes its delay cells (case L13), and the
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
-  ([release notes](doc/release.rst)).
+  ([release notes](doc/release.rst)); no release is cut from the thirteenth pass.
+- The slice's route, ECO and finish stamps name files that the thirteenth pass changed (the route stage, the ECO
+  library and the held route). Their slice code paths are unchanged, but the slice was not built again with them.
+- `signoff run --release` was not run on the thirteenth pass.
 
-No check of the `signoff` command fails at either level; the one row in [signoff/pending](signoff/pending) is the
-project's own, for `make flat-timing`.
+No check of the `signoff` command fails at either level, and [signoff/pending](signoff/pending) has no row.
 
 ## Release 1.0
 
