@@ -9,20 +9,26 @@ runs on two asynchronous clocks. The ports and their transfer rules are
 specified in :doc:`interface`, and this page gives what you need to place,
 time, power and test the block.
 
-The design is not signed off. The views are those of the best routed
-databases, and every open item is listed at the end of this page with its
-figure. Each figure below names the run that made it:
+Both levels are signed off, and the top's views are handed over from the top
+thirteenth pass. Each figure below names the run that made it:
 
+* "Top thirteenth pass" is the top's sign-off run of
+  :doc:`/runs/2026-12-24-thirteenth-pass`, with the flow files of commit
+  ``f5f0538``, on the slice of the twelfth pass; it read SIGNOFF PASS.
+  ``make handoff-top``, ``make flat-timing``, ``make clock-report`` and
+  ``make integration-figures`` ran on its folders, and the tables that name
+  it come from them.
+* "Slice twelfth pass" is the slice's sign-off run of
+  :doc:`/runs/2026-12-24-twelfth-pass` at commit ``89fd48b``, on the layout of
+  commit ``8d2490d``; it read SIGNOFF PASS.
 * "Top eighth pass" is the top's sign-off run of
   :doc:`/runs/2026-12-22-eighth-pass`, built with the slice by one
   ``make signoff`` in an empty build folder; release 1.0 is cut from it. The
-  open items below and the tables that name it refer to it; tables that name
-  an earlier pass were not measured again on it.
+  tables that name it, or an earlier pass, were not measured again on the
+  thirteenth pass.
 * "Top fifth pass" is the top's sign-off run of
   :doc:`/runs/2026-12-21-fifth-pass` on the working build at commit
-  ``dabf200``, built on the signed-off slice. It is the build that the open
-  items below and the timing figures of this page refer to where they name
-  it; tables that name an earlier pass were not measured again on it.
+  ``dabf200``, built on the signed-off slice.
 * "Top fourth pass" is the top's sign-off run of
   :doc:`/runs/2026-12-21-fourth-pass` on the working build at commit
   ``94cee73``, built on the signed-off slice. The tables that name the third
@@ -35,8 +41,6 @@ figure. Each figure below names the run that made it:
 * "Top second pass" is the top's sign-off run of
   :doc:`/runs/2026-12-21-top-second-pass`, for figures that the third pass
   did not measure again.
-* "Flat timing" is ``make flat-timing`` on the top third pass's sign-off
-  folders and the slice database that the top was built on.
 * "Database" figures were read from the top third pass's ``final.odb`` and
   the slice's LEF abstract.
 
@@ -100,7 +104,7 @@ placement stage places the pins level with their registers, so the miss and
 fill pins of one port stand together and the bits of a bus are not in index
 order along the edge. The per-pin places are in the LEF.
 
-.. list-table:: Top pins by edge (hand-off LEF, top eighth pass)
+.. list-table:: Top pins by edge (hand-off LEF, top thirteenth pass)
    :header-rows: 1
    :widths: 10 40 10 18 22
 
@@ -181,29 +185,29 @@ the insertion delay in the table.
      - FF
      - Run
    * - ``core_clk`` of ``ptw_top``
-     - 578.5
-     - 420.8
-     - 335.5
-     - Top eighth pass
+     - 559.4
+     - 407.0
+     - 323.8
+     - Top thirteenth pass
    * - ``ring_clk`` of ``ptw_top``
-     - 144.5
-     - 105.5
-     - 85.8
-     - Top eighth pass
+     - 147.0
+     - 107.6
+     - 87.9
+     - Top thirteenth pass
    * - ``core_clk`` of ``ptw_slice``
-     - 357.4
-     - 261.7
-     - 210.5
-     - Slice third pass
+     - 351.8
+     - 258.2
+     - 208.0
+     - Slice twelfth pass
 
 The port registers should stand within 55.6 ps (5% of the period) of the
-mean. In the top third pass 49 of 3,242 ``core_clk`` port registers are
-further off at SS (up to 60.8 ps), 5 at TT and 8 at FF, which is listed
-below. Inputs are timed with a
+mean. In the top thirteenth pass none of the 3,242 ``core_clk`` port
+registers is further off at any corner: the widest is 39.9 ps at SS, 30.2 ps
+at TT and 30.0 ps at FF. Inputs are timed with a
 ``BUFx4_ASAP7_75t_R`` driving them and outputs with a 10 fF load, so you must
 drive no weaker and load no more. Every input has 0 ps of external hold.
 
-.. list-table:: Port budgets and slack (ps, top third pass)
+.. list-table:: Port budgets and slack (ps, top thirteenth pass)
    :header-rows: 1
    :widths: 30 10 12 10 18 20
 
@@ -217,76 +221,79 @@ drive no weaker and load no more. Every input has 0 ps of external hold.
      - core
      - 600
      - 5000
-     - -90.9 (``miss_valid``)
-     - -2.8 at FF (``miss_tag``)
+     - +17.2 (``miss_vpn``)
+     - +8.8 at FF (``miss_vpn``)
    * - ``miss_ready`` (out)
      - core
      - 600
      - 5000
-     - -9.5
-     - +123.3 at FF
+     - +87.7
+     - +100.9 at FF
    * - ``fill_*`` (out)
      - core
      - 600
      - 5000
-     - +87.9
-     - +77.5 at FF
+     - +55.0
+     - +82.6 at FF
    * - ``l2_req_ready``, ``l2_rsp_*`` (in)
      - core
      - 420
      - 5000
-     - -17.7 (``l2_rsp_id``)
-     - +3.2 at FF
+     - +21.1 (``l2_rsp_id``)
+     - +10.9 at FF
    * - ``l2_req_valid``, ``l2_req_line``, ``l2_req_id``, ``l2_rsp_ready``
        (out)
      - core
      - 420
      - 5000
-     - +67.8
-     - +104.0 at FF
+     - +126.0
+     - +108.0 at FF
    * - ``pass_in`` (in)
      - core
      - 500
      - 5000
-     - +49.4
-     - +20.4 at FF
+     - +56.7
+     - +20.0 at FF
    * - ``pass_out`` (out)
      - core
      - 500
      - 5000
-     - +149.9
-     - +116.7 at FF
+     - +122.0
+     - +105.0 at FF
    * - ``ring_in_*`` (in)
      - ring
      - 4000
      - 4000
-     - +5294.4
+     - +5292.0
      -
    * - ``ring_out_*`` (out)
      - ring
      - 4000
      - 4000
-     - +5669.7
-     - +107.3 at FF
+     - +5644.5
+     - +109.8 at FF
    * - ``scan_in``, ``scan_out``
      - core (bits 46:0), ring (bit 47)
      - 300
      - 5000
-     -
-     - +22.1 at FF (``scan_in``)
+     - +102.2 (``scan_in``)
+     - +44.9 at FF (``scan_out``)
 
 The slack figures are those of each endpoint's worst path in sign-off's
-timing. The requirements budget no scan port. The 300 ps in ``func`` only
-keeps the chain wires buffered, because ``scan_en`` holds the chains in that
-mode. The resets have no budget. Each is bounded by one period of its own
-clock from the pin, with no hold check.
+timing, in ``func``, read by ``make integration-figures``: an input counts
+the paths that start at it and an output those that end at it, and
+sign-off's table keeps each endpoint's worst path only, so an input's figure
+can sit above its true worst. ``ring_in_*`` has no hold path of its own in
+that table. The requirements budget no scan port. The 300 ps in ``func``
+only keeps the chain wires buffered, because ``scan_en`` holds the chains in
+that mode. The resets have no budget. Each is bounded by one period of its
+own clock from the pin, with no hold check.
 
-The input ports meet hold in the top third pass except ``miss_tag[35]``,
-which misses by 2.8 ps at FF. A minimum input delay of 5 ps on ``miss_tag``
-covers it until the hold row below is closed. The other hold misses are
-inside the block (worst -23.1 ps at SS, mostly scan shift paths). The
-``miss_ready`` setup miss comes from the core reset synchronizer, which
-gates all sixteen ports' ``miss_ready``.
+Every port meets setup and hold in the top thirteenth pass, at every mode and
+corner, with 0 ps of external hold on the inputs; the block's worst hold is
++7.2 ps at FF and its worst setup +4.4 ps at SS, both inside the block. The
+input with the least hold is ``miss_vpn[258]``, +8.8 ps at FF, whose
+routed ECO could not delay it further without costing setup.
 
 Resets
 ------
@@ -442,21 +449,25 @@ comes on top and must be held in your own budget.
      - Run
    * - ``ptw_top``
      - 1.8%, the bumps to the slice pins and its own cells
-     - 1.39%
-     - 1.58%
-     - VDD at ``pass_out``'s output buffers, (154.2, 263.3) um; VSS at an
-       input buffer by the south edge, (158.1, 3.2) um
-     - Top fourth pass
+     - 1.44%
+     - 1.59%
+     - VDD at a ``pass_out`` output buffer, (149.7, 263.3) um; VSS at an
+       input buffer by the south edge, (147.3, 2.7) um
+     - Top thirteenth pass
    * - ``ptw_slice``
      - 0.6%, the M6 crossings to its cells
      - 0.499%
      - 0.476%
-     - tag array ``g_tag[0]``, (9.5, 70.1) um
-     - Slice third pass
+     - VDD at tag array ``g_tag[0]``, (9.5, 70.1) um; VSS at ``g_tag[2]``,
+       (9.5, 52.4) um
+     - Slice twelfth pass
 
 Both levels meet their shares. The top's run loads each slice with the
 slice's own full-load power, drawn where the top's M6 straps cross the
-slice's M5 pins: 225.5 mW in all (top fourth pass). The top third pass, built
+slice's M5 pins: 226.0 mW in all (top thirteenth pass). The route stage of
+that pass takes the M2 to M5 supply via stacks out within 2.16 um of the
+final global route's congested gcells (644 stacks in the spine); the drop
+above is measured with them out. The top third pass, built
 on a slice that no slice run judged, loaded the slices with nothing and read
 1.785% and 2.12%; the top second pass, with the slices loaded and the
 earlier grid, dropped 3.67% on VDD and 2.77% on VSS.
@@ -467,7 +478,7 @@ Scan and test
 The block has 48 scan chains, each of one clock, so no lock-up latch is
 needed. Shift runs at 100 MHz on both clocks. The four reset synchronizer
 flops are not scanned. ``make check-scan-top`` shifted through every chain
-of the final netlists of the top second pass (48 chains, 29,171 flops).
+of the final netlists of the top thirteenth pass (48 chains, 29,175 flops).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -612,32 +623,23 @@ layout, and time and power the block again with their real views.
 Open items
 ----------
 
-.. list-table:: Open items
-   :header-rows: 1
-   :widths: 30 38 32
+No check of the sign-off command fails at either level, and the project's
+own scripts pass on the top thirteenth pass's folders. These weaknesses
+stand:
 
-   * - Item
-     - Figure and run
-     - Pending row
-   * - Top data slew
-     - 9 pins over 320 ps at SS, worst 365.4 ps at ``output2510/A``; 5 at
-       TT, none at FF, on port wires that run along the channel between the
-       slices on M2 (top eighth pass, case L22)
-     - ``ptw_top:electrical:slew/*``
+* The slices' timing views leave out on-chip variation, because the timing
+  model writer ignores the derates: on the eleventh pass the view gave the
+  slice's ``core_rst_n`` 39.3 ps more setup slack than the netlist (case
+  L26). ``make flat-timing`` passes on the thirteenth pass (+58.2 ps of
+  setup and +49.4 ps of hold across the slices' boundary at SS, +392.4 ps
+  and +36.5 ps at FF; the whole design +4.4 / +9.6 ps at SS and +209.0 /
+  +3.9 ps at FF), so time the block flat with the slices' netlists where
+  your margins are thin.
+* The views of release 1.0 (:doc:`release`) come from the eighth pass
+  (:doc:`/runs/2026-12-22-eighth-pass`), whose top was not signed off (data
+  slew, case L22). No release is cut from the thirteenth pass, whose views
+  ``make handoff-top`` writes.
 
-The views of release 1.0 (:doc:`release`) come from the eighth pass
-(:doc:`/runs/2026-12-22-eighth-pass`), built on slice views that carry the
-cells' slew limit at the slices' pins. Its top meets setup and hold at every
-corner (+7.4 ps of setup and +15.6 ps of hold at SS, +11.4 ps of hold at FF);
-its IR drop with the slices' current (1.42% on VDD, 1.57% on VSS), clock
-slew, port skew, routing, DRC and LVS pass. Flat timing reads +31.3 ps of
-setup and +30.2 ps of hold across the slices' boundary at SS, and +379.4 ps
-and +25.0 ps at FF; the whole design timed flat reads +7.4 / +15.6 ps at SS
-and +173.7 / +7.2 ps at FF (``make flat-timing`` on the eighth pass's
-sign-off folders). The nine slew misses lie on wires inside the block,
-between the buffers at the die's west and east edges and the spine, behind
-the pins' own buffers, so the way you drive or load the pins does not change
-them.
 :doc:`design_review`, section Cases found
 later, gives the cause of each layout, timing and crossing item and the fix
 where one exists.
