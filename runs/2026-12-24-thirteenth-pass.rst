@@ -164,3 +164,4 @@ What was not done
   show it.
 - The top's stages ran by hand, not from an empty build folder by ``make signoff``.
 - The slices' timing views are not corrected for on-chip variation (case L26).
+- ``make ci`` passed in a clean clone at ``94b72af`` with an empty ``HOME`` (``.ci/run``, 693 s).
