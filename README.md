@@ -10,18 +10,19 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The twelfth pass ([record](runs/2026-12-24-twelfth-pass.rst)) mends the batch's join after two close flushes
-(case L25) and builds both levels again from an empty build folder; the thirteenth pass
-([record](runs/2026-12-24-thirteenth-pass.rst)) routes the top on that slice again. Both levels read
-**SIGNOFF PASS** from the `signoff` command: the slice on the layout of commit `8d2490d`, run at commit `89fd48b`
-(setup +16.2 ps, hold +3.9 ps), and the top on the layout built with the flow of commit `f5f0538`, run at that
-commit (setup +4.4 ps at SS, hold +7.2 ps at FF). `make flat-timing` passes on both runs' folders (setup +4.4 ps,
-hold +3.9 ps over the whole design). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the
-eighth pass's databases, which are not signed off at the top; `make handoff-top` wrote the top's hand-off set from
-the thirteenth pass. The RTL was frozen at commit `87dfb1d`, with four changes since: commit `fe6222a` lets the miss
-ports' 32 status flops run ungated, commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing,
-proved equal in function to the arbiter they replace (`make check-arbiter-equiv`), and commit `7bc1a1e` makes a
-joining walk name one head.
+The twelfth pass ([record](runs/2026-12-24-twelfth-pass.rst)) mends the batch's join after two close flushes (case L25)
+and builds both levels again from an empty build folder; the thirteenth pass
+([record](runs/2026-12-24-thirteenth-pass.rst)) routes the top on that slice again. Both levels read **SIGNOFF PASS**
+from the `signoff` command: the slice on the layout of commit `8d2490d`, run at commit `89fd48b` (setup +16.2 ps, hold
++3.9 ps), and the top on a layout whose route, ECO and routed-ECO stages were run by hand in a working build with the
+flow files of commit `f5f0538`, run at that commit (setup +4.4 ps at SS, hold +7.2 ps at FF). No `make signoff` from an
+empty build folder has read these verdicts (see Open). `make flat-timing` passes on both runs' folders (setup +4.4 ps,
+hold +3.9 ps over the whole design). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth
+pass's databases, which are not signed off at the top; `make handoff-top` wrote the top's hand-off set from the
+thirteenth pass. The RTL was frozen at commit `87dfb1d`, with four changes since: commit `fe6222a` lets the miss ports'
+32 status flops run ungated, commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in
+function to the arbiter they replace (`make check-arbiter-equiv`), and commit `7bc1a1e` makes a joining walk name one
+head.
 
 ![Routed top](doc/images/ptw_top_routed.png)
 
@@ -128,8 +129,9 @@ Open:
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
   ([release notes](doc/release.rst)); no release is cut from the thirteenth pass.
-- The slice's route, ECO and finish stamps name files that the thirteenth pass changed (the route stage, the ECO
-  library and the held route). Their slice code paths are unchanged, but the slice was not built again with them.
+- The signed-off top was made by stages run by hand in a working build, and no `make signoff` from an empty build
+  folder has read SIGNOFF PASS at both levels at one commit. The slice's route, ECO and finish stages were not run
+  again with the files that the thirteenth pass changed (the route stage, the ECO library and the held route).
 - `signoff run --release` was not run on the thirteenth pass.
 
 No check of the `signoff` command fails at either level, and [signoff/pending](signoff/pending) has no row.
