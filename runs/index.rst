@@ -287,6 +287,14 @@ extraction at SS, TT and FF, and the router's violation count and sign-off's DRC
      - 1 router marker after 41 passes, mended by the routed ECO's metal change; 0 router violations; DRC and LVS
        pass
      - 6,802 um2 cells
+   * - :doc:`2026-12-25-clean-signoff`, both levels by ``make signoff`` from an empty build folder (``1afc25a``)
+     - signed off: SIGNOFF PASS at both levels
+     - +16.2 slice, +4.4 top (sign-off, SS)
+     - 0.0
+     - +3.9 slice, +7.2 top (sign-off, FF)
+     - the top's DEF equals the thirteenth pass's
+     - 0 router violations; DRC and LVS pass at both levels
+     - 6,802 um2 cells (top)
 
 Synthesis and function runs are recorded apart from the placement table:
 
@@ -318,6 +326,8 @@ Synthesis and function runs are recorded apart from the placement table:
   reroute from the guides, and cut blockages beside the blocks' edges for the marker.
 - :doc:`2026-12-23-eleventh-pass`: the routed ECO routes its nets with every other net held, checks them as regular
   wires, and the clean build's ``make signoff``.
+- :doc:`2026-12-25-clean-signoff`: both levels built and signed off by one ``make signoff`` from an empty build
+  folder, with every project script passing.
 - :doc:`2026-12-24-thirteenth-pass`: the spine's supply stacks taken out round the congested gcells, the clock
   gates' enables, a metal change for the last marker, and the top signed off on the twelfth pass's slice.
 - :doc:`2026-12-24-twelfth-pass`: the batch's join after two close flushes, the slice's die cap and port-clock

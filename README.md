@@ -10,29 +10,29 @@ The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers a
 
 ![Routed slice](doc/images/ptw_slice_routed.png)
 
-The twelfth pass ([record](runs/2026-12-24-twelfth-pass.rst)) mends the batch's join after two close flushes (case L25)
-and builds both levels again from an empty build folder; the thirteenth pass
-([record](runs/2026-12-24-thirteenth-pass.rst)) routes the top on that slice again. Both levels read **SIGNOFF PASS**
-from the `signoff` command: the slice on the layout of commit `8d2490d`, run at commit `89fd48b` (setup +16.2 ps, hold
-+3.9 ps), and the top on a layout whose route, ECO and routed-ECO stages were run by hand in a working build with the
-flow files of commit `f5f0538`, run at that commit (setup +4.4 ps at SS, hold +7.2 ps at FF). No `make signoff` from an
-empty build folder has read these verdicts (see Open). `make flat-timing` passes on both runs' folders (setup +4.4 ps,
-hold +3.9 ps over the whole design). Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth
-pass's databases, which are not signed off at the top; `make handoff-top` wrote the top's hand-off set from the
-thirteenth pass. The RTL was frozen at commit `87dfb1d`, with four changes since: commit `fe6222a` lets the miss ports'
-32 status flops run ungated, commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing, proved equal in
-function to the arbiter they replace (`make check-arbiter-equiv`), and commit `7bc1a1e` makes a joining walk name one
-head.
+The twelfth pass ([record](runs/2026-12-24-twelfth-pass.rst)) mends the batch's join after two close flushes (case L25),
+and the thirteenth pass ([record](runs/2026-12-24-thirteenth-pass.rst)) routes the top on that slice again.
+`make signoff` in a clean clone of commit `1afc25a`, from an empty build folder, rebuilt both levels to the same DEFs
+and read **SIGNOFF PASS** from the `signoff` command at both, with every project script passing
+([clean sign-off](runs/2026-12-25-clean-signoff.rst)): the slice at setup +16.2 ps and hold +3.9 ps, the top at setup
++4.4 ps (SS) and hold +7.2 ps (FF), and `make flat-timing` at setup +4.4 ps and hold +3.9 ps over the whole design.
+Release 1.0 ([release notes](doc/release.rst), tag `v1.0`) is cut from the eighth pass's databases, which are not signed
+off at the top; `make handoff-top` wrote the top's hand-off set from the thirteenth pass's working build, whose layouts
+the clean build reproduced. The RTL was frozen at commit `87dfb1d`, with four changes since: commit `fe6222a` lets the
+miss ports' 32 status flops run ungated, commits `76d3386` and `bebe15f` rework the miss arbiter's logic for timing,
+proved equal in function to the arbiter they replace (`make check-arbiter-equiv`), and commit `7bc1a1e` makes a joining
+walk name one head.
 
 ![Routed top](doc/images/ptw_top_routed.png)
 
 ## Targets and results
 
-The slice's rows come from the twelfth pass's sign-off run at `89fd48b`; the top's rows, and the rows that
-judge both levels together, from the thirteenth pass's sign-off run with the files of `f5f0538` and the project's
-scripts run on its folders, at SS, TT and FF with sign-off's own extraction. The SRAM views are typical only, so
-paths through them are estimates. The recorded figures are in [runs/signoff.csv](runs/signoff.csv), which the
-thirteenth pass's run matched within the command's 2% (the `record` group passed), so it was not recorded again.
+The sign-off rows come from the clean `make signoff` at `1afc25a` ([clean sign-off](runs/2026-12-25-clean-signoff.rst)),
+at SS, TT and FF with sign-off's own extraction, and equal those of the slice's twelfth-pass run at `89fd48b` and the
+top's thirteenth-pass run with the files of `f5f0538`; the mutant, layout and power-target rows name their runs. The
+SRAM views are typical only, so paths through them are estimates. The recorded figures are in
+[runs/signoff.csv](runs/signoff.csv), which the clean run matched within the command's 2% (the `record` group passed),
+so it was not recorded again.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -120,6 +120,10 @@ Closed:
   ([thirteenth pass](runs/2026-12-24-thirteenth-pass.rst)). Flat timing passes on its folders, and the top's
   hand-off set (`make handoff-top`) and the integration notes come from that run.
 
+- Both levels from one `make signoff` in a clean clone of `1afc25a`, with an empty build folder: SIGNOFF PASS at
+  each, every project script passing, and DEFs equal to the thirteenth pass's; the lock group, which the clone could
+  not compare, passed at both levels in the project's checkout ([clean sign-off](runs/2026-12-25-clean-signoff.rst)).
+
 Open:
 - The slices' timing views leave out on-chip variation, because `write_timing_model` ignores the derates: on the
   eleventh pass the view gave the slice's `core_rst_n` 39.3 ps more setup slack than the netlist (case L26), and
@@ -129,10 +133,7 @@ Open:
   arbiter's select chain of OA211 gates along the spine (case L17).
 - Release 1.0 is cut from the eighth pass's databases, which are not signed off at the top
   ([release notes](doc/release.rst)); no release is cut from the thirteenth pass.
-- The signed-off top was made by stages run by hand in a working build, and no `make signoff` from an empty build
-  folder has read SIGNOFF PASS at both levels at one commit. The slice's route, ECO and finish stages were not run
-  again with the files that the thirteenth pass changed (the route stage, the ECO library and the held route).
-- `signoff run --release` was not run on the thirteenth pass.
+- `signoff run --release` was not run on the thirteenth pass or on the clean build.
 
 No check of the `signoff` command fails at either level, and [signoff/pending](signoff/pending) has no row.
 
@@ -156,16 +157,12 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, 
 placement with the flow's own checks (`make ci-flow`), `signoff run --early` on the placed slice and on the top's
 synthesized netlist, and `scripts/check_floorplan.tcl` on the slice. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts.
-The slice's run goes beside the top's build, and the top's beside the scripts that read no sign-off folder; those
-runs log to `build/logs`. It runs outside CI; at commit `ac4d54d`, with every step in turn, it took 17,876 s (about
-five hours) on this machine beside a second build of the top. In the clean clone at commit `290999c` the slice's
-build from its global route and its sign-off took about half an hour beside the top's build, whose global route
-took 3,178 s. In the eighth pass, from an empty build folder on a new machine, the slice reached its GDS in
-about 30 minutes and the top its first sign-off verdict about 3 hours 50 minutes after the start; the top's
-global route took 1,994 s and its detailed route 3,435 s. That run failed only on the top's sign-off, whose
-`slack` and `record` groups pass on the recorded figures and pending rows that followed it; every script passed.
-`make signoff` does not make the top's abstract; `make handoff` makes each level's first.
+`make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then the project's own scripts. The
+slice's run goes beside the top's build, and the top's beside the scripts that read no sign-off folder; those runs log
+to `build/logs`. It runs outside CI. From an empty build folder in a clean clone of commit `1afc25a` it took 13,986 s
+(about 3 hours 53 minutes) on this machine, of which the top's global route took 2,618 s and its detailed route 4,422 s
+([clean sign-off](runs/2026-12-25-clean-signoff.rst)). `make signoff` does not make the top's abstract; `make handoff`
+makes each level's first.
 
 | Target | What it does |
 |---|---|
