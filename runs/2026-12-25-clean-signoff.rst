@@ -72,3 +72,4 @@ What was not done
 - ``signoff run --release`` was not run, and no release is cut from this run; release 1.0 is still the eighth
   pass's.
 - The slices' timing views still leave out on-chip variation (case L26).
+- ``make ci`` passed in a clean clone at ``7b5d25e`` with an empty ``HOME`` (``.ci/run``, 658 s).
